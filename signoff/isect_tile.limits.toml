@@ -1,0 +1,29 @@
+# Intersection tile, hardened once and placed 16 times in the array
+kind = "block"
+kit = "asap7"
+cells = 36000                  # twice the planned 18,000 cells at two lanes
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% per rail, the array takes 2%
+
+[routing]
+top_layer = "M6"
+
+# CLOCKS
+[[timing.clock]]
+name = ["clk_core"]
+modes = ["func"]
+period_ns = 0.833              # 1.2 GHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["clk_shift"]
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func", "shift"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
