@@ -20,6 +20,19 @@ package isect_pkg;
   // ARITHMETIC LATENCIES
   localparam int MUL_LATENCY = 3;
   localparam int ADD_LATENCY = 3;
+  localparam int DIVSQRT_LATENCY = 8;
+
+  // TILE SCHEDULE
+  // A tile drives chain_out TILE_LATENCY cycles after its second own primitive beat. Two ray beats of one row are
+  // a whole multiple of INTERVAL apart, or at least RESTART_GAP apart.
+  localparam int TILE_LATENCY = (LANES == 1) ? 82 : (LANES == 2) ? 81 : 74;
+  localparam int RESTART_GAP = (LANES == 1) ? 81 : (LANES == 2) ? 80 : 73;
+
+  // CONTROL COLUMN
+  localparam int SLOTS = ROWS * SLOTS_PER_ROW;
+  localparam int SLOT_W = 5;                         // row in the upper two bits, slot of the row below
+  localparam int ENTRY_W = 8;                        // ray-store entry
+  localparam int SETUP_LATENCY = MUL_LATENCY + 2 * ADD_LATENCY;    // a = d.d in the dispatcher
 
   // SCAN
   localparam int TILE_SCAN_CHAINS = 16;

@@ -1,0 +1,67 @@
+// Stream register of a tile: forwards every beat east and keeps the tile's own primitive beats.
+module stream_fwd
+  import isect_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              stream_in_valid,
+  input  logic              stream_in_first,
+  input  logic [BEAT_W-1:0] stream_in_data,
+  output logic              stream_out_valid,
+  output logic              stream_out_first,
+  output logic [BEAT_W-1:0] stream_out_data,
+
+  output logic [BEAT_W-1:0] beat,            // the registered beat, also the one forwarded
+  output logic              ray_load,        // beat holds a ray beat
+  output logic              own_next,        // stream_in holds one of the tile's own primitive beats
+  output logic [1:0]        own_kind,
+  output logic [2:0]        own_index
+);
+
+  // DECODE
+  prim_beat_t in_prim;
+  prim_beat_t forward_prim;
+  logic [BEAT_W-1:0] forward_data;
+
+  assign in_prim = prim_beat_t'(stream_in_data);
+  assign own_next = stream_in_valid && !stream_in_first && in_prim.dest == 2'd0;
+  assign own_kind = in_prim.prim.kind;
+  assign own_index = in_prim.index;
+
+  always_comb begin
+    forward_prim = in_prim;
+    forward_prim.dest = in_prim.dest - 2'd1;
+  end
+
+  assign forward_data = stream_in_first ? stream_in_data : BEAT_W'(forward_prim);
+
+  // REGISTER
+  logic valid_q;
+  logic first_q;
+  logic ray_q;
+  logic [BEAT_W-1:0] data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= 1'b0;
+      first_q <= 1'b0;
+      ray_q <= 1'b0;
+    end else begin
+      valid_q <= stream_in_valid && !own_next;
+      first_q <= stream_in_first;
+      ray_q <= stream_in_valid && stream_in_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_q <= forward_data;
+  end
+
+  assign stream_out_valid = valid_q;
+  assign stream_out_first = first_q;
+  assign stream_out_data = data_q;
+  assign beat = data_q;
+  assign ray_load = ray_q;
+
+endmodule
