@@ -1,0 +1,225 @@
+// Dispatcher: starts pairs on the four rows and streams each ray and its leaf's primitives east.
+module dispatcher
+  import isect_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  // READY QUEUES
+  input  logic [ROWS-1:0]               row_ready,
+  input  logic [ROWS-1:0][ENTRY_W-1:0]  row_head,
+  input  logic [ROWS-1:0]               return_space,
+  output logic                          pop_valid,     // a pair starts on pop_row
+  output logic [1:0]                    pop_row,
+
+  // RAY STORE
+  output logic                          store_read_now,
+  output logic                          store_read_next,
+  output logic [ENTRY_W-1:0]            store_read_entry,
+  input  logic [255:0]                  read_ray,
+  input  logic [31:0]                   read_label,
+
+  // HIT RETURN
+  output logic                          label_valid,   // tag and slot of the pair started two cycles ago
+  output logic [1:0]                    label_row,
+  output logic [TAG_W-1:0]              label_tag,
+  output logic [2:0]                    label_slot,
+
+  // LEAF BUFFERS
+  output logic [ROWS-1:0]               leaf_read,
+  output logic [ROWS-1:0]               leaf_read_next,
+  output logic [ROWS-1:0][5:0]          leaf_read_address,
+  input  logic [ROWS-1:0][PRIM_W-1:0]   leaf_data,
+
+  // ROW STREAMS
+  output logic [ROWS-1:0]               stream_valid,
+  output logic [ROWS-1:0]               stream_first,
+  output logic [ROWS-1:0][BEAT_W-1:0]   stream_data,
+
+  output logic [ROWS-1:0]               row_pair         // event, one cycle
+);
+
+  // A pair is timed from the cycle of its ray-store read. The label and ray arrive two cycles later, the ray
+  // constant SETUP_LATENCY cycles after that, and the ray beat goes onto the row in the cycle after. The eight
+  // primitive reads start two cycles before the ray beat, so each record reaches the row in the cycle after its
+  // predecessor.
+  localparam int STAGES = SETUP_LATENCY + 3;
+  localparam int DATA_STAGE = 2;
+  localparam int LEAF_STAGE = SETUP_LATENCY;             // leaf reads start in the next cycle
+  localparam int BEAT_STAGE = SETUP_LATENCY + 2;         // ray beat loads
+  localparam int WAIT_W = 5;
+
+  logic [ROWS-1:0]                 eligible;
+  logic [1:0]                      priority_row;
+  logic [ROWS-1:0][WAIT_W-1:0]     issue_wait;
+
+  logic [STAGES-1:0]               stage_valid;
+  logic [STAGES-1:0][1:0]          stage_row;
+  logic [STAGES-1:0][2:0]          stage_slot;
+
+  logic [ROWS-1:0][255:0]          staged_ray;
+  logic [ROWS-1:0]                 staging_clock;
+  logic [31:0]                     ray_constant;
+
+  logic [ROWS-1:0]                 reading;
+  logic [ROWS-1:0][2:0]            read_beat;
+  logic [ROWS-1:0][2:0]            read_slot;
+  logic [ROWS-1:0][1:0]            record_valid;    // reads one and two cycles ago
+  logic [ROWS-1:0][1:0][2:0]       record_beat;
+
+  // ARBITER
+  // A row may start a pair once INTERVAL cycles have passed since its last one and a hit-return entry is free for
+  // it. The ray store has one port, so one row starts a pair in a cycle, in round robin.
+  for (genvar r = 0; r < ROWS; r++) begin : g_eligible
+    assign eligible[r] = row_ready[r] & return_space[r] & (issue_wait[r] == '0);
+  end
+
+  always_comb begin
+    pop_valid = |eligible;
+    pop_row = priority_row;
+    for (int k = ROWS - 1; k >= 0; k--)
+      if (eligible[2'(priority_row + 2'(k))])
+        pop_row = 2'(priority_row + 2'(k));
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      priority_row <= '0;
+      issue_wait <= '0;
+      row_pair <= '0;
+    end else begin
+      if (pop_valid)
+        priority_row <= pop_row + 2'd1;
+      for (int r = 0; r < ROWS; r++)
+        if (pop_valid && pop_row == 2'(r))
+          issue_wait[r] <= WAIT_W'(INTERVAL - 1);
+        else if (issue_wait[r] != '0)
+          issue_wait[r] <= issue_wait[r] - 1'b1;
+      for (int r = 0; r < ROWS; r++)
+        row_pair[r] <= pop_valid && pop_row == 2'(r);
+    end
+  end
+
+  // RAY STORE READ
+  assign store_read_next = pop_valid;
+  assign store_read_now = stage_valid[0];
+
+  always_ff @(posedge clk)
+    store_read_entry <= row_head[pop_row];
+
+  // PAIR PIPELINE
+  always_ff @(posedge clk) begin
+    if (reset)
+      stage_valid <= '0;
+    else
+      stage_valid <= {stage_valid[STAGES-2:0], pop_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    stage_row <= {stage_row[STAGES-2:0], pop_row};
+    stage_slot <= {stage_slot[STAGES-2:0], 3'b000};
+    stage_slot[DATA_STAGE + 1] <= read_label[TAG_W +: 3];
+  end
+
+  assign label_valid = stage_valid[DATA_STAGE];
+  assign label_row = stage_row[DATA_STAGE];
+  assign label_tag = read_label[TAG_W-1:0];
+  assign label_slot = read_label[TAG_W +: 3];
+
+  // RAY SETUP
+  ray_setup u_ray_setup (
+    .clk  (clk),
+    .dir_x(read_ray[127:96]),
+    .dir_y(read_ray[159:128]),
+    .dir_z(read_ray[191:160]),
+    .a    (ray_constant)
+  );
+
+  // STAGED RAYS
+  // Each row keeps its ray from the store read until its ray beat; the next pair of the row overwrites it at the
+  // earliest in the cycle that the beat is taken, since INTERVAL is at least SETUP_LATENCY.
+  for (genvar r = 0; r < ROWS; r++) begin : g_staging
+    logic [255:0] staged;
+
+    clock_gate u_staging_gate (
+      .clk        (clk),
+      .enable     (stage_valid[DATA_STAGE] && stage_row[DATA_STAGE] == 2'(r)),
+      .test_enable(scan_en),
+      .gclk       (staging_clock[r])
+    );
+
+    always_ff @(posedge staging_clock[r])
+      staged <= read_ray;
+
+    assign staged_ray[r] = staged;
+  end
+
+  // LEAF READS
+  // Records go out in reverse column order, indexes 6, 7, 4, 5, 2, 3, 0, 1, so that every tile's own result and
+  // its east neighbor's meet in one cycle.
+  function automatic logic [2:0] beat_index(logic [2:0] beat);
+    return {2'd3 - beat[2:1], beat[0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reading <= '0;
+      record_valid <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (stage_valid[LEAF_STAGE] && stage_row[LEAF_STAGE] == 2'(r))
+          reading[r] <= 1'b1;
+        else if (read_beat[r] == 3'd7)
+          reading[r] <= 1'b0;
+        record_valid[r] <= {record_valid[r][0], reading[r]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < ROWS; r++) begin
+      if (stage_valid[LEAF_STAGE] && stage_row[LEAF_STAGE] == 2'(r)) begin
+        read_beat[r] <= 3'd0;
+        read_slot[r] <= stage_slot[LEAF_STAGE];
+      end else if (reading[r]) begin
+        read_beat[r] <= read_beat[r] + 3'd1;
+      end
+      record_beat[r] <= {record_beat[r][0], read_beat[r]};
+    end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_leaf_read
+    assign leaf_read[r] = reading[r];
+    assign leaf_read_next[r] = (reading[r] & (read_beat[r] != 3'd7))
+                               | (stage_valid[LEAF_STAGE] & (stage_row[LEAF_STAGE] == 2'(r)));
+    assign leaf_read_address[r] = {read_slot[r], beat_index(read_beat[r])};
+  end
+
+  // ROW STREAMS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_valid <= '0;
+      stream_first <= '0;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        stream_valid[r] <= (stage_valid[BEAT_STAGE] && stage_row[BEAT_STAGE] == 2'(r)) || record_valid[r][1];
+        stream_first[r] <= stage_valid[BEAT_STAGE] && stage_row[BEAT_STAGE] == 2'(r);
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < ROWS; r++)
+      if (stage_valid[BEAT_STAGE] && stage_row[BEAT_STAGE] == 2'(r))
+        stream_data[r] <= {ray_constant, staged_ray[r]};
+      else if (record_valid[r][1])
+        stream_data[r] <= {27'b0, 2'd3 - record_beat[r][1][2:1], beat_index(record_beat[r][1]), leaf_data[r]};
+
+`ifndef SYNTHESIS
+  pair_gets_return_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                                           pop_valid |-> return_space[pop_row]);
+  initial
+    staging_outlives_setup: assert (SETUP_LATENCY <= INTERVAL);
+`endif
+
+endmodule

@@ -1,0 +1,209 @@
+// Hit return: per-row queues that pair each row's results with their rays and send the hit words out.
+module hit_return
+  import isect_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+  input  logic                          port_open,
+
+  // RESERVATION AND LABELS
+  input  logic                          start_valid,     // a pair starts on start_row
+  input  logic [1:0]                    start_row,
+  output logic [ROWS-1:0]               return_space,
+  input  logic                          label_valid,
+  input  logic [1:0]                    label_row,
+  input  logic [TAG_W-1:0]              label_tag,
+  input  logic [2:0]                    label_slot,
+
+  // COLUMN 0 RESULTS
+  input  logic [ROWS-1:0]               chain_valid,
+  input  logic [ROWS-1:0][CHAIN_W-1:0]  chain_data,
+
+  // SLOT RELEASE
+  input  logic [SLOTS-1:0][LEAF_W-1:0]  slot_leaf,
+  output logic                          release_valid,
+  output logic [SLOT_W-1:0]             release_slot,
+
+  // HIT PORT
+  output logic                          hit_valid,
+  input  logic                          hit_ready,
+  output logic [HIT_W-1:0]              hit_data,
+
+  output logic                          hit_sent,        // event, one cycle
+  output logic                          return_idle
+);
+
+  localparam int INDEX_W = 4;                            // entry of a row queue
+  localparam int COUNT_W = INDEX_W + 1;
+
+  // Entries are reserved when a pair starts, labelled when its ray is read, completed by the row's result in
+  // start order, and freed when the hit word is loaded for the port. A row starts no pair without a free entry,
+  // so a result always finds its entry and nothing in the row waits. The slot's count is released at that load,
+  // where its leaf pointer is read for the hit word, so the entries need not hold the pointer.
+  logic [ROWS-1:0][RETURN_DEPTH-1:0][TAG_W-1:0]  entry_tag;
+  logic [ROWS-1:0][RETURN_DEPTH-1:0][2:0]        entry_slot;
+  chain_t [ROWS-1:0][RETURN_DEPTH-1:0]           entry_result;
+  logic [ROWS-1:0][RETURN_DEPTH-1:0]             entry_done;
+  logic [ROWS-1:0][INDEX_W-1:0]                  label_pointer;
+  logic [ROWS-1:0][INDEX_W-1:0]                  done_pointer;
+  logic [ROWS-1:0][INDEX_W-1:0]                  head_pointer;
+  logic [ROWS-1:0][COUNT_W-1:0]                  reserved;
+
+  logic [ROWS-1:0]                               result_valid;
+  chain_t [ROWS-1:0]                             result;
+
+  logic                                          out_valid;
+  logic                                          out_load;
+  logic                                          out_clock;
+  logic [1:0]                                    priority_row;
+  logic [ROWS-1:0]                               waiting_out;
+  logic                                          pick_valid;
+  logic [1:0]                                    pick_row;
+  logic [TAG_W-1:0]                              pick_tag;
+  logic [2:0]                                    pick_slot;
+  chain_t                                        pick_result;
+  logic [LEAF_W-1:0]                             pick_leaf;
+  logic                                          sent;
+
+  // RESERVATION
+  for (genvar r = 0; r < ROWS; r++) begin : g_space
+    assign return_space[r] = reserved[r] < COUNT_W'(RETURN_DEPTH);
+  end
+
+  // COLUMN 0 RESULTS
+  always_ff @(posedge clk) begin
+    if (reset)
+      result_valid <= '0;
+    else
+      result_valid <= chain_valid;
+    result <= chain_data;
+  end
+
+  // ENTRIES
+  // Each entry's label and result are written once, through clock gates of their own.
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_entry
+      logic label_clock;
+      logic result_clock;
+
+      clock_gate u_label_gate (
+        .clk        (clk),
+        .enable     (label_valid && label_row == 2'(r) && label_pointer[r] == INDEX_W'(e)),
+        .test_enable(scan_en),
+        .gclk       (label_clock)
+      );
+
+      clock_gate u_result_gate (
+        .clk        (clk),
+        .enable     (result_valid[r] && done_pointer[r] == INDEX_W'(e)),
+        .test_enable(scan_en),
+        .gclk       (result_clock)
+      );
+
+      always_ff @(posedge label_clock) begin
+        entry_tag[r][e] <= label_tag;
+        entry_slot[r][e] <= label_slot;
+      end
+
+      always_ff @(posedge result_clock)
+        entry_result[r][e] <= result[r];
+    end
+  end
+
+  // OUTPUT
+  always_comb begin
+    for (int r = 0; r < ROWS; r++)
+      waiting_out[r] = entry_done[r][head_pointer[r]];
+    pick_valid = |waiting_out;
+    pick_row = priority_row;
+    for (int k = ROWS - 1; k >= 0; k--)
+      if (waiting_out[2'(priority_row + 2'(k))])
+        pick_row = 2'(priority_row + 2'(k));
+    pick_tag = entry_tag[pick_row][head_pointer[pick_row]];
+    pick_slot = entry_slot[pick_row][head_pointer[pick_row]];
+    pick_result = entry_result[pick_row][head_pointer[pick_row]];
+    pick_leaf = slot_leaf[{pick_row, pick_slot}];
+  end
+
+  assign hit_valid = port_open & out_valid;
+  assign sent = hit_valid & hit_ready;
+  assign out_load = pick_valid & (~out_valid | sent);
+
+  assign release_valid = out_load;
+  assign release_slot = {pick_row, pick_slot};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      out_valid <= 1'b0;
+      priority_row <= '0;
+    end else begin
+      if (~out_valid | sent)
+        out_valid <= pick_valid;
+      if (out_load)
+        priority_row <= pick_row + 2'd1;
+    end
+  end
+
+  clock_gate u_out_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gclk       (out_clock)
+  );
+
+  // A miss goes out as t = +infinity, index 0 and status 0, whatever else the chain word holds.
+  always_ff @(posedge out_clock) begin
+    hit_data[31:0] <= pick_result.hit ? pick_result.t : FP_POS_INF;
+    hit_data[63:32] <= {5'b0, pick_leaf, pick_result.hit ? pick_result.index : 3'd0};
+    hit_data[71:64] <= pick_tag;
+    hit_data[95:72] <= {21'b0, pick_result.hit ? pick_result.kind : KIND_NONE, pick_result.hit};
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_done <= '0;
+      label_pointer <= '0;
+      done_pointer <= '0;
+      head_pointer <= '0;
+      reserved <= '0;
+      hit_sent <= 1'b0;
+      return_idle <= 1'b1;
+    end else begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (label_valid && label_row == 2'(r))
+          label_pointer[r] <= label_pointer[r] + 1'b1;
+        if (result_valid[r]) begin
+          entry_done[r][done_pointer[r]] <= 1'b1;
+          done_pointer[r] <= done_pointer[r] + 1'b1;
+        end
+        if (out_load && pick_row == 2'(r)) begin
+          entry_done[r][head_pointer[r]] <= 1'b0;
+          head_pointer[r] <= head_pointer[r] + 1'b1;
+        end
+        reserved[r] <= reserved[r] + COUNT_W'(start_valid && start_row == 2'(r))
+                       - COUNT_W'(out_load && pick_row == 2'(r));
+      end
+      hit_sent <= sent;
+      return_idle <= (reserved == '0) & ~out_valid;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  logic [ROWS-1:0][COUNT_W-1:0] in_flight;
+
+  always_ff @(posedge clk)
+    for (int r = 0; r < ROWS; r++)
+      if (reset)
+        in_flight[r] <= '0;
+      else
+        in_flight[r] <= in_flight[r] + COUNT_W'(start_valid && start_row == 2'(r)) - COUNT_W'(result_valid[r]);
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_checks
+    result_has_pair: assert property (@(posedge clk) disable iff (reset !== 1'b0) chain_valid[r] |-> in_flight[r] != '0);
+  end
+`endif
+
+endmodule

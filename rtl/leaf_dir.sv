@@ -1,0 +1,417 @@
+// Leaf directory: the 32 leaf slots, the slot lookup of every ray, the L1 fetches and the leaf-buffer fills.
+module leaf_dir
+  import isect_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         reset,
+  input  logic                         port_open,
+  input  logic                         leaf_invalidate,
+
+  // LOOKUP
+  input  logic                         lookup_valid,
+  output logic                         lookup_ready,
+  input  logic [LEAF_W-1:0]            lookup_leaf,
+  input  logic [TAG_W-1:0]             lookup_tag,
+  input  logic [ENTRY_W-1:0]           lookup_entry,
+
+  // LINK
+  output logic                         link_valid,
+  input  logic                         link_ready,
+  output logic [ENTRY_W-1:0]           link_entry,
+  output logic [TAG_W-1:0]             link_tag,
+  output logic [SLOT_W-1:0]            link_slot,
+
+  // SLOTS
+  output logic [SLOTS-1:0]             slot_resident,
+  output logic [SLOTS-1:0][LEAF_W-1:0] slot_leaf,
+  output logic                         splice_valid,     // the slot's last beat was written
+  output logic [SLOT_W-1:0]            splice_slot,
+  input  logic [ROWS-1:0]              release_valid,
+  input  logic [ROWS-1:0][2:0]         release_slot,
+  input  logic                         pop_valid,
+  input  logic [1:0]                   pop_row,
+
+  // L1 PORTS
+  output logic                         l1_req_valid,
+  input  logic                         l1_req_ready,
+  output logic [LEAF_W-1:0]            l1_req_leaf,
+  input  logic                         l1_rsp_valid,
+  output logic                         l1_rsp_ready,
+  input  logic [PRIM_W-1:0]            l1_rsp_data,
+
+  // LEAF BUFFERS
+  input  logic [ROWS-1:0]              leaf_read_now,
+  input  logic [ROWS-1:0]              leaf_read_next,
+  output logic [ROWS-1:0]              fill_write,
+  output logic [5:0]                   fill_address,
+  output logic [PRIM_W-1:0]            fill_data,
+
+  // EVENTS
+  output logic                         leaf_fetched,
+  output logic                         copy_fetched,
+  output logic                         stray_beat,
+  output logic                         fetch_idle
+);
+
+  localparam int RECORD_W = 226;                 // kind and geometry, bits 255:226 are dropped
+  localparam int FETCH_W = SLOT_W + 1;           // fetch queue pointers, one bit over the index
+
+  // SLOT STATE
+  // A slot is free, filling or resident, and separately stale. Tags are meaningful only while it is not free.
+  logic [SLOTS-1:0]             filling;
+  logic [SLOTS-1:0]             resident;
+  logic [SLOTS-1:0]             stale;
+  logic [SLOTS-1:0][LEAF_W-1:0] tag;
+  logic [SLOTS-1:0][8:0]        count;           // rays linked and not yet completed
+  logic [ROWS-1:0][8:0]         waiting;         // rays linked to the row and not yet started
+
+  // LOOKUP STAGE
+  logic                         lookup_hold;
+  logic [LEAF_W-1:0]            lookup_hold_leaf;
+  logic [TAG_W-1:0]             lookup_hold_tag;
+  logic [ENTRY_W-1:0]           lookup_hold_entry;
+  logic [SLOTS-1:0]             lookup_match;    // tag compare from the cycle before
+  logic                         lookup_same;     // same leaf as the lookup before
+  logic [SLOTS-1:0]             allocated_last;
+
+  // DECISION
+  logic [SLOTS-1:0]             released;
+  logic [SLOTS-1:0]             drained;         // count is zero once this cycle's release is applied
+  logic [SLOTS-1:0]             match;
+  logic [SLOTS-1:0]             free_slot;
+  logic [SLOTS-1:0]             reusable;
+  logic [SLOTS-1:0]             spare_pick;      // per row, the slot a miss would take
+  logic [ROWS-1:0]              holder;
+  logic [ROWS-1:0]              spare;
+  logic [ROWS-1:0]              crowded;
+  logic                         hit;
+  logic                         copy;
+  logic                         allocate;
+  logic [ROWS-1:0]              candidates;
+  logic [ROWS-1:0]              row_pick;
+  logic [SLOTS-1:0]             chosen;
+  logic [SLOT_W-1:0]            chosen_slot;
+  logic                         found;
+  logic                         done;
+
+  // FETCH QUEUE AND L1 REQUEST
+  logic [SLOTS-1:0][SLOT_W-1:0] fetch_slot;
+  logic [SLOTS-1:0]             fetch_copy;
+  logic [FETCH_W-1:0]           fetch_tail;      // next to allocate
+  logic [FETCH_W-1:0]           fetch_send;      // next to request
+  logic [FETCH_W-1:0]           fetch_head;      // oldest requested, receiving beats
+  logic                         request_valid;
+  logic [LEAF_W-1:0]            request_leaf;
+  logic                         request_copy;
+  logic                         request_sent;
+  logic                         request_load;
+  logic [3:0]                   outstanding;     // requests sent whose eighth beat has not arrived
+
+  // BEATS
+  logic                         capture;
+  logic                         capture_stray;
+  logic [SLOT_W-1:0]            capture_slot;
+  logic [2:0]                   capture_beat;
+  logic                         response_done;
+  logic                         response_ready;
+  logic                         beat_valid;
+  logic                         beat_stray;
+  logic [SLOT_W-1:0]            beat_slot;
+  logic [2:0]                   beat_index;
+  logic [RECORD_W-1:0]          beat_data;
+  logic                         beat_taken;
+  logic                         beat_next_valid;
+  logic                         beat_next_stray;
+  logic [1:0]                   beat_next_row;
+
+  assign slot_resident = resident;
+  assign slot_leaf = tag;
+
+  // LOOKUP STAGE
+  // The tags are compared a cycle ahead. Only the slot that the lookup before allocated can have changed its tag
+  // since, and for that one the compare of the two leaves stands in.
+  assign lookup_ready = ~lookup_hold | done;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      lookup_hold <= 1'b0;
+    else if (lookup_ready)
+      lookup_hold <= lookup_valid;
+  end
+
+  // A lookup that waits keeps the corrected compare, since its tag was written while it waited.
+  always_ff @(posedge clk)
+    if (lookup_ready) begin
+      lookup_hold_leaf <= lookup_leaf;
+      lookup_hold_tag <= lookup_tag;
+      lookup_hold_entry <= lookup_entry;
+      lookup_same <= lookup_leaf == lookup_hold_leaf;
+      for (int s = 0; s < SLOTS; s++)
+        lookup_match[s] <= tag[s] == lookup_leaf;
+    end else begin
+      for (int s = 0; s < SLOTS; s++)
+        if (allocated_last[s])
+          lookup_match[s] <= lookup_same;
+    end
+
+  // DECISION
+  // Releases and the fill completion of this cycle are applied before the match, the allocation and the count
+  // increment, which all take effect at the same edge.
+  function automatic logic [ROWS-1:0] fewest_waiting(logic [ROWS-1:0] rows, logic [ROWS-1:0][8:0] counts);
+    logic [ROWS-1:0] pick;
+    for (int i = 0; i < ROWS; i++) begin
+      pick[i] = rows[i];
+      for (int j = 0; j < ROWS; j++)
+        if (j < i)
+          pick[i] = pick[i] & (~rows[j] | (counts[i] < counts[j]));
+        else if (j > i)
+          pick[i] = pick[i] & (~rows[j] | (counts[i] <= counts[j]));
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [SLOTS_PER_ROW-1:0] lowest(logic [SLOTS_PER_ROW-1:0] bits);
+    logic [SLOTS_PER_ROW-1:0] pick;
+    logic taken;
+    pick = '0;
+    taken = 1'b0;
+    for (int i = 0; i < SLOTS_PER_ROW; i++) begin
+      pick[i] = bits[i] & ~taken;
+      taken = taken | bits[i];
+    end
+    return pick;
+  endfunction
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      released[s] = release_valid[s / SLOTS_PER_ROW] && release_slot[s / SLOTS_PER_ROW] == 3'(s % SLOTS_PER_ROW);
+      drained[s] = released[s] ? count[s] == 9'd1 : count[s] == 9'd0;
+      match[s] = (allocated_last[s] ? lookup_same : lookup_match[s])
+                 & (filling[s] | resident[s]) & ~stale[s] & ~leaf_invalidate;
+      free_slot[s] = ~filling[s] & ~resident[s];
+      reusable[s] = resident[s] & drained[s];
+    end
+
+    for (int r = 0; r < ROWS; r++) begin
+      holder[r] = |match[r * SLOTS_PER_ROW +: SLOTS_PER_ROW];
+      spare[r] = |(free_slot[r * SLOTS_PER_ROW +: SLOTS_PER_ROW] | reusable[r * SLOTS_PER_ROW +: SLOTS_PER_ROW]);
+      crowded[r] = waiting[r] > 9'(COPY_THRESHOLD);
+      if (|free_slot[r * SLOTS_PER_ROW +: SLOTS_PER_ROW])
+        spare_pick[r * SLOTS_PER_ROW +: SLOTS_PER_ROW] = lowest(free_slot[r * SLOTS_PER_ROW +: SLOTS_PER_ROW]);
+      else
+        spare_pick[r * SLOTS_PER_ROW +: SLOTS_PER_ROW] = lowest(reusable[r * SLOTS_PER_ROW +: SLOTS_PER_ROW]);
+    end
+
+    hit = |holder;
+    copy = hit & (&(crowded | ~holder)) & (|(spare & ~holder));
+    allocate = ~hit | copy;
+    if (!hit)
+      candidates = spare;
+    else if (copy)
+      candidates = spare & ~holder;
+    else
+      candidates = holder;
+    found = |candidates;
+    row_pick = fewest_waiting(candidates, waiting);
+
+    for (int s = 0; s < SLOTS; s++)
+      chosen[s] = row_pick[s / SLOTS_PER_ROW] & (allocate ? spare_pick[s] : match[s]);
+
+    chosen_slot = '0;
+    for (int s = 0; s < SLOTS; s++)
+      if (chosen[s])
+        chosen_slot = chosen_slot | SLOT_W'(s);
+  end
+
+  assign link_valid = lookup_hold & found;
+  assign link_entry = lookup_hold_entry;
+  assign link_tag = lookup_hold_tag;
+  assign link_slot = chosen_slot;
+  assign done = link_valid & link_ready;
+
+  // SLOT UPDATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      filling <= '0;
+      resident <= '0;
+      stale <= '0;
+      count <= '0;
+      waiting <= '0;
+      allocated_last <= '0;
+    end else begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (done && chosen[s] && allocate) begin
+          filling[s] <= 1'b1;
+          resident[s] <= 1'b0;
+          stale[s] <= 1'b0;
+          count[s] <= 9'd1;
+        end else begin
+          count[s] <= count[s] - 9'(released[s]) + 9'(done & chosen[s]);
+          if (leaf_invalidate)
+            stale[s] <= 1'b1;
+          if (splice_valid && splice_slot == SLOT_W'(s)) begin
+            filling[s] <= 1'b0;
+            resident[s] <= 1'b1;
+          end else if (resident[s] && (stale[s] || leaf_invalidate) && drained[s] && !(done && chosen[s])) begin
+            resident[s] <= 1'b0;
+          end
+        end
+      end
+
+      for (int r = 0; r < ROWS; r++)
+        waiting[r] <= waiting[r] + 9'(done & row_pick[r]) - 9'(pop_valid && pop_row == 2'(r));
+
+      allocated_last <= (done && allocate) ? chosen : '0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (done && chosen[s] && allocate)
+        tag[s] <= lookup_hold_leaf;
+
+  // FETCH QUEUE
+  // Slots enter in allocation order, which is also the order of the L1 requests and of their responses.
+  always_ff @(posedge clk)
+    if (done && allocate) begin
+      fetch_slot[fetch_tail[SLOT_W-1:0]] <= chosen_slot;
+      fetch_copy[fetch_tail[SLOT_W-1:0]] <= copy;
+    end
+
+  // L1 REQUEST
+  assign l1_req_valid = port_open & request_valid;
+  assign l1_req_leaf = request_leaf;
+  assign request_sent = l1_req_valid & l1_req_ready;
+  assign request_load = (~request_valid | request_sent)
+                        & (fetch_send != fetch_tail)
+                        & (outstanding + 4'(request_valid) < 4'(L1_OUTSTANDING));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_tail <= '0;
+      fetch_send <= '0;
+      request_valid <= 1'b0;
+      outstanding <= '0;
+    end else begin
+      if (done && allocate)
+        fetch_tail <= fetch_tail + 1'b1;
+      if (request_load)
+        fetch_send <= fetch_send + 1'b1;
+      if (~request_valid | request_sent)
+        request_valid <= request_load;
+      outstanding <= outstanding + 4'(request_sent) - 4'(response_done);
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (request_load) begin
+      request_leaf <= tag[fetch_slot[fetch_send[SLOT_W-1:0]]];
+      request_copy <= fetch_copy[fetch_send[SLOT_W-1:0]];
+    end
+
+  // BEAT CAPTURE
+  // A beat with no request outstanding is taken and dropped. The register ahead of the leaf buffers holds one beat;
+  // the ready for the next cycle is high only if that beat will be written then, which the dispatch schedule of
+  // the beat's row tells a cycle ahead.
+  assign l1_rsp_ready = port_open & response_ready;
+  assign capture = l1_rsp_valid & l1_rsp_ready;
+  assign capture_stray = outstanding == '0;
+  assign capture_slot = fetch_slot[fetch_head[SLOT_W-1:0]];
+  assign response_done = capture & ~capture_stray & (capture_beat == 3'd7);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_head <= '0;
+      capture_beat <= '0;
+    end else begin
+      if (capture && !capture_stray)
+        capture_beat <= capture_beat + 3'd1;
+      if (response_done)
+        fetch_head <= fetch_head + 1'b1;
+    end
+  end
+
+  // FILL WRITE
+  assign beat_taken = beat_valid & (beat_stray | ~leaf_read_now[beat_slot[SLOT_W-1 -: 2]]);
+  assign beat_next_valid = capture | (beat_valid & ~beat_taken);
+  assign beat_next_stray = capture ? capture_stray : beat_stray;
+  assign beat_next_row = capture ? capture_slot[SLOT_W-1 -: 2] : beat_slot[SLOT_W-1 -: 2];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+      response_ready <= 1'b0;
+      splice_valid <= 1'b0;
+    end else begin
+      beat_valid <= beat_next_valid;
+      response_ready <= ~beat_next_valid | beat_next_stray | ~leaf_read_next[beat_next_row];
+      splice_valid <= beat_taken & ~beat_stray & (beat_index == 3'd7);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      beat_stray <= capture_stray;
+      beat_slot <= capture_slot;
+      beat_index <= capture_beat;
+      beat_data <= l1_rsp_data[RECORD_W-1:0];
+    end
+    splice_slot <= beat_slot;
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_fill
+    assign fill_write[r] = beat_valid & ~beat_stray & (beat_slot[SLOT_W-1 -: 2] == 2'(r)) & ~leaf_read_now[r];
+  end
+
+  assign fill_address = {beat_slot[2:0], beat_index};
+  assign fill_data = {{(PRIM_W - RECORD_W){1'b0}}, beat_data};
+
+  // EVENTS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      leaf_fetched <= 1'b0;
+      copy_fetched <= 1'b0;
+      stray_beat <= 1'b0;
+      fetch_idle <= 1'b1;
+    end else begin
+      leaf_fetched <= request_sent;
+      copy_fetched <= request_sent & request_copy;
+      stray_beat <= capture & capture_stray;
+      fetch_idle <= (fetch_tail == fetch_head) & ~beat_valid & ~splice_valid;
+    end
+  end
+
+`ifndef SYNTHESIS
+  // CHECKS
+  function automatic logic leaf_held_twice();
+    logic twice;
+    twice = 1'b0;
+    for (int r = 0; r < ROWS; r++)
+      for (int i = 0; i < SLOTS_PER_ROW; i++)
+        for (int j = i + 1; j < SLOTS_PER_ROW; j++) begin
+          automatic int a = r * SLOTS_PER_ROW + i;
+          automatic int b = r * SLOTS_PER_ROW + j;
+          if ((filling[a] || resident[a]) && !stale[a] && (filling[b] || resident[b]) && !stale[b]
+              && tag[a] == tag[b])
+            twice = 1'b1;
+        end
+    return twice;
+  endfunction
+
+  one_slot_per_leaf_in_row: assert property (@(posedge clk) disable iff (reset !== 1'b0) !leaf_held_twice());
+  filling_or_resident: assert property (@(posedge clk) disable iff (reset !== 1'b0) (filling & resident) == '0);
+  one_beat_held: assert property (@(posedge clk) disable iff (reset !== 1'b0) capture |-> !(beat_valid && !beat_taken));
+  no_release_of_empty_slot: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                                             (released & ~(filling | resident)) == '0);
+  logic [SLOTS-1:0] count_empty;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_count_empty
+    assign count_empty[s] = count[s] == '0;
+  end
+
+  no_count_below_zero: assert property (@(posedge clk) disable iff (reset !== 1'b0) (released & count_empty) == '0);
+  one_slot_chosen: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(chosen));
+  outstanding_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) outstanding <= 4'(L1_OUTSTANDING));
+`endif
+
+endmodule

@@ -1,0 +1,31 @@
+// 256x32 single-port SRAM with its read data registered beside the macro.
+module ram_256x32 (
+  input  logic           clk,
+  input  logic           enable,
+  input  logic           write,
+  input  logic [7:0]     address,
+  input  logic [31:0]    write_data,
+  output logic [31:0]    read_data
+);
+
+  logic [31:0]    macro_data;
+  logic           read_done;
+
+  fakeram7_256x32 u_macro (
+    .rd_out (macro_data),
+    .addr_in(address),
+    .we_in  (write),
+    .wd_in  (write_data),
+    .clk    (clk),
+    .ce_in  (enable)
+  );
+
+  // The macro's typical-only views give about 240 ps from clock to data, so nothing but this register reads it.
+  always_ff @(posedge clk)
+    read_done <= enable & ~write;
+
+  always_ff @(posedge clk)
+    if (read_done)
+      read_data <= macro_data;
+
+endmodule

@@ -1,0 +1,191 @@
+// Linked lists of waiting rays: one per leaf slot while it fills, and one ready queue per row.
+module ray_lists
+  import isect_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+
+  // LINK
+  input  logic                          link_valid,
+  output logic                          link_ready,
+  input  logic [ENTRY_W-1:0]            link_entry,
+  input  logic [TAG_W-1:0]              link_tag,
+  input  logic [SLOT_W-1:0]             link_slot,
+
+  // SLOTS
+  input  logic [SLOTS-1:0]              slot_resident,
+  input  logic                          splice_valid,
+  input  logic [SLOT_W-1:0]             splice_slot,
+
+  // RAY STORE LABEL
+  input  logic                          store_read_now,
+  output logic                          label_write,
+  output logic [ENTRY_W-1:0]            label_entry,
+  output logic [31:0]                   label_data,
+
+  // READY QUEUES
+  input  logic                          pop_valid,
+  input  logic [1:0]                    pop_row,
+  output logic [ROWS-1:0]               row_ready,
+  output logic [ROWS-1:0][ENTRY_W-1:0]  row_head
+);
+
+  // One table of next pointers serves every list, since a ray is on at most one list. Every cycle writes it at
+  // most once, because a link waits in the cycle of a splice, and reads it at most once, for the head after a pop.
+  logic [RAY_ENTRIES-1:0][ENTRY_W-1:0] next_entry;
+
+  logic [SLOTS-1:0][ENTRY_W-1:0]       slot_head;
+  logic [SLOTS-1:0][ENTRY_W-1:0]       slot_tail;
+  logic [SLOTS-1:0]                    slot_listed;
+
+  logic [ROWS-1:0][ENTRY_W-1:0]        row_tail;
+  logic [ROWS-1:0]                     row_listed;
+  logic                                pending;         // a row's head waits for the next-pointer read
+  logic [1:0]                          pending_row;
+  logic [ENTRY_W-1:0]                  pending_entry;
+
+  // LINK STAGE
+  logic                                held;
+  logic [ENTRY_W-1:0]                  held_entry;
+  logic [TAG_W-1:0]                    held_tag;
+  logic [SLOT_W-1:0]                   held_slot;
+  logic                                go;
+  logic                                to_row;
+  logic                                to_slot;
+
+  // APPEND
+  logic                                append;
+  logic [1:0]                          append_row;
+  logic [ENTRY_W-1:0]                  append_head;
+  logic [ENTRY_W-1:0]                  append_tail;
+  logic                                pop_single;
+  logic [ROWS-1:0]                     empty_after_pop;
+
+  logic                                next_write;
+  logic [ENTRY_W-1:0]                  next_write_entry;
+  logic [ENTRY_W-1:0]                  next_write_value;
+
+  // LINK STAGE
+  // The label goes to the store in a cycle without a dispatch read, and in that cycle the ray joins a list, so it
+  // is never visible to dispatch before it is written.
+  assign go = held & ~store_read_now & ~splice_valid;
+  assign link_ready = ~held | go;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      held <= 1'b0;
+    else if (link_ready)
+      held <= link_valid;
+  end
+
+  always_ff @(posedge clk)
+    if (link_ready) begin
+      held_entry <= link_entry;
+      held_tag <= link_tag;
+      held_slot <= link_slot;
+    end
+
+  assign label_write = go;
+  assign label_entry = held_entry;
+  assign label_data = {{(32 - TAG_W - SLOT_W){1'b0}}, held_slot, held_tag};
+
+  assign to_row = go & slot_resident[held_slot];
+  assign to_slot = go & ~slot_resident[held_slot];
+
+  // APPEND TO A READY QUEUE
+  // A splice moves a whole slot list; a link to a resident slot adds one ray.
+  always_comb begin
+    append = to_row | (splice_valid & slot_listed[splice_slot]);
+    if (splice_valid) begin
+      append_row = splice_slot[SLOT_W-1 -: 2];
+      append_head = slot_head[splice_slot];
+      append_tail = slot_tail[splice_slot];
+    end else begin
+      append_row = held_slot[SLOT_W-1 -: 2];
+      append_head = held_entry;
+      append_tail = held_entry;
+    end
+  end
+
+  assign pop_single = row_head[pop_row] == row_tail[pop_row];
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_empty
+    assign empty_after_pop[r] = ~row_listed[r] | (pop_valid & (pop_row == 2'(r)) & pop_single);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      row_listed <= '0;
+      pending <= 1'b0;
+    end else begin
+      for (int r = 0; r < ROWS; r++)
+        if (append && append_row == 2'(r))
+          row_listed[r] <= 1'b1;
+        else if (pop_valid && pop_row == 2'(r) && pop_single)
+          row_listed[r] <= 1'b0;
+      pending <= pop_valid & ~pop_single;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < ROWS; r++) begin
+      if (append && append_row == 2'(r)) begin
+        if (empty_after_pop[r])
+          row_head[r] <= append_head;
+        row_tail[r] <= append_tail;
+      end
+      if (pending && pending_row == 2'(r))
+        row_head[r] <= next_entry[pending_entry];
+    end
+    pending_row <= pop_row;
+    pending_entry <= row_head[pop_row];
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_ready
+    assign row_ready[r] = row_listed[r] & ~(pending & (pending_row == 2'(r)));
+  end
+
+  // SLOT LISTS
+  always_ff @(posedge clk) begin
+    if (reset)
+      slot_listed <= '0;
+    else
+      for (int s = 0; s < SLOTS; s++)
+        if (to_slot && held_slot == SLOT_W'(s))
+          slot_listed[s] <= 1'b1;
+        else if (splice_valid && splice_slot == SLOT_W'(s))
+          slot_listed[s] <= 1'b0;
+  end
+
+  always_ff @(posedge clk)
+    for (int s = 0; s < SLOTS; s++)
+      if (to_slot && held_slot == SLOT_W'(s)) begin
+        if (!slot_listed[s])
+          slot_head[s] <= held_entry;
+        slot_tail[s] <= held_entry;
+      end
+
+  // NEXT POINTERS
+  always_comb begin
+    next_write = 1'b0;
+    next_write_entry = slot_tail[held_slot];
+    next_write_value = held_entry;
+    if (to_slot) begin
+      next_write = slot_listed[held_slot];
+    end else if (append) begin
+      next_write = ~empty_after_pop[append_row];
+      next_write_entry = row_tail[append_row];
+      next_write_value = append_head;
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < RAY_ENTRIES; e++)
+      if (next_write && next_write_entry == ENTRY_W'(e))
+        next_entry[e] <= next_write_value;
+
+`ifndef SYNTHESIS
+  no_pop_of_empty_row: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop_valid |-> row_ready[pop_row]);
+`endif
+
+endmodule
