@@ -1,0 +1,2 @@
+set ::env(REPORT_STAGE) 3_place
+source $::env(FLOW_COMMON)/report_stage.tcl
