@@ -1,0 +1,159 @@
+Array testbench
+---------------
+
+The array testbench ``isect_array_tb`` holds one ``isect_array`` as ``dut`` and plays every partner of it:
+traversal, which sends rays and takes hits, the L1, which answers leaf fetches from the leaf memory of a case set,
+and the cluster's AXI4-Lite master. It is written from the interface document and this plan, and it takes every
+expected hit from the model's array cases (``tests/cases/array_*.hex``).
+
+Partners and timing
+~~~~~~~~~~~~~~~~~~~
+
+The bench makes ``clk`` from ``+period_ns`` and its own 600 MHz cluster clock, which rises with every second core
+edge. It drives ``clk_div_phase`` high in the core cycle before each rising edge of the cluster clock, so the
+design's ``clk_axi`` rises with it, and the AXI4-Lite master runs on the cluster clock, never on a clock of the
+design. Every input changes a quarter core period after an edge, and every output is sampled at the falling core
+edge before the edge that takes it, so no sample races the divided clock inside the design. Both resets are driven
+synchronously, ``rst_n`` in core cycles and ``aresetn`` in cluster cycles, and each partner is reset with its domain:
+at the first edge that samples ``rst_n`` low, traversal drops its queue and the request it offers, the L1 drops its
+open fetches and the beat it offers, and the rays in flight are forgotten. The AXI4-Lite master drops its access at
+the first edge that samples ``aresetn`` low.
+
+- Traversal sends the rays that a run queues, each no earlier than a chosen edge. It gives every request a tag that
+  no ray in flight holds, taken in turn from 0 to 255, so a tag comes back into use as late as possible after a
+  reset. ``hit_ready`` is high, random at a set percentage, or low until a chosen edge.
+- The L1 holds the leaf memory as a map from leaf pointer to the eight records of a case leaf. It takes fetches
+  (``l1_req_ready`` high, random, or low until a chosen edge), notes the contents at the time of each fetch, and
+  answers fetches in order with eight beats in record order, after a set latency with an optional spread, with
+  random gaps between beats. It can hold the last beat of a fetch to a chosen edge, hold every answer, assert
+  ``rst_n`` at the first edge of a chosen beat, and send stray beats when no fetch is open. Changing the map stands
+  for new contents of a leaf in memory.
+- The AXI4-Lite master writes with the address before, with or after the data, and takes responses at once or a set
+  number of cycles late.
+
+A case ray is sent with its tag, and where a run moves a ray to another leaf pointer, the pointer is replaced in the
+request and in the ``prim_id`` of the expected hit word. The result depends only on the ray and the records, so a
+pointer whose contents change over a run still has a known answer for each ray aimed at the records it holds.
+
+Checks
+~~~~~~
+
+Hits and fetches:
+
+- Every request taken gives exactly one hit word, matched by tag and equal in all 96 bits to the case's expected
+  word. A hit whose tag no ray in flight holds fails, so a ray accepted before a core reset must never return.
+- Each run ends by waiting for every ray, then 64 more cycles in which no hit may come.
+- A fetch must name a leaf that a ray taken since the last core reset named, and one that the case set lists.
+  No more than ``L1_OUTSTANDING`` fetches are open at once. A beat offered waits no more than eight cycles for
+  ``l1_rsp_ready``, the reads of one pair's primitives.
+
+Every port, in every cycle from the first edge that samples its domain's reset low:
+
+- a valid, once high, stays high with its data unchanged until the transfer, unless the domain is reset;
+- at every edge that samples the domain's reset low, and at the edge that releases it, the design's side of each
+  handshake (``req_ready``, ``hit_valid``, ``l1_req_valid``, ``l1_rsp_ready`` and every AXI4-Lite valid and ready)
+  is low, so no transfer completes;
+- a valid or ready is never unknown, and data is never unknown while its valid is high (four-state simulation);
+- ``req_ready`` and ``l1_rsp_ready`` are high with a request or beat offered no later than the ninth edge after the
+  release of ``rst_n``;
+- ``req_ready`` is low from two edges after the response to a write that clears ``CTRL.ENABLE``;
+- ``axi_bresp`` and ``axi_rresp`` are OKAY in every cycle;
+- a write's address and data are taken at the same edge, no write is taken before the last one is answered and no
+  read before the last one's data, and no response comes without its access.
+
+Registers: reads are compared with the register map, and at the end of each run, with the array idle, ``RAYS_IN``,
+``HITS_OUT`` and ``LEAF_FETCHES`` must equal the transfers the bench counted since the last core reset, the four
+``ROWn_PAIRS`` must add up to ``RAYS_IN``, ``COPY_FETCHES`` must not exceed ``LEAF_FETCHES``, and ``STATUS`` must show
+``IDLE`` and the stray-beat flag the bench expects.
+
+Runs
+~~~~
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a watchdog of its own. The runs take ``+seed`` for the
+random choices, and ``+verbose`` lists every transfer.
+
+======================  ==============================================  ====================================  ========
+Plusargs                Drives                                          Checks beyond the above               Findings
+======================  ==============================================  ====================================  ========
+``+test=workload``      the sustained set (spheres, 8 leaves) at full   ``FIGURE lanes`` from the ``LANES``   R1, R4
+                        rate with ``hit_ready`` high and the store      register, equal to the package's;
+                        kept full; after 600 cycles the ``ROWn_PAIRS``  ``FIGURE row_pair_interval`` of the
+                        counters are read at the start and the end of   worst row, at most ``INTERVAL``
+                        a window of 2,400 cycles
+``+test=latency``       one ray at a time on resident leaves of each    ``FIGURE hit_latency_cycles``, the    R5
+                        kind mix of the alternating set (spheres,       longest request-to-hit time, at most
+                        disks, the two in turn, in pairs), three        120; no second fetch
+                        rounds
+``+test=leaf_races``    two back-to-back rays on a missing leaf; a      one fetch per leaf in each case; a    R2
+                        second ray on a resident leaf from 12 cycles    miss waits while no slot can be had
+                        before to 2 after the first one's hit; misses
+                        on 12 other leaves with back-pressure; a
+                        second ray on a filling leaf from 6 cycles
+                        before to 8 after its last beat; every slot
+                        held by waiting rays behind full hit queues
+                        while misses on 40 leaves arrive
+``+test=columns``       the columns set back to back: the nearest hit   every tag and ``prim_id``             R3
+                        in columns 0 to 3 in turn, then 3 to 0
+``+test=intake``        four misses while the L1 holds its answers,     the four misses go one to each row;   R7
+                        then 16 bursts at full rate on three rows with  cycles in which a request is offered
+                        one ray on the idle row's leaf amid them; then  and ``req_ready`` is low are counted
+                        400 random rays over 40 leaves with
+                        back-pressure, fetch spread and gaps
+``+test=single_leaf``   one ray, then the single-leaf set at full       every row takes pairs, more than      R8
+                        rate, the rows read over 1,200 cycles, then     three rows' worth in ``FIGURE
+                        three rays one at a time                        single_leaf_pairs_per_cycle``; every
+                                                                        fetch after the first counted in
+                                                                        ``COPY_FETCHES``; the single rays
+                                                                        all go to row 0
+``+test=invalidate``    rays linked to a resident slot and held by      rays linked before finish with the    --
+                        full hit queues; rays linked to a fill in       old records, rays after the response
+                        flight; an idle invalidate; the leaf's records  fetch anew and see the new ones
+                        change before each ``CTRL.INVALIDATE``
+``+test=registers``     every register and unmapped address, byte       read values; requests held while      --
+                        offsets, writes to read-only registers,         ``ENABLE`` is 0; ``IDLE`` low with a
+                        ``wstrb``, address before and after data, late  fetch open; the stray flag sticky
+                        responses, a write and a read of ``CTRL``       and cleared only by a 1 in byte 0
+                        together, stray beats and their clear, a stray
+                        beat from 6 cycles before a clear to 6 after
+``+test=core_reset``    ``rst_n`` alone in mid-traffic and in           each leaf fetched anew; the stray     R6
+                        mid-fill, with rays offered in the first cycle  flag set, then cleared by the reset;
+                        after; a stray beat in the first cycle after;   the write answered within four
+                        a ``CTRL.INVALIDATE`` write and reads during a  ``clk_axi`` cycles
+                        long core reset
+``+test=axi_reset``     ``aresetn`` alone in mid-traffic with           traffic goes on, ``CTRL`` back to 1;  R9
+                        ``ENABLE`` at 0, a read and a write in the      no access ends at or after the reset
+                        first cycle after it; ``aresetn`` in each       edge; counters kept through
+                        cycle of a write address, write response and    ``aresetn``
+                        read data transfer; both resets in mid-traffic
+``+test=reset_edges``   ``rst_n`` at the edge of a request, in each     no transfer at or after the reset     R9
+                        cycle a request waits with ``ENABLE`` at 0, in  edge, no lost ray returns
+                        each of four cycles of a waiting hit and of a
+                        waiting fetch, and at the first edge of each
+                        beat of a fill
+``+test=reset_min``     both resets at their minimum lengths from a     registers at their reset values; the  R6, R9
+                        random start (``+verilator+rand+reset+2``),     leaf fetched anew after every core
+                        rays in the first cycle after; then each        reset and kept through ``aresetn``
+                        transfer between the domains (a ``CTRL``        alone; a write kept through
+                        write, an invalidate, a ``STATUS`` clear, a     ``rst_n``
+                        counter read) with ``rst_n``, ``aresetn`` or
+                        both at their minimum lengths in each cycle
+                        from its AXI4-Lite edge
+======================  ==============================================  ====================================  ========
+
+The review's findings R10 and R11 concern the layout and are covered by the project's own checks, not by this
+bench.
+
+What the bench leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Data outputs while their valid is low are not checked, since the interface does not define them. Nor is
+  ``scan_out``: the RTL ties it low, but in the stitched netlist it carries the chains.
+- The bench cannot see slot counts or rows. Finding R2's count race is checked through its outcome: no second
+  fetch, every hit right, and slots taken again by later misses. The row of a ray shows only in the
+  ``ROWn_PAIRS`` counters.
+- ``COPY_FETCHES`` is checked only against ``LEAF_FETCHES``, because a copy fetched while the first fetch of that
+  leaf is still filling may or may not count.
+- The interface gives the conditions in which ``req_ready`` is low but does not require it high otherwise, so the
+  intake run counts the cycles in which a request waits instead of failing on them.
+- A write and a read of one register count as one cycle only when both are taken at the same edge; the run notes
+  it when the slave takes them at different edges.
