@@ -1,0 +1,47 @@
+# CLOCKS
+set core_period 833
+create_clock -name clk_core -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# The flow sources this file again once the clock tree is built, so the clock is then propagated.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan is off in function: every scan flop takes D and the clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# LOADS AND DRIVERS
+set_load 4 [all_outputs]
+
+# Timing views are written with timing_view set, since a view would count the clock port's driver into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk_core]
+set port_budget [expr {0.40 * $core_period}]
+
+# Stream from the west, hit chain from the east, reset
+set inputs [get_ports {stream_in_valid stream_in_first stream_in_data chain_in_valid chain_in_data rst_n}]
+set_input_delay {*}$core -max $port_budget $inputs
+set_input_delay {*}$core -min 0 $inputs
+
+# Stream to the east, hit chain to the west
+set outputs [get_ports {stream_out_valid stream_out_first stream_out_data chain_out_valid chain_out_data}]
+set_output_delay {*}$core -max $port_budget $outputs
+set_output_delay {*}$core -min 0 $outputs
+
+# Scan chains
+set_input_delay {*}$core -max $port_budget [get_ports scan_in]
+set_input_delay {*}$core -min 0 [get_ports scan_in]
+set_output_delay {*}$core -max $port_budget [get_ports scan_out]
+set_output_delay {*}$core -min 0 [get_ports scan_out]

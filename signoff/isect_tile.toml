@@ -1,0 +1,38 @@
+include = "signoff/isect_tile.limits.toml"
+design = "designs/isect_tile.json"
+
+[files]
+synth = "build/isect_tile/synth/synth.v"
+def = "build/isect_tile/isect_tile.final.def"
+gds = "build/isect_tile/isect_tile.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/isect_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/isect_tile.shift.sdc"]
+
+# PORTS
+# Every tile port meets a neighbor tile or the control column, on the core clock in function.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after a first placement"
+
+# POWER
+# The spheres run streams pairs at the full rate in every column, so it gives the sustained activity.
+[power]
+workload = "test=spheres,seed=5"
