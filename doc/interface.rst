@@ -102,7 +102,7 @@ Bits        Field     Meaning
 95:75       --        0
 ==========  ========  ========================================================
 
-A miss returns t = +infinity, index 0 and status 0. A ray hits the primitive with the smallest counting t; of two
+A miss returns t = +infinity, status 0, and the request's leaf pointer with index 0 in ``prim_id``. A ray hits the primitive with the smallest counting t; of two
 with equal t the lower index wins. With ``hit_ready`` held high and the leaf resident, the time from the request's
 transfer to its hit's transfer is at most 120 cycles when no other ray competes for the row.
 

@@ -23,7 +23,8 @@ Every operation is IEEE 754 binary32 with round to nearest even, and nothing is 
   operand gives the canonical NaN 7fc00000. A finite non-zero number divided by zero is an infinity with the
   exclusive-or of the signs.
 - Divide and square root are correctly rounded.
-- Comparisons are IEEE ordered comparisons: -0 equals +0, and any comparison with a NaN is false.
+- Comparisons are IEEE ordered comparisons on the flushed operands: -0 equals +0, a subnormal compares as a zero of
+  its sign, and any comparison with a NaN is false.
 
 Negation, written neg(x), flips the sign bit and is exact. Sums are taken left to right, x then y then z, with the
 parentheses shown. The dispatcher computes the ray constant once per pair:
@@ -65,3 +66,95 @@ reaches t or the tests above, whose comparisons are then false, so the primitive
 never hit. A tile's own result is the nearer hit of its two primitives (a hit beats a miss, and the lower index wins
 a tie); the hit chain keeps the nearer of a tile's own result and the east one, the tile's own on a tie, since its
 indexes are lower.
+
+Throughput and sizing
+---------------------
+
+A pair costs a tile 24 multiplies, up to 26 additions and up to eight divides or square roots (two spheres). With
+``LANES`` multipliers and ``ADDERS`` adders a tile can start a pair every max(9, ceil(24 / LANES)) cycles, and the
+adders are sized on their own as ceil(26 / interval): two at one lane, three at two or three lanes. The nine-beat
+stream binds at three lanes.
+
+======  =========  ======  =====================  =================================
+LANES   Interval   Adders  Add slots per pair     Rows x pairs per 1,000 cycles
+======  =========  ======  =====================  =================================
+1       24         2       48                     4 x 41.7
+2       12         3       36                     4 x 83.3
+3       9          3       27                     4 x 111.1
+======  =========  ======  =====================  =================================
+
+The ray constant a = d·d needs three multiplies per pair. Four rows at a nine-cycle interval need 12 multiplies in
+nine cycles, so the dispatcher has a ray-setup pipeline of three multipliers and two adders that takes one ray a
+cycle, shared by the four rows.
+
+The planned size is 16 tiles of about 18,000 cells and a control column of about 42,000, 330,000 placed cells in
+all. ``LANES`` is the sizing parameter: the first synthesis at two lanes counts the cells, and ``LANES`` is then set
+within 1 to 3 to come nearest to that plan. The count and the choice are recorded with the runs.
+
+.. include:: schedule.rst
+
+.. include:: control.rst
+
+.. include:: registers.rst
+
+Clocking
+--------
+
+``clk`` enters at the northeast corner of the array, where the cluster's clock spine lands. The top-level tree runs
+in the channels only: a trunk from the corner to the center of the tile array, an H-tree through the channels to
+each tile's clock pin in the middle of its north edge, and a matched branch west to the control column. The tile's
+own tree is the same in all sixteen copies, so the top balances the tile pins and not the tile's registers.
+
+``clk_div`` stands beside ``cfg_regs`` at the north end of the column on a tap of its own, taken early by the delay of
+the divider register, the test mux and the AXI4-Lite tree (about 120 to 175 ps at SS), so that the AXI4-Lite
+registers are clocked within the block's skew of the core registers.
+
+=====================================  ==========
+Target                                 Limit
+=====================================  ==========
+Insertion delay, core registers and    650 ps
+SRAM clock pins
+Insertion delay, clk_axi registers     765 ps
+Skew inside a tile                     60 ps
+Skew over the block                    120 ps
+=====================================  ==========
+
+In scan shift (``test_mode`` = 1) the clock is ``clk_shift`` at 100 MHz on the same port, and the AXI4-Lite domain
+is muxed onto it. Scan chains stay within a partition and hold at most 500 flops each: about 14 to 16 in a tile and
+30 or so in the control column, each with its own top-level port.
+
+Floorplan
+---------
+
+Tile. The tile is square and sized at 70% utilization (cell area over core area). The stream input and the chain
+output stand on the west edge, the stream output and the chain input on the east edge, each east pin at the height
+and on the layer of its west partner (M4 and M6), so that a row of tiles abuts across its channels with straight
+wires. Clock, reset and scan pins stand on the north edge. The tile routes on M1 to M6, and its supply pins are its
+M6 straps.
+
+Array. Sixteen tiles stand in four rows of four, all R0, with channels of at most 10 um between them, so that every
+tile-to-tile net is at most its channel plus 2 um. No top-level signal routes over a tile; clock, reset and scan run
+in the horizontal channels. The channels and the margins round the array are placement blockages open only to clock,
+repeater and tie cells. The control column, about 80 um wide, stands at the west: the ray-store macros along the west
+edge beside the request pins, with their pins facing east; each row's leaf buffer beside that row with its pins
+facing the row's first tile and its dispatcher between them; ``cfg_regs`` and the AXI4-Lite ports at the north end.
+The top routes on M1 to M7; M8 and M9 carry power only and are fed at points on the M9 straps that stand for the
+cluster's grid.
+
+The top's utilization is the standard-cell area in the control column over the column's placeable area (the column
+less its SRAMs and their halos), 62%; the cells in channels are reported beside it. The die outlines of both levels
+are derived from these utilizations at RTL freeze.
+
+Power and drop
+--------------
+
+Static IR drop is limited to 3% per rail, shared out between the levels: 1% inside a tile and 2% at the top, since
+the drops add. The SRAMs count 4 mW for each ``fakeram7_64x256`` and 5 mW for each of the others. In the top's
+analysis every tile instance carries its own power from the sustained workload, so the top's grid carries the
+tiles' current as well as the column's; a tile with no power figure fails the analysis.
+
+Vt and hold
+-----------
+
+Cells are LVT by default and SLVT on at most 28% of the cells; RVT is free. Hold buffers stay under 7% of the cell
+area, at each level and over the whole block.

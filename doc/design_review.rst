@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
+cases through it. A second reading of the plan added cases C1 to C4. Every finding below changed the plan or the
+specification; none eases a requirement. The last column names the test or run that shows each one, and the status
+of that test stands in the README's table of results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two spheres need 26 additions a pair. One adder per lane gives 24 slots in 12 cycles at two lanes, so the row
+       could not start a pair every 12 cycles.
+     - high
+     - Adders are sized on their own (two at one lane, three at two or three), and compares have comparators of their
+       own.
+     - Array bench run ``workload`` (all-sphere leaves, ``FIGURE row_pair_interval``); tile bench all-sphere run.
+   * - R2
+     - Two back-to-back requests for one missing leaf take two slots of one row; a request that matches a slot as its
+       count falls to zero is linked to a slot that is then refilled; a request that sees a slot filling as its last
+       beat lands is never released.
+     - high
+     - Match, allocation and count increment in one cycle in ``leaf_dir``, with that cycle's releases and fill
+       completions applied first; the slot index travels with the ray and the pair.
+     - Array bench run ``leafdir`` (the three cases); assertion in ``leaf_dir`` that no row holds one leaf in two
+       live slots.
+   * - R3
+     - With primitives sent in column order, column 0 holds its result 12 cycles for the east one, and at a nine-cycle
+       interval the next pair overwrites it.
+     - high
+     - Primitives go in reverse column order (6 and 7 first), so each tile's own and east results meet in one cycle.
+       Column 3's east input is a constant miss.
+     - Tile bench back-to-back run with the nearest hit in each column in turn; array bench run ``columns``.
+   * - R4
+     - One shared multiplier for a = d·d gives 9 multiplies in 9 cycles against 12 needed by four rows.
+     - high
+     - A ray-setup pipeline of three multipliers and two adders takes one ray a cycle.
+     - Array bench run ``workload`` with all four rows ready at once.
+   * - R5
+     - A sphere and a disk need their multiplies at different times around the first divide, and consecutive pairs
+       mix kinds, so one modulo schedule stretches the sphere and eats the latency margin.
+     - medium
+     - One reservation table for any sequence of kinds, derived in the plan's tile schedule, with the latency budget
+       taken from it.
+     - Tile bench alternating-kind run at the minimum interval; array bench run ``latency`` (``FIGURE
+       hit_latency_cycles`` against 120).
+   * - R6
+     - A core reset during a fill leaves the L1 holding beats that the next fill takes as its own.
+     - high
+     - ``rst_n`` resets traversal and the L1 with the array, and they drop their transfers. A beat with no request
+       outstanding is taken, dropped and flagged in ``STATUS.STRAY_BEAT``.
+     - Array bench run ``core_reset`` (mid-fill and mid-traffic, then a stray beat and a STATUS read).
+   * - R7
+     - Dispatch reads win over intake writes on the ray store, so a ray on an idle row can be read before its write
+       lands and an old ray is streamed.
+     - high
+     - A ray becomes visible to dispatch only once its write has completed.
+     - Array bench run ``intake``; assertion in the control column that no entry is read before it is written.
+   * - R8
+     - A batch of rays on one leaf runs on the single row that holds it, one pair in 12 cycles instead of four.
+     - medium
+     - A leaf may be resident in several rows; the ray goes to the holding row with the fewest rays waiting, and a row
+       with a slot to spare fetches a copy past a threshold.
+     - Array bench run ``single_leaf`` (pairs per cycle over the four rows).
+   * - R9
+     - With reset synchronizers, readies and valids stay high for cycles after a reset asserts, so a transfer is
+       accepted and lost.
+     - medium
+     - Synchronous resets; each port's ready and valid use the reset input directly.
+     - Array bench run ``reset_sweep`` (a reset in every cycle of each kind of transfer, with protocol assertions).
+   * - R10
+     - Counting channels as placeable area, no outline meets the top's 62%, and the placer spreads logic into the
+       channels.
+     - medium
+     - The top's utilization is taken over the control column's placeable area; channels and margins are blockages
+       open to clock, repeater and tie cells only.
+     - Floorplan check at placement in CI.
+   * - R11
+     - ``clk_div`` on a branch matched to the core sinks puts the AXI4-Lite registers 120 to 175 ps behind the core
+       registers.
+     - medium
+     - ``clk_div`` takes an early tap of its own.
+     - Insertion and skew script at every corner; flat hold on core to AXI4-Lite paths at FF (not built yet).
+   * - C1
+     - "Invalidate all leaves" during a fill: a slot left filling becomes resident with old data, and a slot made
+       stale loses track of the beats still due.
+     - high
+     - Stale is a flag beside the slot's state. A stale filling slot completes its fill, serves the rays already
+       linked, matches no new ray, and is freed at count zero.
+     - Array bench run ``leafdir`` (invalidate with rays waiting and with a fill in flight).
+   * - C2
+     - The meaning of ``clk_div_phase`` was open; read as the cluster clock's level, it puts ``clk_axi`` in
+       antiphase with the master's clock.
+     - high
+     - The interface document fixes it: 1 in the core cycle before each rising edge of the cluster's 600 MHz clock.
+     - Array bench AXI4-Lite master on its own cluster clock, in every run that touches AXI4-Lite.
+   * - C3
+     - A request accepted in the first cycle after the core reset ends reaches units still held by the reset
+       pipeline and is lost.
+     - high
+     - Every port stays closed from the reset's assertion until the last stage of the reset pipeline has released.
+     - Array bench runs ``core_reset`` and ``reset_sweep`` (an access in the first cycle after each reset).
+   * - C4
+     - The top's drop analysis loads its grid with the SRAMs alone, while the tiles draw most of the current through
+       it.
+     - high
+     - The plan requires every tile instance to carry its own power from the sustained workload in the top's
+       analysis.
+     - Top-level IR-drop run (not built yet).
