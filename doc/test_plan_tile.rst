@@ -61,23 +61,23 @@ the case file.
 =============================  ======================================================  =========================  =====
 Plusargs                       Drives                                                  Checks beyond the above    Finds
 =============================  ======================================================  =========================  =====
-``+test=random +seed=1``       1,500 pairs from every set, 80% moved to a random       forwarding of the ignored  --
+``+test=random +seed=1``       1,500 pairs from every set, 80% moved to a random       forwarding of the ignored
                                column with a random east word, blocks of 1 to 20       record bits
                                pairs per column, mostly at ``INTERVAL``, some gaps up
-                               to 2 x ``TILE_LATENCY``; random ``chain_in_valid``
-                               outside the read cycle
-``+test=columns +seed=2``      the sets random, both_roots and far_root in their own   --                         --
+                               to 2 x ``TILE_LATENCY`` then the spacing rule;
+                               random ``chain_in_valid`` outside the read cycle
+``+test=columns +seed=2``      the sets random, both_roots and far_root in their own
                                column, column 0 first, back to back, then 60 moved
                                pairs in each column
 ``+test=nearest +seed=3``      in each column in turn, twelve rounds back to back at   a winner at every index    R3
                                ``INTERVAL`` in which the nearest hit moves over index  2c to 7 in column c
                                2c, 2c + 1 and every east index up to 7
-``+test=alternating +seed=4``  the alternating set at ``INTERVAL`` in each column, in  --                         R5
+``+test=alternating +seed=4``  the alternating set at ``INTERVAL`` in each column, in                             R5
                                an order that holds all 16 transitions between sphere
                                and disk pairs, then the set in its own columns
-``+test=spheres +seed=5``      the all-sphere set at ``INTERVAL``, 100 pairs in each   --                         R1
+``+test=spheres +seed=5``      the all-sphere set at ``INTERVAL``, 100 pairs in each                              R1
                                column, then the set in its own columns
-``+test=special +seed=6``      the sets at_t_min, at_t_max, ties, special_fields,      --                         --
+``+test=special +seed=6``      the sets at_t_min, at_t_max, ties, special_fields,
                                kind_none_reserved and every set numbered 10 or more
                                in their own columns, back to back
 ``+test=reset +seed=7``        in each column, two pairs back to back and a reset in   no stray ``chain_out``,    R9
@@ -85,7 +85,7 @@ Plusargs                       Drives                                           
                                result, 4 cycles long (4 to 11 every fifth), then a
                                pair in the first cycle after reset and one more; then
                                resets while idle, back to back and 50 cycles long
-``+test=gaps +seed=8``         in each column every allowed spacing from ``INTERVAL``  nothing out while idle     --
+``+test=gaps +seed=8``         in each column every allowed spacing from ``INTERVAL``  nothing out while idle
                                to ``RESTART_GAP`` + ``TILE_LATENCY`` + ``INTERVAL``,
                                every change of column at the least spacing, 1,000
                                idle cycles, then one pair; random ``chain_in_valid``
