@@ -84,7 +84,7 @@ Bits        Field     Meaning
 
 The array holds up to 256 rays. ``req_ready`` is low while the ray store is full, while the request register holds a
 request that cannot yet get a leaf slot, while ``CTRL.ENABLE`` is 0, and while the core domain is in reset (see
-"Resets"). Traversal should keep tags unique among its rays in flight; the array does not look at them.
+"Resets"). It can also fall for a cycle while dispatch reads the ray store, whose one port serves dispatch first. Traversal should keep tags unique among its rays in flight; the array does not look at them.
 
 Hit return
 ----------
@@ -144,7 +144,7 @@ Offset   Name            Access  Reset     Function
 0x004    LANES           RO      LANES     multiply lanes per tile
 0x008    CTRL            RW      00000001  bit 0 ENABLE: accept requests; bit 1 INVALIDATE: write 1 to
                                            invalidate every leaf, reads 0
-0x00C    STATUS          RO/W1C  00000000  bit 0 STRAY_BEAT: sticky, write 1 to clear; bit 1 IDLE: no ray held
+0x00C    STATUS          RO/W1C  00000002  bit 0 STRAY_BEAT: sticky, write 1 to clear; bit 1 IDLE: no ray held
                                            and no fetch outstanding
 0x010    RAYS_IN         RO      0         requests accepted
 0x014    HITS_OUT        RO      0         hit words returned
@@ -154,7 +154,8 @@ Offset   Name            Access  Reset     Function
 =======  ==============  ======  ========  ==================================================================
 
 Only ``axi_wstrb[0]`` is used, for CTRL and STATUS. The slave takes a write when both its address and data are
-valid, and answers it before it takes the next; it takes one read at a time. The write response to a CTRL write
+valid, and answers it before it takes the next; it takes one read at a time. It takes one access a cycle, and
+when a read and a write are offered together it takes the read first. The write response to a CTRL write
 with INVALIDATE set rises only after the core domain has marked every slot stale, so a request accepted after that
 response never uses a leaf fetched before it.
 
@@ -181,8 +182,8 @@ No slot can be had for a missing leaf               The request waits in the int
 A leaf resident in several rows                     The ray goes to the holding row with the fewest rays waiting
                                                     (lowest row on a tie).
 Stray L1 beat and a STATUS clear in one cycle       The bit stays set.
-AXI4-Lite write and read of one register in one     The read returns the value from before the write.
-cycle
+AXI4-Lite write and read of one register offered    The read is taken first and returns the value from before
+in one cycle                                        the write.
 Hits of several rows ready in one cycle             Round robin; the order between rows is free.
 ==================================================  ================================================================
 
@@ -258,7 +259,9 @@ chain_out_data     out    38                west: closest hit of this tile and t
 A pair is nine beats on consecutive cycles: the ray beat (``ray_beat_t``: origin, direction, t_min, t_max, and a =
 d·d) and eight primitive beats (``prim_beat_t``: the record, its index and ``dest``, the number of tiles it must
 still pass). The primitive beats come in reverse column order, indexes 6, 7, 4, 5, 2, 3, 0, 1, with ``dest`` 3, 3,
-2, 2, 1, 1, 0, 0. Ray beats are at least ``INTERVAL`` cycles apart. A tile registers every beat once and forwards it
+2, 2, 1, 1, 0, 0. The tile's schedule is free of conflicts only on its own grid, so two ray beats of a row come a
+whole multiple of ``INTERVAL`` cycles apart, or at least ``RESTART_GAP`` cycles apart (package ``prim_schedule_pkg``),
+when the earlier pair has left the tile. A tile registers every beat once and forwards it
 east; it takes the primitive beats whose ``dest`` is 0 and does not forward them, and decrements ``dest`` on the
 others. Tile ``c`` therefore receives its own two primitives in cycles 7 - c and 8 - c after the ray beat entered
 column 0.
@@ -266,5 +269,6 @@ column 0.
 Let S be the cycle in which the tile's second primitive beat is on ``stream_in``. The tile drives its result on
 ``chain_out`` in cycle S + ``TILE_LATENCY`` with ``chain_out_valid`` high for that one cycle, and reads ``chain_in``
 in cycle S + ``TILE_LATENCY`` - 1, which is where its east neighbor's result arrives. ``chain_in_valid`` low reads as
-a miss. The chain word (``chain_t``) is hit, kind, index and t; the tile keeps the nearer of its own result and the
+a miss, and a miss on ``chain_out`` is exactly ``CHAIN_MISS`` (hit 0, kind 0, index 0, t = +infinity). The tile's
+``rst_n`` follows the array's rules and minimum length of 4 cycles; a pair may start in the first cycle after it. The chain word (``chain_t``) is hit, kind, index and t; the tile keeps the nearer of its own result and the
 east one, its own on a tie. Its own result is the nearer hit of its two primitives, the lower index on a tie.

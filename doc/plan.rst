@@ -71,16 +71,17 @@ Throughput and sizing
 ---------------------
 
 A pair costs a tile 24 multiplies, up to 26 additions and up to eight divides or square roots (two spheres). With
-``LANES`` multipliers and ``ADDERS`` adders a tile can start a pair every max(9, ceil(24 / LANES)) cycles, and the
-adders are sized on their own as ceil(26 / interval): two at one lane, three at two or three lanes. The nine-beat
-stream binds at three lanes.
+``LANES`` multipliers and ``ADDERS`` adders a tile can start a pair every max(9, ceil(24 / LANES)) cycles. The adders
+are sized on their own, at least ceil(26 / interval): two at one lane and three at two. At three lanes three adders
+would leave one spare slot a pair, and no reservation table shared by both kinds fits in it (the tile schedule
+section gives the argument), so the tile has four. The nine-beat stream binds at three lanes.
 
 ======  =========  ======  =====================  =================================
 LANES   Interval   Adders  Add slots per pair     Rows x pairs per 1,000 cycles
 ======  =========  ======  =====================  =================================
 1       24         2       48                     4 x 41.7
 2       12         3       36                     4 x 83.3
-3       9          3       27                     4 x 111.1
+3       9          4       36                     4 x 111.1
 ======  =========  ======  =====================  =================================
 
 The ray constant a = d·d needs three multiplies per pair. Four rows at a nine-cycle interval need 12 multiplies in
@@ -88,8 +89,9 @@ nine cycles, so the dispatcher has a ray-setup pipeline of three multipliers and
 cycle, shared by the four rows.
 
 The planned size is 16 tiles of about 18,000 cells and a control column of about 42,000, 330,000 placed cells in
-all. ``LANES`` is the sizing parameter: the first synthesis at two lanes counts the cells, and ``LANES`` is then set
-within 1 to 3 to come nearest to that plan. The count and the choice are recorded with the runs.
+all. ``LANES`` is the sizing parameter: the first synthesis at two lanes counted 25,692 cells a tile, and one lane
+19,414, so ``LANES`` is 1, which comes nearest to the plan (about 353,000 cells in all). A row then finishes a pair
+every 24 cycles. The counts and the choice are recorded with the runs.
 
 .. include:: schedule.rst
 

@@ -8,15 +8,14 @@ module hit_select
 );
 
   logic second_lower;
-  logic second_unordered;
-  logic second_equal_unused;
+  logic [1:0] unused;
 
   fp_cmp u_compare (
     .a        (second.t),
     .b        (first.t),
     .lt       (second_lower),
-    .le       (second_equal_unused),
-    .unordered(second_unordered)
+    .le       (unused[0]),
+    .unordered(unused[1])
   );
 
   always_comb begin

@@ -2,8 +2,8 @@
 package isect_pkg;
 
   // SIZING
-  localparam int LANES = 2;                          // binary32 multipliers per tile, 1 to 3
-  localparam int ADDERS = (LANES == 1) ? 2 : 3;      // ceil(26 / interval)
+  localparam int LANES = 1;                          // binary32 multipliers per tile, 1 to 3
+  localparam int ADDERS = (LANES == 1) ? 2 : (LANES == 2) ? 3 : 4;
   localparam int INTERVAL = (LANES == 1) ? 24 : (LANES == 2) ? 12 : 9;
 
   // ARRAY SHAPE

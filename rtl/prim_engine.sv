@@ -172,7 +172,6 @@ module prim_engine
   logic [31:0] mul_y [LANES];
   logic [31:0] add_y [ADDER_UNITS];
   logic [31:0] div_y;
-  logic [31:0] store_q [STORES];
   logic [31:0] source [SOURCES];
 
   assign beat_prim = prim_beat_t'(beat);
@@ -204,10 +203,6 @@ module prim_engine
 
   assign source[SOURCE_DIV] = div_y;
 
-  for (genvar i = 0; i < STORES; i++) begin : g_store_source
-    assign source[SOURCE_STORE + i] = store_q[i];
-  end
-
   // OPERAND STORE
   // Each chain of copies shifts once per INTERVAL, in the phase in which its value is written, so a read in a
   // given cycle of the schedule always finds its value in the same copy.
@@ -223,9 +218,13 @@ module prim_engine
   end
 
   for (genvar i = 0; i < STORES; i++) begin : g_store
+    logic [31:0] copy_q;
+
     always_ff @(posedge store_clock[STORE_CLOCK[i]]) begin
-      store_q[i] <= source[STORE_SOURCE[i]];
+      copy_q <= source[STORE_SOURCE[i]];
     end
+
+    assign source[SOURCE_STORE + i] = copy_q;
   end
 
   // OPERAND MULTIPLEXERS

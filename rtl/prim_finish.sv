@@ -31,7 +31,7 @@ module prim_finish
   logic far_above;
   logic far_below;
   logic ordered;
-  logic [5:0] unused;
+  logic [9:0] unused;
 
   fp_cmp u_first_min (
     .a        (t_min),
@@ -60,17 +60,17 @@ module prim_finish
   fp_cmp u_far_max (
     .a        (far_root),
     .b        (t_max),
-    .lt       (),
+    .lt       (unused[6]),
     .le       (far_below),
-    .unordered()
+    .unordered(unused[7])
   );
 
   fp_cmp u_order (
     .a        (order_a),
     .b        (order_b),
-    .lt       (),
+    .lt       (unused[8]),
     .le       (ordered),
-    .unordered()
+    .unordered(unused[9])
   );
 
   // DECISION

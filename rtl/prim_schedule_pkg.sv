@@ -5,7 +5,7 @@ package prim_schedule_pkg;
 
   // ACTIVITY CLASSES
   localparam int CLASS_ANY = 0;
-  localparam int CLASS_SPHERE = 1;                  // every kind but a disk
+  localparam int CLASS_SPHERE = 1;  // every kind but a disk
   localparam int CLASS_DISK = 2;
 
   // CONTROL INPUTS
@@ -26,8 +26,6 @@ package prim_schedule_pkg;
 
   // LANES = 1
   localparam int ADDER_UNITS_1 = 2;
-  localparam int TILE_LATENCY_1 = 82;
-  localparam int RESTART_GAP_1 = 81;
   localparam int RECORDS_1 = 4;
   localparam int OWN_OFFSET_1 = 80;
   localparam int SOURCES_1 = 118;
@@ -537,8 +535,6 @@ package prim_schedule_pkg;
 
   // LANES = 2
   localparam int ADDER_UNITS_2 = 3;
-  localparam int TILE_LATENCY_2 = 81;
-  localparam int RESTART_GAP_2 = 80;
   localparam int RECORDS_2 = 7;
   localparam int OWN_OFFSET_2 = 79;
   localparam int SOURCES_2 = 152;
@@ -1048,8 +1044,6 @@ package prim_schedule_pkg;
 
   // LANES = 3
   localparam int ADDER_UNITS_3 = 4;
-  localparam int TILE_LATENCY_3 = 74;
-  localparam int RESTART_GAP_3 = 73;
   localparam int RECORDS_3 = 9;
   localparam int OWN_OFFSET_3 = 72;
   localparam int SOURCES_3 = 156;
@@ -1559,8 +1553,6 @@ package prim_schedule_pkg;
 
   // SELECTED BY LANES
   localparam int ADDER_UNITS = (LANES == 1) ? ADDER_UNITS_1 : (LANES == 2) ? ADDER_UNITS_2 : ADDER_UNITS_3;
-  localparam int TILE_LATENCY = (LANES == 1) ? TILE_LATENCY_1 : (LANES == 2) ? TILE_LATENCY_2 : TILE_LATENCY_3;
-  localparam int RESTART_GAP = (LANES == 1) ? RESTART_GAP_1 : (LANES == 2) ? RESTART_GAP_2 : RESTART_GAP_3;
   localparam int RECORDS = (LANES == 1) ? RECORDS_1 : (LANES == 2) ? RECORDS_2 : RECORDS_3;
   localparam int OWN_OFFSET = (LANES == 1) ? OWN_OFFSET_1 : (LANES == 2) ? OWN_OFFSET_2 : OWN_OFFSET_3;
   localparam int SOURCES = (LANES == 1) ? SOURCES_1 : (LANES == 2) ? SOURCES_2 : SOURCES_3;

@@ -39,18 +39,15 @@ module stream_fwd
   // REGISTER
   logic valid_q;
   logic first_q;
-  logic ray_q;
   logic [BEAT_W-1:0] data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       first_q <= 1'b0;
-      ray_q <= 1'b0;
     end else begin
       valid_q <= stream_in_valid && !own_next;
-      first_q <= stream_in_first;
-      ray_q <= stream_in_valid && stream_in_first;
+      first_q <= stream_in_valid && stream_in_first;
     end
   end
 
@@ -62,6 +59,6 @@ module stream_fwd
   assign stream_out_first = first_q;
   assign stream_out_data = data_q;
   assign beat = data_q;
-  assign ray_load = ray_q;
+  assign ray_load = first_q;
 
 endmodule

@@ -8,7 +8,6 @@ emit    reads the three schedule files, checks them by a cycle simulation of the
 """
 
 import argparse
-import math
 import pathlib
 import random
 import re
@@ -788,8 +787,6 @@ def tables(layout):
     """Name -> (values, comments) or int, for one LANES value."""
     out = {}
     out["ADDER_UNITS"] = layout.problem.units["add"]
-    out["TILE_LATENCY"] = layout.tile_latency
-    out["RESTART_GAP"] = layout.restart_gap
     out["RECORDS"] = layout.records
     out["OWN_OFFSET"] = layout.own
     out["SOURCES"] = len(layout.sources)
@@ -864,7 +861,7 @@ def write_package(layouts):
              "",
              "  // ACTIVITY CLASSES",
              f"  localparam int CLASS_ANY = {CLASS_ANY};",
-             f"  localparam int CLASS_SPHERE = {CLASS_SPHERE};                  // every kind but a disk",
+             f"  localparam int CLASS_SPHERE = {CLASS_SPHERE};  // every kind but a disk",
              f"  localparam int CLASS_DISK = {CLASS_DISK};",
              "",
              "  // CONTROL INPUTS",
@@ -918,9 +915,9 @@ def write_package(layouts):
     print(f"wrote {PACKAGE.relative_to(ROOT)}")
 
     text = (ROOT / "rtl" / "isect_pkg.sv").read_text()
-    for name in ("TILE_LATENCY", "RESTART_GAP"):
-        want = " : ".join(f"(LANES == {lanes}) ? {per_lanes[lanes][name]}" for lanes in (1, 2)) + \
-            f" : {per_lanes[3][name]}"
+    for name, attribute in (("TILE_LATENCY", "tile_latency"), ("RESTART_GAP", "restart_gap")):
+        values = {lanes: getattr(layout, attribute) for lanes, layout in layouts.items()}
+        want = f"(LANES == 1) ? {values[1]} : (LANES == 2) ? {values[2]} : {values[3]}"
         if f"localparam int {name} = {want};" not in text:
             sys.exit(f"error: rtl/isect_pkg.sv must declare localparam int {name} = {want};")
 
@@ -985,7 +982,11 @@ def lifetime_rows(layout):
             label = names["c"] if "c" in names else f"{names.get('s', '-')}/{names.get('d', '-')}"
             name = f"{'AB'[prim]} {label}"
             written = start + layout.problem.latency[unit_type]
-        rows.append([name, written, last[chain], last[chain] - written, layout.copies[chain]])
+        order = {"ray": 0, "capture": 1, "chain": 2}[chain[0]]
+        prim = 0 if chain[0] == "ray" else chain[1]
+        rows.append(((order, prim, written, name), [name, written, last[chain], last[chain] - written,
+                                                     layout.copies[chain]]))
+    rows = [row for _, row in sorted(rows)]
     return ["Value", "Written", "Last read", "Lifetime", "Copies"], rows
 
 
