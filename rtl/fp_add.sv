@@ -31,7 +31,7 @@ module fp_add (
   assign a_nan = a[30:23] == 8'hff && a[22:0] != 23'd0;
   assign b_nan = b[30:23] == 8'hff && b[22:0] != 23'd0;
 
-  // Two zeros give -0 only when both are negative; an infinity keeps its own sign.
+  // Two zeros give -0 only when both are negative. An infinity keeps its own sign.
   always_comb begin
     special_sign = a_inf ? a[31] : b_sign;
     if (a_nan || b_nan || (a_inf && b_inf && a[31] != b_sign)) begin

@@ -140,7 +140,7 @@ module fp_divsqrt_step #(
   );
 
   // ON-THE-FLY ROOT
-  // Only a square root changes the root register; a divide keeps its divisor there and collects its positive
+  // Only a square root changes the root register. A divide keeps its divisor there and collects its positive
   // digits in the other register.
   always_comb begin
     root_out = root_in;

@@ -70,7 +70,7 @@ module fp_mul (
     end
   end
 
-  // Sign extension is folded into constant ones; each row's negation carry sits in the next row's low bits.
+  // Sign extension is folded into constant ones, and each row's negation carry sits in the next row's low bits.
   always_comb begin
     row[0] = {20'd0, ~digit_neg[0], digit_neg[0], digit_neg[0], field[0]};
     for (int i = 1; i < 12; i++) begin
@@ -177,7 +177,7 @@ module fp_mul (
   assign carry_q = {carry_high_q, 1'b0, carry_5_q, 5'd0};
 
   // CARRY-PROPAGATE ADD
-  // Only the top 26 bits survive; the rest fold into a sticky bit.
+  // Only the top 26 bits are kept, and the rest fold into a sticky bit.
   logic [47:0] product;
   logic low_sticky;
 

@@ -1,15 +1,5 @@
 #!/usr/bin/env python3
-"""Write test vectors for the binary32 units from the reference model.
-
-Each unit gets one file of hexadecimal lines in the output folder:
-
-  mul.hex      a b y
-  add.hex      sub a b y
-  cmp.hex      a b flags         flags = {unordered, le, lt}
-  divsqrt.hex  op_sqrt a b y
-
-With --corrupt, one expected value in every file is wrong, for the bench's negative test.
-"""
+"""Write test vectors for the binary32 units from the reference model."""
 
 import argparse
 import os
@@ -99,11 +89,12 @@ def near(rng, x, spread):
 # DIRECTED CASES
 def mul_directed(rng):
     cases = [(x, y) for x in SPECIALS for y in SPECIALS]
-    # Products whose significand rounds up to 2, placed at the underflow and overflow limits and in range.
-    for _ in range(3000):
+    # Significand products just below 2^47 that round up to it, placed so that they round up to 2^-126 or to
+    # 2^128, with the neighbours that do not round up.
+    for _ in range(4000):
         ma = rng.randrange(1 << 23, 1 << 24)
-        mb = -(-((1 << 48) - (1 << 24)) // ma)
-        if mb >= 1 << 24:
+        mb = ((1 << 47) - 1) // ma
+        if ma * mb < (1 << 47) - (1 << 22) or mb < 1 << 23:
             continue
         for mb_try in (mb, mb - 1):
             for total in (-128, -127, 0, 126, 127):
@@ -128,6 +119,9 @@ def mul_directed(rng):
 
 def add_directed(rng):
     cases = [(sub, x, y) for x in SPECIALS for y in SPECIALS for sub in (0, 1)]
+    # the largest normal plus half a unit (a tie that rounds up to infinity) and plus a quarter unit
+    for small in (0x7300_0000, 0x7280_0000, 0x7340_0000):
+        cases += [(0, 0x7F7F_FFFF, small), (1, 0xFF7F_FFFF, small), (0, 0x7F7F_FFFE, small)]
     for _ in range(6000):
         x = operand(rng)
         choice = rng.randrange(6)
@@ -244,6 +238,11 @@ def main():
     rng.shuffle(cases)
     files["divsqrt"] = [(op, x, y, fp32.sqrt(x) if op else fp32.div(x, y)) for op, x, y in cases]
 
+    # One file per unit, one vector a line in hexadecimal:
+    #   mul.hex      a b y
+    #   add.hex      sub a b y
+    #   cmp.hex      a b flags, with flags = {unordered, le, lt}
+    #   divsqrt.hex  op_sqrt a b y
     for name, rows in files.items():
         if args.corrupt:
             index = len(rows) // 2
