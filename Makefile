@@ -12,6 +12,9 @@ STAMP = flow/common/stamp.sh
 
 # A level with hard macros names their views, and any settings of its own, in its level.mk.
 -include $(LEVEL_DIR)/level.mk
+# Layout reads a level's flow SDC where it has one, which leaves the scan controls free so that shift paths are
+# repaired too. Synthesis and the views keep the function constraints.
+FLOW_SDC ?= $(firstword $(wildcard constraints/$(LEVEL).flow.sdc) $(SDC))
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(DESIGN_JSON) $(1) 2>/dev/null)
 
 .PHONY: synth floorplan place picture views clean FORCE
@@ -27,19 +30,18 @@ RTL_INCLUDES = $(call json_list,inc)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_SETTINGS = $(SYNTH_VERSION) threads=$(NUM_CORES) libs=$(notdir $(SS_LIB_FILES)) dont_use=$(SYNTH_DONT_USE) \
 	inc=$(RTL_INCLUDES) blackboxes=$(SYNTH_BLACKBOXES)
-SYNTH_LIB_FILES = $(SS_LIB_FILES) $(MACRO_SYNTH_LIBS)
 
 synth: $(SYNTH_DIR)/synth.v
 
 $(BUILD)/stamps/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "No file list: $(DESIGN_JSON) is missing"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "No file list: $(DESIGN_JSON) names no files"; exit 1; }
-	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_MACRO_LIBS) $(MACRO_SYNTH_LIBS)
+	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_MACRO_LIBS)
 
 $(SYNTH_DIR)/synth.v: $(BUILD)/stamps/synth
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(SDC) \
-	SYNTH_LIBS="$(SYNTH_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
+	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area) " $(SYNTH_DIR)/results.rpt
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
@@ -52,22 +54,23 @@ REPORTS = $(ORFS_DIR)/reports/asap7/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(LEVEL_DIR)/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(PNR_DONT_USE)" \
-	SDC_FILE=$(abspath $(SDC)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/synth.v)
+	SDC_FILE=$(abspath $(FLOW_SDC)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/synth.v)
 LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(NUM_CORES) dont_use=$(PNR_DONT_USE) overrides=$(MAKEOVERRIDES)
 FLOORPLAN_INPUTS = flow/common/orfs.mk flow/common/util.tcl flow/common/scan.tcl $(LEVEL_DIR)/config.mk \
 	$(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/scan_swap.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl
-PLACE_INPUTS = flow/common/util.tcl flow/common/scan.tcl flow/common/report_stage.tcl flow/common/report_place.tcl $(LEVEL_DIR)/place.mk $(LEVEL_DIR)/scan_stitch.tcl
+PLACE_INPUTS = flow/common/util.tcl flow/common/scan.tcl flow/common/report_stage.tcl flow/common/report_place.tcl flow/common/repair_place.tcl $(LEVEL_DIR)/place.mk $(LEVEL_DIR)/scan_stitch.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/$(LEVEL).place.def
 
 $(BUILD)/stamps/floorplan: $(SYNTH_DIR)/synth.v FORCE
-	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(SYNTH_DIR)/synth.v $(SDC) $(FLOORPLAN_INPUTS) $(LEVEL_FLOORPLAN_INPUTS)
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(SYNTH_DIR)/synth.v $(SDC) $(FLOW_SDC) $(FLOORPLAN_INPUTS) $(LEVEL_FLOORPLAN_INPUTS)
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_DIR)/synth.v $(RESULTS)/1_2_yosys.v
-	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC) $(RESULTS)/
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan > $(BUILD)/floorplan.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/floorplan.log; exit 1; }
 	@grep -E "^(Floorplan|Scan swap):" $(BUILD)/floorplan.log
 

@@ -15,7 +15,9 @@ export TOP_UTILIZATION = 62
 export CHANNEL_MAX = 8
 export CORE_MARGIN = 1.08
 export SRAM_HALO = 2
-export COLUMN_STRIP_MIN = 14
+# The strips beside the leaf buffers hold the ray store's read registers (west) and the dispatcher's last stage
+# (east). Their least width only binds when the column's cells would fit a narrower column than the SRAMs allow.
+export COLUMN_STRIP_MIN = 4.32
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl
 # Every macro is placed by the hook. The macro placer then has nothing to move, and with no halo of its own

@@ -15,8 +15,6 @@ SRAM_NAMES = fakeram_256x128 fakeram7_256x32 fakeram7_64x256
 SRAM_LEFS = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lef/$(name).lef)
 SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(name).lib)
 
-# Synthesis reads the macros' views after the cells, since the first library sets the units.
-MACRO_SYNTH_LIBS = $(SRAM_LIBS) $(TILE_SLOW_LIB)
 MACRO_LEF_FILES = $(SRAM_LEFS) $(TILE_LEF)
 
 # STAGE INPUTS

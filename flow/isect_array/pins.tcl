@@ -79,9 +79,12 @@ set gated [ports_of $block {req_ready hit_valid l1_req_valid l1_rsp_ready}]
 set gated_y0 [expr { $core_y1 - [llength $gated] }]
 spread_pins $die $gated west $gated_y0 $core_y1
 spread_pins $die [ports_of $block {hit_ready hit_data*}] west $store_y1 $gated_y0
-set request [ports_of $block {req_valid req_data*}]
-set fill [ports_of $block {l1_req_ready l1_req_leaf* l1_rsp_valid l1_rsp_data*}]
-spread_pins $die [interleave $request $fill] west $core_y0 $store_y1
+# Their valids and readies reach deep into the column's control, so they stand in the middle of the band.
+set data [interleave [ports_of $block {req_data*}] [ports_of $block {l1_req_leaf* l1_rsp_data*}]]
+set middle [expr { [llength $data] / 2 }]
+set band [concat [lrange $data 0 [expr { $middle - 1 }]] [ports_of $block {req_valid l1_req_ready l1_rsp_valid}] \
+  [lrange $data $middle end]]
+spread_pins $die $band west $core_y0 $store_y1
 
 # NORTH EDGE
 # The core reset stands at the west end, beside the handshakes it gates. The AXI4-Lite slave and cfg_regs stand

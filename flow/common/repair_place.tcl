@@ -1,0 +1,27 @@
+# The stock flow repairs timing only once the clock tree is built. Repairing here, on ideal clocks, hands the
+# tree a placement that already meets the period, and gives the scan links their hold cells early.
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The detailed placement step does not bar cells of its own, so the barred list is set again for the repair.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ELECTRICAL
+estimate_parasitics -placement
+repair_design
+
+# SETUP
+repair_timing -setup -repair_tns 100
+
+# HOLD
+# Both corners are loaded, so hold is judged at the fast one.
+repair_timing -hold
+
+# LEGALIZE
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(FLOW_COMMON)/report_place.tcl
