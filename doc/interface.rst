@@ -104,7 +104,9 @@ Bits        Field     Meaning
 
 A miss returns t = +infinity, status 0, and the request's leaf pointer with index 0 in ``prim_id``. A ray hits the primitive with the smallest counting t; of two
 with equal t the lower index wins. With ``hit_ready`` held high and the leaf resident, the time from the request's
-transfer to its hit's transfer is at most 120 cycles when no other ray competes for the row.
+transfer to its hit's transfer is at most 120 cycles when no other ray competes for the row. A pair that started in
+the same row less than ``RESTART_GAP`` cycles earlier counts as competing, since the new pair must wait for the row's
+next grid point (up to ``INTERVAL`` - 1 cycles).
 
 Leaf fetch
 ----------
@@ -260,8 +262,8 @@ A pair is nine beats on consecutive cycles: the ray beat (``ray_beat_t``: origin
 d·d) and eight primitive beats (``prim_beat_t``: the record, its index and ``dest``, the number of tiles it must
 still pass). The primitive beats come in reverse column order, indexes 6, 7, 4, 5, 2, 3, 0, 1, with ``dest`` 3, 3,
 2, 2, 1, 1, 0, 0. The tile's schedule is free of conflicts only on its own grid, so two ray beats of a row come a
-whole multiple of ``INTERVAL`` cycles apart, or at least ``RESTART_GAP`` cycles apart (package ``prim_schedule_pkg``),
-when the earlier pair has left the tile. A tile registers every beat once and forwards it
+whole multiple of ``INTERVAL`` cycles apart, or at least ``RESTART_GAP`` cycles apart (both in package
+``isect_pkg``). A tile registers every beat once and forwards it
 east; it takes the primitive beats whose ``dest`` is 0 and does not forward them, and decrements ``dest`` on the
 others. Tile ``c`` therefore receives its own two primitives in cycles 7 - c and 8 - c after the ray beat entered
 column 0.

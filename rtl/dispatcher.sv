@@ -48,11 +48,18 @@ module dispatcher
   localparam int DATA_STAGE = 2;
   localparam int LEAF_STAGE = SETUP_LATENCY;             // leaf reads start in the next cycle
   localparam int BEAT_STAGE = SETUP_LATENCY + 2;         // ray beat loads
-  localparam int WAIT_W = 5;
+  localparam int SINCE_W = 7;                            // counts up to RESTART_GAP
+  localparam int PHASE_W = 5;
 
   logic [ROWS-1:0]                 eligible;
   logic [1:0]                      priority_row;
-  logic [ROWS-1:0][WAIT_W-1:0]     issue_wait;
+  logic [ROWS-1:0][SINCE_W-1:0]    since_start;          // cycles since the row's last start, saturating
+  logic [ROWS-1:0][PHASE_W-1:0]    phase;                // the same, modulo INTERVAL
+  logic [ROWS-1:0]                 scheduled;            // the tile still runs the row's schedule
+  logic [ROWS-1:0]                 grid_cycle;
+  logic [ROWS-1:0]                 on_grid;
+  logic [ROWS-1:0]                 restart;
+  logic                            grid_taken;
 
   logic [STAGES-1:0]               stage_valid;
   logic [STAGES-1:0][1:0]          stage_row;
@@ -69,10 +76,22 @@ module dispatcher
   logic [ROWS-1:0][1:0][2:0]       record_beat;
 
   // ARBITER
-  // A row may start a pair once INTERVAL cycles have passed since its last one and a hit-return entry is free for
-  // it. The ray store has one port, so one row starts a pair in a cycle, in round robin.
+  // The tiles' modulo schedule is free of conflicts only for pairs a whole multiple of INTERVAL apart, or at least
+  // RESTART_GAP apart. A row whose tiles still run its schedule therefore starts only on its own grid of cycles,
+  // and an idle row restarts in any cycle that is on no busy row's grid, which keeps the busy rows' grids apart.
+  // Then no two rows ever want one cycle, and the round robin only orders restarts. A row also needs a free
+  // hit-return entry.
   for (genvar r = 0; r < ROWS; r++) begin : g_eligible
-    assign eligible[r] = row_ready[r] & return_space[r] & (issue_wait[r] == '0);
+    assign scheduled[r] = since_start[r] < SINCE_W'(RESTART_GAP);
+    assign grid_cycle[r] = scheduled[r] & (phase[r] == '0);
+    assign on_grid[r] = grid_cycle[r] & (since_start[r] >= SINCE_W'(INTERVAL));
+    assign restart[r] = ~scheduled[r];
+  end
+
+  assign grid_taken = |grid_cycle;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_start
+    assign eligible[r] = row_ready[r] & return_space[r] & (on_grid[r] | (restart[r] & ~grid_taken));
   end
 
   always_comb begin
@@ -86,16 +105,21 @@ module dispatcher
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_row <= '0;
-      issue_wait <= '0;
+      since_start <= {ROWS{SINCE_W'(RESTART_GAP)}};
+      phase <= '0;
       row_pair <= '0;
     end else begin
       if (pop_valid)
         priority_row <= pop_row + 2'd1;
       for (int r = 0; r < ROWS; r++)
-        if (pop_valid && pop_row == 2'(r))
-          issue_wait[r] <= WAIT_W'(INTERVAL - 1);
-        else if (issue_wait[r] != '0)
-          issue_wait[r] <= issue_wait[r] - 1'b1;
+        if (pop_valid && pop_row == 2'(r)) begin
+          since_start[r] <= SINCE_W'(1);
+          phase[r] <= PHASE_W'(1);
+        end else begin
+          if (scheduled[r])
+            since_start[r] <= since_start[r] + 1'b1;
+          phase[r] <= (phase[r] == PHASE_W'(INTERVAL - 1)) ? '0 : phase[r] + 1'b1;
+        end
       for (int r = 0; r < ROWS; r++)
         row_pair[r] <= pop_valid && pop_row == 2'(r);
     end
@@ -208,11 +232,13 @@ module dispatcher
     end
   end
 
+  // The data register loads in every cycle. Between pairs it repeats the last record, which the leaf buffer's
+  // output register holds, and the tiles ignore it with the valid low.
   always_ff @(posedge clk)
     for (int r = 0; r < ROWS; r++)
       if (stage_valid[BEAT_STAGE] && stage_row[BEAT_STAGE] == 2'(r))
         stream_data[r] <= {ray_constant, staged_ray[r]};
-      else if (record_valid[r][1])
+      else
         stream_data[r] <= {27'b0, 2'd3 - record_beat[r][1][2:1], beat_index(record_beat[r][1]), leaf_data[r]};
 
 `ifndef SYNTHESIS

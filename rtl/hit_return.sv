@@ -39,12 +39,12 @@ module hit_return
 
   // Entries are reserved when a pair starts, labelled when its ray is read, completed by the row's result in
   // start order, and freed when the hit word is loaded for the port. A row starts no pair without a free entry,
-  // so a result always finds its entry and nothing in the row waits. The slot's count is released at that load,
-  // where its leaf pointer is read for the hit word, so the entries need not hold the pointer.
+  // so a result always finds its entry and nothing in the row waits. The slot's leaf pointer is read into the hit
+  // word at that load and the slot's count is released after it, so the entries need not hold the pointer.
   logic [ROWS-1:0][RETURN_DEPTH-1:0][TAG_W-1:0]  entry_tag;
   logic [ROWS-1:0][RETURN_DEPTH-1:0][2:0]        entry_slot;
   chain_t [ROWS-1:0][RETURN_DEPTH-1:0]           entry_result;
-  logic [ROWS-1:0][RETURN_DEPTH-1:0]             entry_done;
+  logic [ROWS-1:0][COUNT_W-1:0]                  completed;       // completed and not yet loaded
   logic [ROWS-1:0][INDEX_W-1:0]                  label_pointer;
   logic [ROWS-1:0][INDEX_W-1:0]                  done_pointer;
   logic [ROWS-1:0][INDEX_W-1:0]                  head_pointer;
@@ -57,6 +57,9 @@ module hit_return
   logic                                          out_load;
   logic                                          out_clock;
   logic [1:0]                                    priority_row;
+  logic [1:0]                                    priority_next;
+  logic [ROWS-1:0][COUNT_W-1:0]                  completed_next;
+  logic [1:0]                                    pick_row_next;
   logic [ROWS-1:0]                               waiting_out;
   logic                                          pick_valid;
   logic [1:0]                                    pick_row;
@@ -64,6 +67,7 @@ module hit_return
   logic [2:0]                                    pick_slot;
   chain_t                                        pick_result;
   logic [LEAF_W-1:0]                             pick_leaf;
+  logic [ROWS-1:0][LEAF_W-1:0]                   head_leaf;
   logic                                          sent;
 
   // RESERVATION
@@ -84,8 +88,11 @@ module hit_return
   // Each entry's label and result are written once, through clock gates of their own.
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     for (genvar e = 0; e < RETURN_DEPTH; e++) begin : g_entry
-      logic label_clock;
-      logic result_clock;
+      logic             label_clock;
+      logic             result_clock;
+      logic [TAG_W-1:0] tag_word;
+      logic [2:0]       slot_word;
+      chain_t           result_word;
 
       clock_gate u_label_gate (
         .clk        (clk),
@@ -102,48 +109,64 @@ module hit_return
       );
 
       always_ff @(posedge label_clock) begin
-        entry_tag[r][e] <= label_tag;
-        entry_slot[r][e] <= label_slot;
+        tag_word <= label_tag;
+        slot_word <= label_slot;
       end
 
       always_ff @(posedge result_clock)
-        entry_result[r][e] <= result[r];
+        result_word <= result[r];
+
+      assign entry_tag[r][e] = tag_word;
+      assign entry_slot[r][e] = slot_word;
+      assign entry_result[r][e] = result_word;
     end
   end
 
   // OUTPUT
+  // The row to load next is chosen a cycle ahead from the next completion counts, so the selects of the output
+  // multiplexers start from flops. Each row looks up its own head's leaf pointer.
   always_comb begin
-    for (int r = 0; r < ROWS; r++)
-      waiting_out[r] = entry_done[r][head_pointer[r]];
-    pick_valid = |waiting_out;
-    pick_row = priority_row;
+    for (int r = 0; r < ROWS; r++) begin
+      completed_next[r] = completed[r] + COUNT_W'(result_valid[r]) - COUNT_W'(out_load && pick_row == 2'(r));
+      waiting_out[r] = completed_next[r] != '0;
+      head_leaf[r] = slot_leaf[r * SLOTS_PER_ROW + int'(entry_slot[r][head_pointer[r]])];
+    end
+    priority_next = out_load ? pick_row + 2'd1 : priority_row;
+    pick_row_next = priority_next;
     for (int k = ROWS - 1; k >= 0; k--)
-      if (waiting_out[2'(priority_row + 2'(k))])
-        pick_row = 2'(priority_row + 2'(k));
+      if (waiting_out[2'(priority_next + 2'(k))])
+        pick_row_next = 2'(priority_next + 2'(k));
     pick_tag = entry_tag[pick_row][head_pointer[pick_row]];
     pick_slot = entry_slot[pick_row][head_pointer[pick_row]];
     pick_result = entry_result[pick_row][head_pointer[pick_row]];
-    pick_leaf = slot_leaf[{pick_row, pick_slot}];
+    pick_leaf = head_leaf[pick_row];
   end
 
   assign hit_valid = port_open & out_valid;
   assign sent = hit_valid & hit_ready;
   assign out_load = pick_valid & (~out_valid | sent);
 
-  assign release_valid = out_load;
-  assign release_slot = {pick_row, pick_slot};
-
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
       priority_row <= '0;
+      pick_valid <= 1'b0;
+      pick_row <= '0;
+      release_valid <= 1'b0;
     end else begin
+      release_valid <= out_load;
       if (~out_valid | sent)
         out_valid <= pick_valid;
-      if (out_load)
-        priority_row <= pick_row + 2'd1;
+      priority_row <= priority_next;
+      pick_valid <= |waiting_out;
+      pick_row <= pick_row_next;
     end
   end
+
+  // The release goes to the directory a cycle after the load, which keeps the output pick off the directory's
+  // decision path. The slot stays counted in that cycle, and its pointer is already in the hit word.
+  always_ff @(posedge clk)
+    release_slot <= {pick_row, pick_slot};
 
   clock_gate u_out_gate (
     .clk        (clk),
@@ -163,7 +186,7 @@ module hit_return
   // POINTERS
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_done <= '0;
+      completed <= '0;
       label_pointer <= '0;
       done_pointer <= '0;
       head_pointer <= '0;
@@ -174,14 +197,11 @@ module hit_return
       for (int r = 0; r < ROWS; r++) begin
         if (label_valid && label_row == 2'(r))
           label_pointer[r] <= label_pointer[r] + 1'b1;
-        if (result_valid[r]) begin
-          entry_done[r][done_pointer[r]] <= 1'b1;
+        if (result_valid[r])
           done_pointer[r] <= done_pointer[r] + 1'b1;
-        end
-        if (out_load && pick_row == 2'(r)) begin
-          entry_done[r][head_pointer[r]] <= 1'b0;
+        if (out_load && pick_row == 2'(r))
           head_pointer[r] <= head_pointer[r] + 1'b1;
-        end
+        completed[r] <= completed_next[r];
         reserved[r] <= reserved[r] + COUNT_W'(start_valid && start_row == 2'(r))
                        - COUNT_W'(out_load && pick_row == 2'(r));
       end

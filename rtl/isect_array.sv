@@ -54,9 +54,18 @@ module isect_array
 
   localparam int TILES = ROWS * COLS;
 
+  // CORE RESET COPIES
+  localparam int RESET_COLUMN = 0;              // configuration and the top's own flops
+  localparam int RESET_INTAKE = 1;
+  localparam int RESET_DIRECTORY = 2;
+  localparam int RESET_LISTS = 3;
+  localparam int RESET_DISPATCH = 4;
+  localparam int RESET_RETURN = 5;
+  localparam int RESET_COPIES = 6;
+
   // CLOCKS AND RESETS
   logic                          clk_axi;
-  logic                          core_reset;
+  logic [RESET_COPIES-1:0]       core_reset;
   logic [ROWS-1:0]               tile_rst_n;
   logic                          ports_open;
   logic                          port_open;
@@ -82,8 +91,8 @@ module isect_array
   logic [SLOTS-1:0][LEAF_W-1:0]  slot_leaf;
   logic                          splice_valid;
   logic [SLOT_W-1:0]             splice_slot;
-  logic [ROWS-1:0]               release_valid;
-  logic [ROWS-1:0][2:0]          release_slot;
+  logic                          release_valid;
+  logic [SLOT_W-1:0]             release_slot;
 
   // RAY STORE
   logic                          ray_write;
@@ -150,7 +159,9 @@ module isect_array
     .clk_axi      (clk_axi)
   );
 
-  reset_pipe u_reset_pipe (
+  reset_pipe #(
+    .COPIES(RESET_COPIES)
+  ) u_reset_pipe (
     .clk       (clk),
     .rst_n     (rst_n),
     .core_reset(core_reset),
@@ -183,7 +194,7 @@ module isect_array
     .axi_rdata      (axi_rdata),
     .axi_rresp      (axi_rresp),
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset[RESET_COLUMN]),
     .ctrl_enable    (ctrl_enable),
     .leaf_invalidate(leaf_invalidate),
     .ev_ray_in      (ray_accepted),
@@ -197,7 +208,7 @@ module isect_array
 
   // A ray is held from its request until its hit word leaves.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset[RESET_COLUMN]) begin
       rays_held <= '0;
       status_idle <= 1'b1;
     end else begin
@@ -209,7 +220,8 @@ module isect_array
   // REQUEST INTAKE
   req_intake u_req_intake (
     .clk            (clk),
-    .reset          (core_reset),
+    .reset          (core_reset[RESET_INTAKE]),
+    .scan_en        (scan_en),
     .port_open      (port_open),
     .ctrl_enable    (ctrl_enable),
     .req_valid      (req_valid),
@@ -233,7 +245,8 @@ module isect_array
   // LEAF DIRECTORY
   leaf_dir u_leaf_dir (
     .clk            (clk),
-    .reset          (core_reset),
+    .reset          (core_reset[RESET_DIRECTORY]),
+    .scan_en        (scan_en),
     .port_open      (port_open),
     .leaf_invalidate(leaf_invalidate),
     .lookup_valid   (lookup_valid),
@@ -274,7 +287,8 @@ module isect_array
   // RAY LISTS
   ray_lists u_ray_lists (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset[RESET_LISTS]),
+    .scan_en       (scan_en),
     .link_valid    (link_valid),
     .link_ready    (link_ready),
     .link_entry    (link_entry),
@@ -296,6 +310,7 @@ module isect_array
   // RAY STORE
   ray_store u_ray_store (
     .clk        (clk),
+    .scan_en    (scan_en),
     .read       (store_read_now),
     .read_entry (store_read_entry),
     .read_ray   (read_ray),
@@ -311,7 +326,7 @@ module isect_array
   // DISPATCH
   dispatcher u_dispatcher (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (core_reset[RESET_DISPATCH]),
     .scan_en          (scan_en),
     .row_ready        (row_ready),
     .row_head         (row_head),
@@ -341,6 +356,7 @@ module isect_array
   for (genvar r = 0; r < ROWS; r++) begin : g_leaf_buffer
     leaf_buffer u_leaf_buffer (
       .clk          (clk),
+      .scan_en      (scan_en),
       .read         (leaf_read[r]),
       .read_address (leaf_read_address[r]),
       .read_data    (leaf_data[r]),
@@ -353,7 +369,8 @@ module isect_array
   // HIT RETURN
   hit_return u_hit_return (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset[RESET_RETURN]),
+    .scan_en      (scan_en),
     .port_open    (port_open),
     .start_valid  (pop_valid),
     .start_row    (pop_row),
@@ -399,10 +416,12 @@ module isect_array
   logic [ROWS-1:0]        leaf_read_expected;
 
   always_ff @(posedge clk) begin
-    if (core_reset !== 1'b0) begin
+    if (core_reset[RESET_COLUMN] !== 1'b0) begin
       ray_written <= '0;
       label_written <= '0;
+      leaf_read_expected <= '0;
     end else begin
+      leaf_read_expected <= leaf_read_next;
       if (ray_write && !store_read_now)
         ray_written[ray_entry] <= 1'b1;
       if (label_write && !store_read_now)
@@ -412,14 +431,13 @@ module isect_array
         label_written[store_read_entry] <= 1'b0;
       end
     end
-    leaf_read_expected <= leaf_read_next;
   end
 
-  read_after_write: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  read_after_write: assert property (@(posedge clk) disable iff (core_reset[RESET_COLUMN] !== 1'b0)
                                      store_read_now |-> ray_written[store_read_entry] && label_written[store_read_entry]);
-  label_after_ray: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  label_after_ray: assert property (@(posedge clk) disable iff (core_reset[RESET_COLUMN] !== 1'b0)
                                     label_write |-> ray_written[label_entry]);
-  leaf_reads_announced: assert property (@(posedge clk) disable iff (core_reset !== 1'b0)
+  leaf_reads_announced: assert property (@(posedge clk) disable iff (core_reset[RESET_COLUMN] !== 1'b0)
                                          leaf_read == leaf_read_expected);
 `endif
 

@@ -3,6 +3,7 @@ module leaf_buffer
   import isect_pkg::*;
 (
   input  logic           clk,
+  input  logic           scan_en,
 
   // DISPATCH READ
   input  logic           read,
@@ -18,6 +19,7 @@ module leaf_buffer
   // Dispatch reads keep the port. The fill side sees them a cycle ahead and writes only in the cycles left over.
   ram_64x256 u_ram (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (read | write),
     .write     (~read & write),
     .address   (read ? read_address : write_address),

@@ -4,6 +4,7 @@ module leaf_dir
 (
   input  logic                         clk,
   input  logic                         reset,
+  input  logic                         scan_en,
   input  logic                         port_open,
   input  logic                         leaf_invalidate,
 
@@ -26,8 +27,8 @@ module leaf_dir
   output logic [SLOTS-1:0][LEAF_W-1:0] slot_leaf,
   output logic                         splice_valid,     // the slot's last beat was written
   output logic [SLOT_W-1:0]            splice_slot,
-  input  logic [ROWS-1:0]              release_valid,
-  input  logic [ROWS-1:0][2:0]         release_slot,
+  input  logic                         release_valid,
+  input  logic [SLOT_W-1:0]            release_slot,
   input  logic                         pop_valid,
   input  logic [1:0]                   pop_row,
 
@@ -119,6 +120,7 @@ module leaf_dir
   logic [SLOT_W-1:0]            beat_slot;
   logic [2:0]                   beat_index;
   logic [RECORD_W-1:0]          beat_data;
+  logic                         beat_clock;
   logic                         beat_taken;
   logic                         beat_next_valid;
   logic                         beat_next_stray;
@@ -184,7 +186,7 @@ module leaf_dir
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      released[s] = release_valid[s / SLOTS_PER_ROW] && release_slot[s / SLOTS_PER_ROW] == 3'(s % SLOTS_PER_ROW);
+      released[s] = release_valid && release_slot == SLOT_W'(s);
       drained[s] = released[s] ? count[s] == 9'd1 : count[s] == 9'd0;
       match[s] = (allocated_last[s] ? lookup_same : lookup_match[s])
                  & (filling[s] | resident[s]) & ~stale[s] & ~leaf_invalidate;
@@ -265,10 +267,22 @@ module leaf_dir
     end
   end
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
-      if (done && chosen[s] && allocate)
-        tag[s] <= lookup_hold_leaf;
+  for (genvar s = 0; s < SLOTS; s++) begin : g_tag
+    logic              tag_clock;
+    logic [LEAF_W-1:0] tag_word;
+
+    clock_gate u_tag_gate (
+      .clk        (clk),
+      .enable     (done && chosen[s] && allocate),
+      .test_enable(scan_en),
+      .gclk       (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock)
+      tag_word <= lookup_hold_leaf;
+
+    assign tag[s] = tag_word;
+  end
 
   // FETCH QUEUE
   // Slots enter in allocation order, which is also the order of the L1 requests and of their responses.
@@ -354,10 +368,19 @@ module leaf_dir
       beat_stray <= capture_stray;
       beat_slot <= capture_slot;
       beat_index <= capture_beat;
-      beat_data <= l1_rsp_data[RECORD_W-1:0];
     end
     splice_slot <= beat_slot;
   end
+
+  clock_gate u_beat_gate (
+    .clk        (clk),
+    .enable     (capture),
+    .test_enable(scan_en),
+    .gclk       (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock)
+    beat_data <= l1_rsp_data[RECORD_W-1:0];
 
   for (genvar r = 0; r < ROWS; r++) begin : g_fill
     assign fill_write[r] = beat_valid & ~beat_stray & (beat_slot[SLOT_W-1 -: 2] == 2'(r)) & ~leaf_read_now[r];

@@ -1,6 +1,7 @@
 // 256x128 single-port SRAM with its read data registered beside the macro.
 module ram_256x128 (
   input  logic           clk,
+  input  logic           scan_en,
   input  logic           enable,
   input  logic           write,
   input  logic [7:0]     address,
@@ -10,6 +11,7 @@ module ram_256x128 (
 
   logic [127:0]   macro_data;
   logic           read_done;
+  logic           read_clock;
 
   fakeram_256x128 u_macro (
     .rd_out (macro_data),
@@ -24,8 +26,14 @@ module ram_256x128 (
   always_ff @(posedge clk)
     read_done <= enable & ~write;
 
-  always_ff @(posedge clk)
-    if (read_done)
-      read_data <= macro_data;
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_done),
+    .test_enable(scan_en),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock)
+    read_data <= macro_data;
 
 endmodule

@@ -1,6 +1,7 @@
 // 64x256 single-port SRAM with its read data registered beside the macro.
 module ram_64x256 (
   input  logic           clk,
+  input  logic           scan_en,
   input  logic           enable,
   input  logic           write,
   input  logic [5:0]     address,
@@ -10,6 +11,7 @@ module ram_64x256 (
 
   logic [255:0]   macro_data;
   logic           read_done;
+  logic           read_clock;
 
   fakeram7_64x256 u_macro (
     .rd_out (macro_data),
@@ -24,8 +26,14 @@ module ram_64x256 (
   always_ff @(posedge clk)
     read_done <= enable & ~write;
 
-  always_ff @(posedge clk)
-    if (read_done)
-      read_data <= macro_data;
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_done),
+    .test_enable(scan_en),
+    .gclk       (read_clock)
+  );
+
+  always_ff @(posedge read_clock)
+    read_data <= macro_data;
 
 endmodule

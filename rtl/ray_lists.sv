@@ -4,6 +4,7 @@ module ray_lists
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
 
   // LINK
   input  logic                          link_valid,
@@ -157,13 +158,36 @@ module ray_lists
           slot_listed[s] <= 1'b0;
   end
 
-  always_ff @(posedge clk)
-    for (int s = 0; s < SLOTS; s++)
-      if (to_slot && held_slot == SLOT_W'(s)) begin
-        if (!slot_listed[s])
-          slot_head[s] <= held_entry;
-        slot_tail[s] <= held_entry;
-      end
+  // Every list register is written seldom, so each word has a clock gate in place of a hold mux.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic               head_clock;
+    logic               tail_clock;
+    logic [ENTRY_W-1:0] head_word;
+    logic [ENTRY_W-1:0] tail_word;
+
+    clock_gate u_head_gate (
+      .clk        (clk),
+      .enable     (to_slot && held_slot == SLOT_W'(s) && !slot_listed[s]),
+      .test_enable(scan_en),
+      .gclk       (head_clock)
+    );
+
+    clock_gate u_tail_gate (
+      .clk        (clk),
+      .enable     (to_slot && held_slot == SLOT_W'(s)),
+      .test_enable(scan_en),
+      .gclk       (tail_clock)
+    );
+
+    always_ff @(posedge head_clock)
+      head_word <= held_entry;
+
+    always_ff @(posedge tail_clock)
+      tail_word <= held_entry;
+
+    assign slot_head[s] = head_word;
+    assign slot_tail[s] = tail_word;
+  end
 
   // NEXT POINTERS
   always_comb begin
@@ -179,10 +203,22 @@ module ray_lists
     end
   end
 
-  always_ff @(posedge clk)
-    for (int e = 0; e < RAY_ENTRIES; e++)
-      if (next_write && next_write_entry == ENTRY_W'(e))
-        next_entry[e] <= next_write_value;
+  for (genvar e = 0; e < RAY_ENTRIES; e++) begin : g_next
+    logic               next_clock;
+    logic [ENTRY_W-1:0] next_word;
+
+    clock_gate u_next_gate (
+      .clk        (clk),
+      .enable     (next_write && next_write_entry == ENTRY_W'(e)),
+      .test_enable(scan_en),
+      .gclk       (next_clock)
+    );
+
+    always_ff @(posedge next_clock)
+      next_word <= next_write_value;
+
+    assign next_entry[e] = next_word;
+  end
 
 `ifndef SYNTHESIS
   no_pop_of_empty_row: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop_valid |-> row_ready[pop_row]);

@@ -3,6 +3,7 @@ module ray_store
   import isect_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
 
   // DISPATCH READ
   input  logic               read,
@@ -40,6 +41,7 @@ module ray_store
   // MACROS
   ram_256x128 u_ray_low (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (ray_enable),
     .write     (ray_write_enable),
     .address   (ray_address),
@@ -49,6 +51,7 @@ module ray_store
 
   ram_256x128 u_ray_high (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (ray_enable),
     .write     (ray_write_enable),
     .address   (ray_address),
@@ -58,6 +61,7 @@ module ray_store
 
   ram_256x32 u_label (
     .clk       (clk),
+    .scan_en   (scan_en),
     .enable    (label_enable),
     .write     (label_write_enable),
     .address   (label_address),

@@ -4,6 +4,7 @@ module req_intake
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
   input  logic               port_open,        // rst_n and the reset pipeline released
   input  logic               ctrl_enable,
 
@@ -45,13 +46,14 @@ module req_intake
   request_t                 request;
   logic [ENTRY_W-1:0]       request_entry;
   logic                     drain;
+  logic                     request_clock;
 
   logic [RAY_ENTRIES-1:0]   free_map;
   logic                     candidate_valid;
   logic [ENTRY_W-1:0]       candidate;
-  logic [RAY_ENTRIES-1:0]   other_free;
-  logic                     other_found;
-  logic [ENTRY_W-1:0]       other_entry;
+  logic                     take;
+  logic                     first_found;
+  logic [ENTRY_W-1:0]       first_entry;
 
   lookup_t                  queue [QUEUE_DEPTH];
   logic [1:0]               queue_count;
@@ -74,11 +76,17 @@ module req_intake
       request_valid <= request_valid_next;
   end
 
-  always_ff @(posedge clk)
-    if (accept) begin
-      request <= request_t'(req_data);
-      request_entry <= candidate;
-    end
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gclk       (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request <= request_t'(req_data);
+    request_entry <= candidate;
+  end
 
   // The ray half goes to the store in the first cycle without a dispatch read, together with the move of the
   // request's label into the queue.
@@ -90,21 +98,21 @@ module req_intake
   assign ray_data = request[255:0];
 
   // FREE LIST
-  // The candidate entry is chosen a cycle ahead from the free map, so the port's accept only selects between the
-  // candidate and the next free entry after it.
-  assign other_free = candidate_valid ? free_map & ~(RAY_ENTRIES'(1) << candidate) : free_map;
+  // The candidate entry is taken out of the free map a cycle ahead, so the port's accept only decides whether a
+  // new candidate is drawn.
+  assign take = accept | ~candidate_valid;
 
   always_comb begin
-    other_found = 1'b0;
-    other_entry = '0;
+    first_found = 1'b0;
+    first_entry = '0;
     for (int i = RAY_ENTRIES - 1; i >= 0; i--)
-      if (other_free[i]) begin
-        other_found = 1'b1;
-        other_entry = ENTRY_W'(i);
+      if (free_map[i]) begin
+        first_found = 1'b1;
+        first_entry = ENTRY_W'(i);
       end
   end
 
-  assign candidate_valid_next = (accept | ~candidate_valid) ? other_found : candidate_valid;
+  assign candidate_valid_next = take ? first_found : candidate_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -112,7 +120,7 @@ module req_intake
       candidate_valid <= 1'b0;
     end else begin
       for (int i = 0; i < RAY_ENTRIES; i++)
-        if (accept && candidate == ENTRY_W'(i))
+        if (take && first_found && first_entry == ENTRY_W'(i))
           free_map[i] <= 1'b0;
         else if (entry_release && entry_released == ENTRY_W'(i))
           free_map[i] <= 1'b1;
@@ -121,8 +129,8 @@ module req_intake
   end
 
   always_ff @(posedge clk)
-    if (accept | ~candidate_valid)
-      candidate <= other_entry;
+    if (take)
+      candidate <= first_entry;
 
   // LOOKUP QUEUE
   assign queue_pop = lookup_valid & lookup_ready;
@@ -171,7 +179,7 @@ module req_intake
   end
 
 `ifndef SYNTHESIS
-  accept_finds_entry: assert property (@(posedge clk) accept |-> candidate_valid && free_map[candidate]);
+  accept_finds_entry: assert property (@(posedge clk) accept |-> candidate_valid && !free_map[candidate]);
   accept_finds_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) request_valid && ready |-> drain);
 `endif
 

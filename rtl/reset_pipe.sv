@@ -1,23 +1,26 @@
 // Core reset pipeline: sampled rst_n, the column's reset, the tile resets and the port release.
 module reset_pipe
   import isect_pkg::*;
-(
-  input  logic            clk,
-  input  logic            rst_n,
-  output logic            core_reset,         // active high, column logic
-  output logic [ROWS-1:0] tile_rst_n,         // one copy per row of tiles
-  output logic            ports_open
+#(
+  parameter int COPIES = 1
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  output logic [COPIES-1:0] core_reset,       // active high, one copy per unit of the column
+  output logic [ROWS-1:0]   tile_rst_n,       // one copy per row of tiles
+  output logic              ports_open
 );
 
   logic sampled;
 
-  // Every stage is a plain flop with no reset of its own, so two edges of rst_n low reach the last one. The ports
-  // open one edge after the column leaves reset, and their readies and valids also take rst_n itself.
+  // Every stage is a plain flop with no reset of its own, so two edges of rst_n low reach the last one. The copies
+  // share out the fanout of several thousand flops. The ports open one edge after the column leaves reset, and
+  // their readies and valids also take rst_n itself.
   always_ff @(posedge clk) begin
     sampled <= rst_n;
-    core_reset <= ~sampled;
+    core_reset <= {COPIES{~sampled}};
     tile_rst_n <= {ROWS{sampled}};
-    ports_open <= sampled & ~core_reset;
+    ports_open <= sampled & ~core_reset[0];
   end
 
 endmodule
