@@ -125,3 +125,35 @@ $(VIEW_NAME)_fast.lib: $(VIEW_ODB) $(SDC) flow/common/write_views.tcl
 
 clean:
 	rm -rf $(BUILD)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after one has failed, and the last line counts them. Placement depends on the thread
+# count, so CI pins it.
+CI_DIR = build/ci
+CI_CORES = 8
+CI_STEP = flow/common/ci.sh step $(CI_DIR)
+CI_SIGNOFF = flow/common/ci.sh signoff $(CI_DIR)
+CI_MAKE = $(MAKE) --no-print-directory
+
+# Levels that CI places, in order. The array reads the views of the tile placed before it.
+CI_LEVELS ?= isect_tile isect_array
+CI_TARGETS_isect_tile = synth place picture $(if $(filter isect_array,$(CI_LEVELS)),views)
+CI_TARGETS_isect_array = synth place picture
+CI_FLOORPLAN_ARGS_isect_array = --lef build/isect_tile/views/isect_tile_place.lef
+
+define ci_level
+	@$(CI_STEP) place_$(2) $(CI_MAKE) $(CI_TARGETS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
+	@$(CI_SIGNOFF) so_$(2)_early signoff/$(1).toml --early build/$(1)/$(1).place.def -j $(CI_CORES) --out $(CI_DIR)/so_$(2)_early
+	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
+
+endef
+
+.PHONY: ci
+ci:
+	rm -rf $(CI_DIR)
+	@$(CI_STEP) model python3 -m pytest -q -p no:cacheprovider model
+	@$(CI_STEP) fp_unit $(CI_MAKE) -f tests/unit/fp/fp.mk fp-unit
+	@$(CI_SIGNOFF) so_tile_bench signoff/isect_tile.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/so_tile_bench
+	@$(CI_SIGNOFF) so_array_bench signoff/isect_array.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/so_array_bench
+	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
+	@flow/common/ci.sh tally $(CI_DIR)

@@ -1,5 +1,5 @@
-# The stock flow repairs timing only once the clock tree is built. Repairing here, on ideal clocks, hands the
-# tree a placement that already meets the period, and gives the scan links their hold cells early.
+# The stock flow repairs timing only after the clock tree. Repairing here too, on ideal clocks, hands the tree a
+# placement that already meets the period.
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The detailed placement step does not bar cells of its own, so the barred list is set again for the repair.

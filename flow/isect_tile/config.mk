@@ -5,6 +5,7 @@ include $(LEVEL_DIR)/../common/orfs.mk
 # FLOORPLAN
 # The die is square and sized in the floorplan hook from the netlist's cell area.
 export TARGET_UTILIZATION = 70
+export PLACE_GROWTH_PCT = 4.5
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(LEVEL_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(LEVEL_DIR)/scan_swap.tcl

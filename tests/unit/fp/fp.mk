@@ -14,6 +14,7 @@ fp-unit: $(FP_BENCH) $(FP_VECTORS)/done
 	$(FP_BENCH) +vectors=$(FP_VECTORS)
 
 $(FP_BENCH): $(FP_DIR)/fp_unit.f $(FP_FILES)
+	mkdir -p $(FP_BUILD)
 	$(VERILATOR) --binary --timing -O2 -j 4 -f $(FP_DIR)/fp_unit.f --top-module tb_fp -Mdir $(FP_BUILD)/obj -o tb_fp
 
 $(FP_VECTORS)/done: $(FP_DIR)/gen_vectors.py model/fp32.py
