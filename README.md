@@ -26,14 +26,14 @@ typical-only views with a 10% derate, so they are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Row pair interval at LANES = 1 | 24 cycles | 24.00 | array bench `+test=workload`, commit 4d1e1f4 |
-| Request to hit, leaf resident, no contention | 120 cycles | 111 | array bench `+test=latency`, commit 4d1e1f4 |
+| Row pair interval at LANES = 1 | 24 cycles | 24.00 | array bench `+test=workload`, commit 3fd605e |
+| Request to hit, leaf resident, no contention | 120 cycles | 111 | array bench `+test=latency`, commit 3fd605e |
 | LANES | 1 to 3 | 1 | `runs/lanes_choice.rst` |
 | Tile cells (plan about 18,000) | estimate | 19,414 synthesized | `runs/lanes_choice.rst` |
 | Tile setup WNS at placement, SS | -42 ps | +7.9 ps | `make place LEVEL=isect_tile`, commit d0b6036 |
 | Tile hold WNS at placement, FF | 0 | +0.6 ps | same run |
 | Tile utilization | 70% | 70.4% | same run |
-| Array setup WNS at placement, SS | -42 ps | -267.9 ps (missed) | `make place LEVEL=isect_array`, commit a06c160 |
+| Array setup WNS at placement, SS | -42 ps | -267.9 ps (missed) | `make place LEVEL=isect_array`, flow of commit a06c160 on the RTL before 3fd605e (estimate) |
 | Array column utilization | 62% | 63.3% in that run, 56.6% in the CI run | same run; `make ci` |
 | Scan chain length | 500 flops | 16 chains of at most 423 in a tile, 32 of at most 426 at the top | same runs |
 | Tile-to-tile nets | channel + 2 um | channels of 7.8 and 8.0 um, nets at most 7.86 um pin to pin at placement | same run |
