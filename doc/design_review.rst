@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
-cases through it. A second reading of the plan added cases C1 to C4. Every finding below changed the plan or the
+cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -114,3 +114,30 @@ of that test stands in the README's table of results.
      - The plan requires every tile instance to carry its own power from the sustained workload in the top's
        analysis.
      - Top-level IR-drop run (not built yet).
+   * - D1
+     - The tile's shared reservation table is conflict-free only for pairs a whole multiple of ``INTERVAL`` apart.
+       Pairs sent 13, 24 and 28 cycles apart, which the first rule ("at least ``INTERVAL``") allowed, returned wrong
+       hits.
+     - high
+     - Ray beats of a row come a whole multiple of ``INTERVAL`` apart or at least ``RESTART_GAP`` apart; the
+       dispatcher starts a row only on that rule.
+     - Array bench runs ``workload`` and ``columns`` (failed before the fix, pass after); tile bench run ``gaps``.
+   * - D2
+     - Under the rule of D1, a ray for a row whose last pair started 25 cycles earlier waits for the row's next grid
+       point, and request to hit reaches 112 + 23 = 135 cycles at one lane.
+     - high
+     - The interface document counts a pair started in the same row less than ``RESTART_GAP`` earlier as
+       contention, so the 120-cycle bound does not apply to that ray. No directed test at this gap yet.
+     - Not covered yet (listed).
+   * - D3
+     - With round robin at the one ray-store port, rows that become ready on one another's grid points lock onto a
+       shared grid, and each row gets one pair in 48 or 72 cycles instead of 24.
+     - medium
+     - A row on its grid point has priority, and an idle row restarts only in a cycle on no busy row's grid.
+     - Array bench run ``workload`` (all four rows at 24.00 cycles).
+   * - D4
+     - At three lanes three adders leave one spare add slot a pair, and no reservation table shared by both kinds
+       fits.
+     - medium
+     - Four adders at three lanes.
+     - The schedule derivation's check of every table (the plan's tile schedule section).
