@@ -129,7 +129,8 @@ Bits        Field       Meaning
 
 The array sends a leaf pointer on ``l1_req_*``. The L1 answers each request with exactly eight beats on ``l1_rsp_*``,
 records 0 to 7 in order, and answers requests in the order it took them. Up to ``L1_OUTSTANDING`` (8) requests can be
-outstanding. ``l1_rsp_ready`` may fall for a cycle when the target row's leaf buffer is busy with a dispatch read.
+outstanding. ``l1_rsp_ready`` may stay low for up to eight cycles while the target row's leaf buffer serves a pair's eight
+dispatch reads.
 A beat that arrives with no request outstanding is taken, dropped, and sets ``STATUS.STRAY_BEAT``.
 
 Configuration registers
@@ -150,7 +151,7 @@ Offset   Name            Access  Reset     Function
                                            and no fetch outstanding
 0x010    RAYS_IN         RO      0         requests accepted
 0x014    HITS_OUT        RO      0         hit words returned
-0x018    LEAF_FETCHES    RO      0         leaf fetches sent to the L1
+0x018    LEAF_FETCHES    RO      0         leaf fetches sent to the L1, copies included
 0x01C    COPY_FETCHES    RO      0         fetches of a leaf already resident in another row
 0x020    ROW0_PAIRS      RO      0         pairs issued to row 0 (0x024, 0x028, 0x02C for rows 1 to 3)
 =======  ==============  ======  ========  ==================================================================
@@ -189,7 +190,7 @@ in one cycle                                        the write.
 Hits of several rows ready in one cycle             Round robin; the order between rows is free.
 ==================================================  ================================================================
 
-A resident slot whose count is zero stays resident and matches new rays until a miss reuses it. A miss takes a
+A resident slot whose count is zero stays resident and matches new rays until a miss reuses it. Rays waiting in a row are the rays linked to its slots whose pair has not started. A miss takes a
 free slot of the row with the fewest rays waiting, else that row's resident slot with count zero. When every
 holding row has more than ``COPY_THRESHOLD`` (4) rays waiting and another row has a slot to spare, that row fetches
 a copy, and the ray is linked to the copy.

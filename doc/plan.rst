@@ -46,7 +46,7 @@ Sphere:
 7. bs = b·s, cnear = bs - delta
 8. t1 = cnear / q, t2 = q / a
 
-That is twelve multiplies, thirteen additions, three divides and one square root. cnear equals |f|² - r², so t1 and
+That is twelve multiplies, thirteen additions, three divides and one square root. cnear equals f·f - r·r, so t1 and
 t2 are the two roots without cancellation. The hit is the smaller of t1 and t2 that counts, t1 if both count and
 are equal.
 
