@@ -2,17 +2,17 @@
 module leaf_buffer
   import isect_pkg::*;
 (
-  input  logic           clk,
-  input  logic           scan_en,
+  input  logic              clk,
+  input  logic              scan_en,
 
   // DISPATCH READ
-  input  logic           read,
-  input  logic [5:0]     read_address,        // slot * 8 + primitive index
-  output logic [PRIM_W-1:0] read_data,        // two cycles after the read
+  input  logic              read,
+  input  logic [5:0]        read_address,        // slot * 8 + primitive index
+  output logic [PRIM_W-1:0] read_data,           // two cycles after the read
 
   // FILL WRITE
-  input  logic           write,
-  input  logic [5:0]     write_address,
+  input  logic              write,
+  input  logic [5:0]        write_address,
   input  logic [PRIM_W-1:0] write_data
 );
 

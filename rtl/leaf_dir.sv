@@ -296,9 +296,9 @@ module leaf_dir
   assign l1_req_valid = port_open & request_valid;
   assign l1_req_leaf = request_leaf;
   assign request_sent = l1_req_valid & l1_req_ready;
-  assign request_load = (~request_valid | request_sent)
-                        & (fetch_send != fetch_tail)
-                        & (outstanding + 4'(request_valid) < 4'(L1_OUTSTANDING));
+  // The request register loads only while it is empty, so nothing behind l1_req_ready but its own valid. That
+  // leaves a cycle between requests, well inside the eight beats of each response.
+  assign request_load = ~request_valid & (fetch_send != fetch_tail) & (outstanding < 4'(L1_OUTSTANDING));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -311,7 +311,9 @@ module leaf_dir
         fetch_tail <= fetch_tail + 1'b1;
       if (request_load)
         fetch_send <= fetch_send + 1'b1;
-      if (~request_valid | request_sent)
+      if (request_valid)
+        request_valid <= ~request_sent;
+      else
         request_valid <= request_load;
       outstanding <= outstanding + 4'(request_sent) - 4'(response_done);
     end

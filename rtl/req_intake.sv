@@ -53,6 +53,7 @@ module req_intake
   logic [ENTRY_W-1:0]       candidate;
   logic                     take;
   logic                     first_found;
+  logic [RAY_ENTRIES-1:0]   first_free;          // one-hot, lowest free entry
   logic [ENTRY_W-1:0]       first_entry;
 
   lookup_t                  queue [QUEUE_DEPTH];
@@ -104,12 +105,14 @@ module req_intake
 
   always_comb begin
     first_found = 1'b0;
+    for (int i = 0; i < RAY_ENTRIES; i++) begin
+      first_free[i] = free_map[i] & ~first_found;
+      first_found = first_found | free_map[i];
+    end
     first_entry = '0;
-    for (int i = RAY_ENTRIES - 1; i >= 0; i--)
-      if (free_map[i]) begin
-        first_found = 1'b1;
-        first_entry = ENTRY_W'(i);
-      end
+    for (int i = 0; i < RAY_ENTRIES; i++)
+      if (first_free[i])
+        first_entry = first_entry | ENTRY_W'(i);
   end
 
   assign candidate_valid_next = take ? first_found : candidate_valid;
@@ -120,7 +123,7 @@ module req_intake
       candidate_valid <= 1'b0;
     end else begin
       for (int i = 0; i < RAY_ENTRIES; i++)
-        if (take && first_found && first_entry == ENTRY_W'(i))
+        if (take && first_free[i])
           free_map[i] <= 1'b0;
         else if (entry_release && entry_released == ENTRY_W'(i))
           free_map[i] <= 1'b1;
