@@ -30,8 +30,16 @@ foreach module [optional_list SYNTH_BLACKBOXES] {
   lappend blackbox_options -blackbox $module
 }
 read_rtl -top $::env(SYNTH_TOP) {*}$include_options {*}$blackbox_options {*}$::env(SYNTH_FILES)
-# The constraints may source the sign-off helper for port budgets.
+# The constraints may source the port budget procedures.
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# ESTIMATE
+# Port delays count from the registers' mean clock arrival, so the clock tree's latency cancels at the ports. A level
+# whose port paths start or end at registers near the ports sets SYNTH_TREE_LATENCY to 0, or the estimate would charge
+# those paths the whole tree.
+if { [info exists ::env(SYNTH_TREE_LATENCY)] } {
+  set_layout_estimate -figures [list latency $::env(SYNTH_TREE_LATENCY)]
+}
 
 # Clock gates are instantiated cells and stay as written, also where synthesis could prove them always enabled.
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
