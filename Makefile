@@ -29,7 +29,7 @@ RTL_FILES = $(call json_list,files)
 RTL_INCLUDES = $(call json_list,inc)
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_SETTINGS = $(SYNTH_VERSION) threads=$(NUM_CORES) libs=$(notdir $(SS_LIB_FILES)) dont_use=$(SYNTH_DONT_USE) \
-	inc=$(RTL_INCLUDES) blackboxes=$(SYNTH_BLACKBOXES)
+	inc=$(RTL_INCLUDES) blackboxes=$(SYNTH_BLACKBOXES) tree_latency=$(SYNTH_TREE_LATENCY)
 
 synth: $(SYNTH_DIR)/synth.v
 

@@ -143,8 +143,10 @@ Reset
 
 ``rst_n`` is sampled in one flop. The next stage holds six copies of the column reset, one for each unit, and one
 reset per tile row. The port release register rises one edge after the column reset falls, so the ports open at
-the third edge after the first edge that samples ``rst_n`` high. ``req_ready``, ``hit_valid``, ``l1_req_valid``
-and ``l1_rsp_ready`` also take ``rst_n`` itself. Flops that need a reset take it synchronously: valids, pointers,
+the third edge after the first edge that samples ``rst_n`` high. The release register also takes ``rst_n`` itself,
+so ``req_ready``, ``hit_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` fall right after the first edge that samples
+it low. They were gated by ``rst_n`` directly at first, but a 40% input budget and a 50% output budget left 83 ps
+for that path, which is out of reach. Flops that need a reset take it synchronously: valids, pointers,
 counts, slot states and the free map. The SRAMs, tags, next pointers and data registers take none, since nothing
 reads them before they are written.
 

@@ -207,18 +207,21 @@ follows ``clk_div_phase`` from the first core edge, and neither reset stops ``cl
 Resets
 ------
 
-Both resets are active low and synchronous to their own clocks. The logic behind a reset is in reset from the
-first edge that samples it low. Each port's ready and valid use the reset input directly, so no transfer completes
-at that edge or later, and a registered copy is pipelined to the rest of the domain. The ports stay closed until
-the last stage of that pipeline has released.
+Both resets are active low and synchronous to their own clocks. For ``rst_n``, a transfer can still complete at
+the first edge that samples it low, and every core port is closed from the next edge on. The logic behind the port
+is reset later through a registered pipeline, so a request, fetch or beat taken at that first edge is dropped with
+the rest of the state, and a hit delivered there is the last before the reset. The core ports stay closed until the
+last stage of the pipeline has released. The ports' readies and valids come from a register, since ``rst_n`` has
+the whole input budget of a core port. For ``aresetn``, every AXI4-Lite valid and ready uses the reset input
+directly, so no AXI4-Lite transfer completes at an edge that samples it low.
 
 =========================  ===================================================================================
 Event                      Outcome
 =========================  ===================================================================================
 ``rst_n`` alone            Empties the ray store, leaf directory, dispatcher, tiles and hit queues, and clears
                            the counters and ``STATUS.STRAY_BEAT``. ``req_ready``, ``l1_req_valid``,
-                           ``l1_rsp_ready`` and ``hit_valid`` are low from the first edge that samples it low
-                           until at most 8 edges after the first edge that samples it high. Traversal and the L1
+                           ``l1_rsp_ready`` and ``hit_valid`` are low from the edge after the first that samples
+                           it low until at most 8 edges after the first edge that samples it high. Traversal and the L1
                            are reset with it and drop their outstanding transfers; a ray accepted before it never
                            returns. The AXI4-Lite slave keeps answering; a CTRL write waiting on an invalidate is
                            answered at once.

@@ -169,8 +169,9 @@ module isect_array
     .ports_open(ports_open)
   );
 
-  // The core ports close at the first edge that samples rst_n low, before the pipeline reaches the logic.
-  assign port_open = rst_n & ports_open;
+  // The core ports close right after the first edge that samples rst_n low, before the pipeline reaches the logic.
+  // A registered release keeps rst_n off the port-to-port paths.
+  assign port_open = ports_open;
 
   // CONFIGURATION
   cfg_regs u_cfg_regs (

@@ -14,13 +14,13 @@ module reset_pipe
   logic sampled;
 
   // Every stage is a plain flop with no reset of its own, so two edges of rst_n low reach the last one. The copies
-  // share out the fanout of several thousand flops. The ports open one edge after the column leaves reset, and
-  // their readies and valids also take rst_n itself.
+  // share out the fanout of several thousand flops. The port release also takes rst_n itself, so the ports close
+  // right after the first edge that samples it low, and open one edge after the column leaves reset.
   always_ff @(posedge clk) begin
     sampled <= rst_n;
     core_reset <= {COPIES{~sampled}};
     tile_rst_n <= {ROWS{sampled}};
-    ports_open <= sampled & ~core_reset[0];
+    ports_open <= rst_n & sampled & ~core_reset[0];
   end
 
 endmodule

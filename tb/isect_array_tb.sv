@@ -948,16 +948,20 @@ module isect_array_tb;
   // CHECKERS ON EVERY PORT
   int port_errors [9];
 
-  isect_array_tb_handshake #(.WIDTH(REQ_W), .DUT_VALID(1'b0), .NAME("request")) u_check_request (
+  isect_array_tb_handshake #(.WIDTH(REQ_W), .DUT_VALID(1'b0), .NAME("request"),
+                           .FIRST_EDGE_OPEN(1'b1)) u_check_request (
     .sample(!clk), .reset_n(rst_n), .valid(req_valid), .ready(req_ready), .data(req_data),
     .errors(port_errors[0]));
-  isect_array_tb_handshake #(.WIDTH(HIT_W), .DUT_VALID(1'b1), .NAME("hit")) u_check_hit (
+  isect_array_tb_handshake #(.WIDTH(HIT_W), .DUT_VALID(1'b1), .NAME("hit"),
+                           .FIRST_EDGE_OPEN(1'b1)) u_check_hit (
     .sample(!clk), .reset_n(rst_n), .valid(hit_valid), .ready(hit_ready), .data(hit_data),
     .errors(port_errors[1]));
-  isect_array_tb_handshake #(.WIDTH(LEAF_W), .DUT_VALID(1'b1), .NAME("leaf fetch")) u_check_fetch (
+  isect_array_tb_handshake #(.WIDTH(LEAF_W), .DUT_VALID(1'b1), .NAME("leaf fetch"),
+                           .FIRST_EDGE_OPEN(1'b1)) u_check_fetch (
     .sample(!clk), .reset_n(rst_n), .valid(l1_req_valid), .ready(l1_req_ready), .data(l1_req_leaf),
     .errors(port_errors[2]));
-  isect_array_tb_handshake #(.WIDTH(PRIM_W), .DUT_VALID(1'b0), .NAME("leaf beat")) u_check_beat (
+  isect_array_tb_handshake #(.WIDTH(PRIM_W), .DUT_VALID(1'b0), .NAME("leaf beat"),
+                           .FIRST_EDGE_OPEN(1'b1)) u_check_beat (
     .sample(!clk), .reset_n(rst_n), .valid(l1_rsp_valid), .ready(l1_rsp_ready), .data(l1_rsp_data),
     .errors(port_errors[3]));
   isect_array_tb_handshake #(.WIDTH(AXI_ADDR_W), .DUT_VALID(1'b0), .NAME("write address")) u_check_aw (

@@ -2,7 +2,8 @@
 module isect_array_tb_handshake #(
   parameter int WIDTH = 1,
   parameter bit DUT_VALID = 1'b1,       // the design drives valid, else ready
-  parameter string NAME = "port"
+  parameter string NAME = "port",
+  parameter bit FIRST_EDGE_OPEN = 1'b0   // a transfer may complete at the first edge that samples the reset low
 ) (
   input logic sample,                    // rises where the values taken by the next edge are settled
   input logic reset_n,                   // the domain's reset as that edge samples it
@@ -31,8 +32,9 @@ module isect_array_tb_handshake #(
 
     if (started) begin
       // NO TRANSFER IN RESET
-      // The port is closed at every edge that samples the reset low and at the edge that releases it.
-      if (!reset_n || !reset_last) begin
+      // The port is closed at every edge that samples the reset low and at the edge that releases it. Core ports
+      // close from the edge after the first one that samples rst_n low.
+      if ((!reset_n && !(FIRST_EDGE_OPEN && reset_last)) || (reset_n && !reset_last)) begin
         if (DUT_VALID && valid !== 1'b0)
           report("valid not low while the domain is in reset");
         if (!DUT_VALID && ready !== 1'b0)
