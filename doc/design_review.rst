@@ -141,3 +141,12 @@ of that test stands in the README's table of results.
      - medium
      - Four adders at three lanes.
      - The schedule derivation's check of every table (the plan's tile schedule section).
+   * - D5
+     - Core ports now close from a register one edge after the first edge that samples ``rst_n`` low. At power-up,
+       or on leaving scan shift, that register holds no defined value, so at the first edge with ``rst_n`` low a
+       port can show a random hit, fetch or ready.
+     - medium
+     - The interface document defines a transfer at that edge only where ``rst_n`` was high at the three edges
+       before it; at power-up and after scan shift the cluster and the L1 ignore that edge.
+     - Array bench runs ``reset_edges`` and ``reset_min`` check every core port closed from the second edge of each
+       reset. No run checks the first edge of a reset from a random state in that register (not covered).

@@ -210,7 +210,9 @@ Resets
 Both resets are active low and synchronous to their own clocks. For ``rst_n``, a transfer can still complete at
 the first edge that samples it low, and every core port is closed from the next edge on. The logic behind the port
 is reset later through a registered pipeline, so a request, fetch or beat taken at that first edge is dropped with
-the rest of the state, and a hit delivered there is the last before the reset. The core ports stay closed until the
+the rest of the state, and a hit delivered there is the last before the reset. That edge is defined only where
+``rst_n`` was high at the three edges before it. At power-up and on leaving scan shift the ports' values at that
+edge are unknown, and the cluster and the L1 must ignore any transfer there. The core ports stay closed until the
 last stage of the pipeline has released. The ports' readies and valids come from a register, since ``rst_n`` has
 the whole input budget of a core port. For ``aresetn``, every AXI4-Lite valid and ready uses the reset input
 directly, so no AXI4-Lite transfer completes at an edge that samples it low.
