@@ -39,8 +39,11 @@ foreach name {fakeram_256x128 fakeram_256x128 fakeram7_256x32} {
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set keep_out [expr { $keep_out + 4 * ($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo) }]
 
+# Placement adds port buffers, timing-driven buffers and the repair's sizing: 8.9 to 9.3% of the scan netlist's
+# column area in the placements of commit 34b3f89, with and without repair.
+set place_growth [expr { ($cell_area + $scan_growth) * $::env(COLUMN_GROWTH_PCT) / 100.0 }]
 set utilization [expr { $::env(TOP_UTILIZATION) / 100.0 }]
-set needed_area [expr { ($cell_area + $scan_growth) / $utilization + $keep_out }]
+set needed_area [expr { ($cell_area + $scan_growth + $place_growth) / $utilization + $keep_out }]
 set column_width [snap_up [expr { $needed_area / $core_height }] $::grid_x]
 
 # The ray store, the leaf buffers and a strip of logic on each side of the leaf buffers set a least width.
@@ -63,7 +66,7 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $marg
 
 set placeable [expr { $column_width * $core_height - $keep_out }]
 puts [format "Floorplan: tile %.2f x %.2f um, tile pitch %.3f x %.3f um" $tile_width $tile_height $pitch_x $pitch_y]
-puts [format "Floorplan: column cells %.1f um2, scan growth %.1f um2, SRAM keep-outs %.1f um2" \
-  $cell_area $scan_growth $keep_out]
+puts [format "Floorplan: column cells %.1f um2, scan growth %.1f um2, placement growth %.1f um2,\
+  SRAM keep-outs %.1f um2" $cell_area $scan_growth $place_growth $keep_out]
 puts [format "Floorplan: column %.2f x %.2f um at %.1f%%, die %.2f x %.2f um" $column_width $core_height \
-  [expr { 100.0 * ($cell_area + $scan_growth) / $placeable }] $die_width $die_height]
+  [expr { 100.0 * ($cell_area + $scan_growth + $place_growth) / $placeable }] $die_width $die_height]

@@ -1,4 +1,3 @@
-source $::env(FLOW_COMMON)/report_place.tcl
 source [file join [file dirname [info script]] geometry.tcl]
 
 # COLUMN AND CHANNELS
