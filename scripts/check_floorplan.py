@@ -205,8 +205,12 @@ def utilization_array(geometry, block):
     tiles = tiles_by_place(block)
     if not tiles:
         raise CannotEvaluate("no tiles, so the control column has no east edge")
-    column = (geometry.core.xMin(), geometry.core.yMin(),
-              min(inst.getBBox().xMin() for inst in tiles.values()), geometry.core.yMax())
+    # The column ends a channel short of the tiles, as the floorplan sizes it; that channel is counted apart.
+    west_edge = min(inst.getBBox().xMin() for inst in tiles.values())
+    east_of_first = min(inst.getBBox().xMin() for inst in tiles.values() if inst.getBBox().xMin() > west_edge)
+    first = next(iter(tiles.values())).getBBox()
+    channel = east_of_first - west_edge - (first.xMax() - first.xMin())
+    column = (geometry.core.xMin(), geometry.core.yMin(), west_edge - channel, geometry.core.yMax())
 
     # Placeable area: rows in the column less the SRAMs, their halos and every placement blockage.
     obstacles = []
