@@ -11,3 +11,8 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -n 1)
 # PICTURES
 # The router draws no image, so layouts are drawn by OpenROAD from DEF.
 VIEW_EXE ?= openroad
+
+# SIMULATION
+# Netlist runs start every flop unknown and leave the cells' timing out. $(1) is a file list, $(2) the top module.
+SIM_EXE ?= poppy
+SIM_NETLIST = $(SIM_EXE) sim -nospecify --threads 4 -f $(1) --top $(2)
