@@ -157,3 +157,191 @@ ci:
 	@$(CI_SIGNOFF) so_array_bench signoff/isect_array.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/so_array_bench
 	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
 	@flow/common/ci.sh tally $(CI_DIR)
+
+# CHECKS
+# The project's own checks beside sign-off, run on the routed databases of both levels. While a level is not
+# routed, CHECK_STAGE=place, or CHECK_STAGE_isect_tile and CHECK_STAGE_isect_array one by one, run them on placed
+# databases: wires are then estimated, and clocks ideal unless both levels are routed, so those figures are
+# estimates. `make checks` runs every check and counts the misses as CI does.
+CHECK_STAGE ?= final
+CHECK_LEVELS = isect_tile isect_array
+check_stage = $(or $(CHECK_STAGE_$(1)),$(CHECK_STAGE))
+CHECK_TILE_STAGE = $(call check_stage,isect_tile)
+CHECK_ARRAY_STAGE = $(call check_stage,isect_array)
+CHECK_SETTINGS = CHECK_STAGE=$(CHECK_STAGE) CHECK_STAGE_isect_tile=$(CHECK_TILE_STAGE) \
+	CHECK_STAGE_isect_array=$(CHECK_ARRAY_STAGE)
+CHECK_MIXED = tile_$(CHECK_TILE_STAGE)_array_$(CHECK_ARRAY_STAGE)
+CHECK_DIR = build/checks/$(if $(filter $(CHECK_TILE_STAGE),$(CHECK_ARRAY_STAGE)),$(CHECK_TILE_STAGE),$(CHECK_MIXED))
+CHECK_ODB_place = 3_place.odb
+CHECK_ODB_final = 6_final.odb
+# CHECK_RESULTS_<level> and CHECK_DEF_<level> point a check at a layout built elsewhere, such as a trial run.
+check_results = $(or $(CHECK_RESULTS_$(1)),build/$(1)/orfs/results/asap7/$(1)/base)
+check_odb = $(call check_results,$(1))/$(CHECK_ODB_$(call check_stage,$(1)))
+check_def = $(or $(CHECK_DEF_$(1)),build/$(1)/$(1).$(call check_stage,$(1)).def)
+check_record = $(call check_results,$(1))/scan_chains.txt
+check_placed = $(filter place,$(call check_stage,$(1)))
+# A placed database has no extraction, so its netlist step also writes estimated parasitics.
+check_spef = $(if $(call check_placed,$(1)),$(CHECK_DIR)/$(1).spef,$(call check_results,$(1))/6_final.spef)
+# The array's DEF is read with the tile's abstract that it was placed with, the routed tile's where there is one.
+CHECK_TILE_LEF ?= $(firstword $(wildcard build/isect_tile/views/isect_tile_final.lef) build/isect_tile/views/isect_tile_place.lef)
+CHECK_CELL_LEFS = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SRAM_LIBS = $(foreach name,fakeram_256x128 fakeram7_256x32 fakeram7_64x256,$(ASAP7_LIB_DIR)/$(name).lib)
+CHECK_LIBS_slow = $(SS_LIB_FILES) $(CHECK_SRAM_LIBS)
+CHECK_LIBS_fast = $(FF_LIB_FILES) $(CHECK_SRAM_LIBS)
+CHECK_MODELS = $(CHECK_DIR)/models/asap7_cells.v sim/asap7_cells.sv
+CHECK_SRAM_MODELS = sim/fakeram_256x128.sv sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv
+CHECK_SECONDS = 1800
+CHECK_RUN = timeout $(CHECK_SECONDS) nice
+CHECK_NAMES = flat_timing clock_tree tile_wires cells scan_shift reset_outputs
+
+.PHONY: checks check-inputs $(foreach name,$(CHECK_NAMES),check-$(name)) check-faults
+
+checks:
+	rm -f $(CHECK_DIR)/steps.txt
+	@flow/common/ci.sh step $(CHECK_DIR) check_inputs $(MAKE) --no-print-directory check-inputs $(CHECK_SETTINGS)
+	@$(foreach name,$(CHECK_NAMES),flow/common/ci.sh step $(CHECK_DIR) $(name) \
+		$(MAKE) --no-print-directory check-$(name) $(CHECK_SETTINGS);)
+	@flow/common/ci.sh tally $(CHECK_DIR)
+
+# INPUTS
+# Each level's netlist is written from its database, so that netlist, parasitics and DEF name the same nets. A
+# missing database fails here by name rather than starting the flow.
+define check_netlist
+	@test -f $(call check_odb,$(1)) || { echo "FAIL  inputs: no database $(call check_odb,$(1))"; exit 1; }
+	@if [ ! -f $(CHECK_DIR)/$(1).v ] || [ $(call check_odb,$(1)) -nt $(CHECK_DIR)/$(1).v ]; then \
+	  ODB_FILE=$(call check_odb,$(1)) LIB_FILES="$(SS_LIB_FILES)" NETLIST_FILE=$(CHECK_DIR)/$(1).v \
+	  SPEF_FILE=$(if $(call check_placed,$(1)),$(CHECK_DIR)/$(1).spef) RC_FILE=$(ASAP7_DIR)/setRC.tcl \
+	  $(CHECK_RUN) $(PNR_EXE) -exit scripts/write_netlist.tcl > $(CHECK_DIR)/$(1).netlist.log 2>&1 || \
+	  { tail -5 $(CHECK_DIR)/$(1).netlist.log; rm -f $(CHECK_DIR)/$(1).v; exit 1; }; \
+	fi
+	@echo "$(1): $(call check_stage,$(1)) netlist $(CHECK_DIR)/$(1).v, parasitics $(call check_spef,$(1))"
+
+endef
+
+check-inputs:
+	@mkdir -p $(CHECK_DIR)/models
+	$(foreach level,$(CHECK_LEVELS),$(call check_netlist,$(level)))
+	@python3 scripts/cell_models.py --kit $(ASAP7_DIR)/verilog/stdcell --own sim/asap7_cells.sv \
+		--out $(CHECK_DIR)/models/asap7_cells.v
+
+# FLAT TIMING AND CLOCK TREE
+# The array's netlist with the tile's linked under each instance and its parasitics read at each, one mode and
+# one corner a session.
+check_flat = ARRAY_NETLIST=$(CHECK_DIR)/isect_array.v TILE_NETLIST=$(CHECK_DIR)/isect_tile.v \
+	ARRAY_SPEF=$(call check_spef,isect_array) TILE_SPEF=$(or $(CHECK_TILE_SPEF),$(call check_spef,isect_tile)) \
+	CLOCK_TREE=$(if $(call check_placed,isect_tile)$(call check_placed,isect_array),0,1) \
+	SDC_FILE=constraints/isect_array.$(1).sdc LIB_FILES="$(CHECK_LIBS_$(2))" MODE=$(1) CORNER=$(2)
+
+check-flat_timing:
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call check_flat,$(mode),$(corner)) REPORT_FILE=$(CHECK_DIR)/flat_$(mode)_$(corner).rpt \
+	  $(CHECK_RUN) $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+	  > $(CHECK_DIR)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " $(CHECK_DIR)/flat_$(mode)_$(corner).log || \
+	  { echo "FAIL  flat timing $(mode) $(corner): no result in $(CHECK_DIR)/flat_$(mode)_$(corner).log"; status=1; };)) \
+	exit $$status
+
+check-clock_tree:
+	@status=0; \
+	$(foreach corner,slow fast,\
+	  $(call check_flat,func,$(corner)) ANNOTATION_FILE=$(CHECK_DIR)/clock_$(corner).annotation \
+	  $(CHECK_RUN) $(PNR_EXE) -threads $(NUM_CORES) -exit scripts/clock_insertion.tcl \
+	  > $(CHECK_DIR)/clock_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|note) |register clock pins" $(CHECK_DIR)/clock_$(corner).log || \
+	  { echo "FAIL  clock tree $(corner): no result in $(CHECK_DIR)/clock_$(corner).log"; status=1; };) \
+	exit $$status
+
+# LAYOUT
+# Pin positions stand in for routed wires only on a placed layout.
+check-tile_wires:
+	@mkdir -p $(CHECK_DIR)
+	@status=0; \
+	openroad -python scripts/check_wire_length.py $(or $(CHECK_ARRAY_DEF),$(call check_def,isect_array)) \
+		--lef $(CHECK_TILE_LEF) $(if $(call check_placed,isect_array),--estimate) \
+		> $(CHECK_DIR)/wire_length.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL) " $(CHECK_DIR)/wire_length.log || { echo "FAIL  tile wires: no result"; status=1; }; \
+	exit $$status
+
+check-cells:
+	@python3 scripts/check_cells.py --tile $(or $(CHECK_TILE_DEF),$(call check_def,isect_tile)) \
+		--array $(call check_def,isect_array) $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef))
+
+# SIMULATION
+# Both runs need the simulator's four states: every flop starts unknown, so an open or an unreset register shows.
+check_simulate = $(if $(SIM_NETLIST),$(CHECK_RUN) $(call SIM_NETLIST,$(1),$(2)),\
+	echo "FAIL  no simulator: tools/tools.mk sets no SIM_NETLIST"; false)
+check_tile_netlist = $(or $(CHECK_TILE_NETLIST),$(CHECK_DIR)/isect_tile.v)
+
+check-scan_shift:
+	@rm -rf $(CHECK_DIR)/scan_tile $(CHECK_DIR)/scan_array
+	@mkdir -p $(CHECK_DIR)/scan_tile $(CHECK_DIR)/scan_array
+	@status=0; \
+	python3 scripts/scan_shift.py --level isect_tile --netlist $(check_tile_netlist) \
+		--chains $(call check_record,isect_tile) --out $(CHECK_DIR)/scan_tile || status=1; \
+	printf '%s\n' $(abspath $(CHECK_MODELS) $(check_tile_netlist) $(CHECK_DIR)/scan_tile/scan_shift_tb.sv) \
+		> $(CHECK_DIR)/scan_tile/files.f; \
+	$(call check_simulate,$(CHECK_DIR)/scan_tile/files.f,scan_shift_tb) > $(CHECK_DIR)/scan_tile/sim.log 2>&1 || status=1; \
+	grep -E "(PASS|FAIL) " $(CHECK_DIR)/scan_tile/sim.log || { echo "FAIL  scan shift isect_tile: no result"; status=1; }; \
+	python3 scripts/scan_shift.py --level isect_array --netlist $(CHECK_DIR)/isect_array.v \
+		--chains $(call check_record,isect_array) --tile-netlist $(check_tile_netlist) \
+		--tile-chains $(call check_record,isect_tile) --out $(CHECK_DIR)/scan_array || status=1; \
+	printf '%s\n' $(abspath $(CHECK_MODELS) $(CHECK_SRAM_MODELS) $(check_tile_netlist) $(CHECK_DIR)/isect_array.v \
+		$(CHECK_DIR)/scan_array/scan_shift_tb.sv) > $(CHECK_DIR)/scan_array/files.f; \
+	$(call check_simulate,$(CHECK_DIR)/scan_array/files.f,scan_shift_tb) > $(CHECK_DIR)/scan_array/sim.log 2>&1 || status=1; \
+	grep -E "(PASS|FAIL) " $(CHECK_DIR)/scan_array/sim.log || { echo "FAIL  scan shift isect_array: no result"; status=1; }; \
+	exit $$status
+
+check-reset_outputs:
+	@rm -rf $(CHECK_DIR)/reset_tile $(CHECK_DIR)/reset_array
+	@mkdir -p $(CHECK_DIR)/reset_tile $(CHECK_DIR)/reset_array
+	@status=0; \
+	python3 scripts/reset_outputs.py --level isect_tile --netlist $(check_tile_netlist) --out $(CHECK_DIR)/reset_tile \
+		|| status=1; \
+	printf '%s\n' $(abspath $(CHECK_MODELS) $(check_tile_netlist) $(CHECK_DIR)/reset_tile/reset_outputs_tb.sv) \
+		> $(CHECK_DIR)/reset_tile/files.f; \
+	$(call check_simulate,$(CHECK_DIR)/reset_tile/files.f,reset_outputs_tb) > $(CHECK_DIR)/reset_tile/sim.log 2>&1 || status=1; \
+	grep -E "(PASS|FAIL) " $(CHECK_DIR)/reset_tile/sim.log || { echo "FAIL  reset outputs isect_tile: no result"; status=1; }; \
+	python3 scripts/reset_outputs.py --level isect_array --netlist $(CHECK_DIR)/isect_array.v \
+		--out $(CHECK_DIR)/reset_array || status=1; \
+	printf '%s\n' $(abspath $(CHECK_MODELS) $(CHECK_SRAM_MODELS) $(check_tile_netlist) $(CHECK_DIR)/isect_array.v \
+		$(CHECK_DIR)/reset_array/reset_outputs_tb.sv) > $(CHECK_DIR)/reset_array/files.f; \
+	$(call check_simulate,$(CHECK_DIR)/reset_array/files.f,reset_outputs_tb) > $(CHECK_DIR)/reset_array/sim.log 2>&1 || status=1; \
+	grep -E "(PASS|FAIL) " $(CHECK_DIR)/reset_array/sim.log || { echo "FAIL  reset outputs isect_array: no result"; status=1; }; \
+	exit $$status
+
+# FAULTS
+# Each check runs once more on a copy of its input with one fault planted, and must fail there: a chain one flop
+# short, a control output cut from its driver, hold buffers at 8% of the tile's area, a tile moved 3 um north,
+# and heavy wires at the tile's stream outputs and on one leaf of its clock tree. The last needs the routed tile.
+FAULT_DIR = $(CHECK_DIR)/faults
+FAULT_MAKE = $(MAKE) --no-print-directory $(CHECK_SETTINGS) CHECK_DIR=$(FAULT_DIR)
+
+# A check that passes on a fault fails this target. The line printed is the check's first miss that names the fault.
+expect_fail = if $(1) > $(FAULT_DIR)/$(2).log 2>&1; then echo "FAIL  fault $(2): the check passed"; status=1; \
+	else echo "PASS  fault $(2): $$(grep -m 1 -oE 'FAIL .*($(3)).*' $(FAULT_DIR)/$(2).log | cut -c 7-240)"; fi;
+
+check-faults: check-inputs
+	@mkdir -p $(FAULT_DIR)
+	@for input in models isect_tile.v isect_array.v $(foreach level,$(CHECK_LEVELS),\
+		$(if $(call check_placed,$(level)),$(level).spef)); do ln -sfn $(abspath $(CHECK_DIR))/$$input $(FAULT_DIR)/$$input; done
+	@python3 scripts/corrupt.py short-chain $(CHECK_DIR)/isect_tile.v $(call check_record,isect_tile) \
+		$(FAULT_DIR)/short_chain.v
+	@python3 scripts/corrupt.py open-output $(CHECK_DIR)/isect_tile.v chain_out_valid $(FAULT_DIR)/open_output.v
+	@python3 scripts/corrupt.py hold-buffers $(call check_def,isect_tile) $(FAULT_DIR)/hold_buffers.def \
+		$(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef))
+	@python3 scripts/corrupt.py move-tile $(call check_def,isect_array) u_tile_r1c2 $(FAULT_DIR)/moved_tile.def
+	@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) "stream_out_data*" \
+		$(FAULT_DIR)/heavy_outputs.spef
+	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) \
+		clknet_leaf_1_clk $(FAULT_DIR)/heavy_clock.spef)
+	@status=0; \
+	$(call expect_fail,$(FAULT_MAKE) check-scan_shift CHECK_TILE_NETLIST=$(FAULT_DIR)/short_chain.v,short_chain,scan) \
+	$(call expect_fail,$(FAULT_MAKE) check-reset_outputs CHECK_TILE_NETLIST=$(FAULT_DIR)/open_output.v,open_output,reset) \
+	$(call expect_fail,$(FAULT_MAKE) check-cells CHECK_TILE_DEF=$(FAULT_DIR)/hold_buffers.def,hold_buffers,hold) \
+	$(call expect_fail,$(FAULT_MAKE) check-tile_wires CHECK_ARRAY_DEF=$(FAULT_DIR)/moved_tile.def,moved_tile,u_tile_r1c2) \
+	$(call expect_fail,$(FAULT_MAKE) check-flat_timing CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_outputs.spef,heavy_outputs,\
+		func slow) \
+	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-clock_tree \
+		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock,inside a tile)) \
+	exit $$status

@@ -603,4 +603,5 @@ def main():
     leave(1 if failed else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
