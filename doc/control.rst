@@ -10,19 +10,20 @@ every beat and result in the cycle it comes.
 ==================  ================================================================================================
 Unit                Holds
 ==================  ================================================================================================
-``req_intake``      request register, free map of the 256 ray-store entries with one candidate entry drawn ahead,
-                    queue of three labels (leaf, tag, entry) ahead of the directory
+``req_intake``      request register, free map of the 256 ray-store entries with two entries drawn ahead (the
+                    candidate and a reserve), queue of three labels (leaf, tag, entry) ahead of the directory
 ``ray_store``       two ``fakeram_256x128`` (the ray: origin, direction, t_min, t_max) and one ``fakeram7_256x32``
                     (the label: tag and slot), each with its own address, read data registered beside the macros
 ``leaf_dir``        32 slots of tag, free, filling or resident, stale flag and count; rays waiting per row; lookup
-                    stage; fetch queue of slots; L1 request register; beat register
+                    stage; fetch queue of slots; next-request and L1 request registers; beat register
 ``ray_lists``       next-pointer table of 256 entries, a list per slot (head, tail), a ready queue per row, link
                     stage
-``dispatcher``      start rule per row, pair pipeline, ray setup, staged ray per row, leaf-read sequencer per row,
-                    row bus registers
-``hit_return``      per row 16 entries of tag, slot and result, pointers and counts; hit word register
+``dispatcher``      start rule per row (a flop for the next cycle), pair pipeline, ray setup, staged ray per row,
+                    leaf-read sequencer per row, row bus registers
+``hit_return``      per row 16 entries of tag, slot and result, pointers and counts; hit word register and a
+                    skid register behind it
 ``leaf_buffer``     one ``fakeram7_64x256`` per row, address slot × 8 + primitive index
-``reset_pipe``      sampled ``rst_n``, six copies of the column reset, one tile reset per row, port release
+``reset_pipe``      sampled ``rst_n``, six copies of the column reset, one reset per tile, port release
 ==================  ================================================================================================
 
 Every SRAM output is registered in its wrapper, since the macros' typical-only views give about 240 ps from clock
@@ -37,12 +38,16 @@ A request is accepted into the request register with the candidate entry. Its ra
 macros in the first cycle without a dispatch read, and in that cycle its label moves into the queue. The label goes
 on to the lookup stage, where its leaf is compared with all 32 tags, and then to the directory decision.
 
-``req_ready`` is a register, gated by ``rst_n`` and the port release. It is high for the next cycle when
-``CTRL.ENABLE`` is 1, a candidate entry is left after this cycle's accept, and the request register will be empty or
-will drain in the next cycle. The register drains only in a cycle without a dispatch read, which the dispatcher
-decides a cycle ahead, and only with room in the queue, counted as if the queue did not move. An accepted request
-therefore always finds room. The candidate is the lowest free entry, taken out of the free map when it is drawn, so
-the accept only decides whether a new one is drawn. An entry returns to the free map in the cycle of its dispatch
+``req_ready`` is a flop that takes the port release (see "Reset") with its other terms. It is high for the next
+cycle when ``CTRL.ENABLE`` is 1, a candidate entry is left after this cycle's accept, and the request register will
+be empty or will drain in the next cycle. The register drains only in a cycle without a dispatch read, which the
+dispatcher decides a cycle ahead, and only with room in the queue, counted as if the queue did not move. An
+accepted request therefore always finds room.
+
+Two entries are drawn from the free map ahead of the port: the candidate, which the next accept takes, and a
+reserve behind it. Each cycle in which one of the two is empty draws the lowest free entry, found by a binary tree
+over the map, and takes it out of the map. The search depends on flops alone, so an accept only moves the reserve,
+or the entry drawn in that cycle, into the candidate. An entry returns to the free map in the cycle of its dispatch
 read.
 
 A request that cannot get a slot waits in the lookup stage, and those behind it fill the queue and the request
@@ -84,21 +89,32 @@ the slot resident and joins the ready queue directly.
 
 A start pops the head of the row's queue. A queue of one ray becomes empty, or takes a ray appended in the same
 cycle as its new head. Otherwise the new head is read from the next-pointer table in the next cycle, and the row
-does not start in that cycle, which its start rule forbids anyway.
+does not start in that cycle, which its start rule forbids anyway. The queue's ready flag, which the dispatcher
+reads, is a flop formed from the same terms a cycle ahead.
+
+A next pointer is written into the table one cycle after the list decision that makes it, from three flops (write,
+entry and value), so that the decode to the 256 clock gates starts from flops. No read can miss such a write. A
+pointer is written while its entry is a list's tail, and read in the cycle after that entry leaves the head of a
+ready queue with rays behind it. Those rays were appended in an earlier cycle, so the write has landed by then. An
+assertion checks that the pending read and the late write never name the same entry.
 
 Fetch and fill
 ~~~~~~~~~~~~~~
 
 Slots enter the fetch queue in allocation order, which is also the order of the L1 requests and of their responses,
-so each beat's slot is the one at the head of the queue. The L1 request register loads the leaf of the next queued
-slot while it is empty and fewer than ``L1_OUTSTANDING`` requests are outstanding, which leaves one cycle between
-requests. ``LEAF_FETCHES`` counts every request sent and ``COPY_FETCHES`` those that allocated a copy.
+so each beat's slot is the one at the head of the queue. The slot at the send pointer of the queue is kept in a
+register of its own, and the leaf of that slot is read into a next-request register in the cycle after its
+allocation. The L1 request register loads from it while it is empty and fewer than ``L1_OUTSTANDING`` requests are
+outstanding, which leaves one cycle between requests. The request register thus has a single register behind it
+and can be placed by the port. ``l1_req_valid`` is a flop of its own. ``LEAF_FETCHES`` counts every request sent
+and ``COPY_FETCHES`` those that allocated a copy.
 
 A beat is taken into the beat register, with its slot and index, and written into the slot's row buffer in the
-first cycle without a dispatch read of that row. ``l1_rsp_ready`` is a register that is high for the next cycle only
-if the beat register will be empty or written then, which the row's read schedule tells a cycle ahead. It can
-therefore stay low for the eight reads of a pair. A beat that arrives with no request outstanding is taken, dropped
-and reported as a stray beat.
+first cycle without a dispatch read of that row. ``l1_rsp_ready`` is a flop that is high for the next cycle only if
+the beat register will be empty or written then, which the row's read schedule tells a cycle ahead. It can
+therefore stay low for the eight reads of a pair. Both outcomes of the cycle's capture are formed from flops, and
+``l1_rsp_valid`` only selects between them. A beat that arrives with no request outstanding is taken, dropped and
+reported as a stray beat.
 
 Dispatch
 ~~~~~~~~
@@ -107,7 +123,10 @@ The tiles' schedule is free of conflicts only for pairs that start a whole multi
 least ``RESTART_GAP`` apart. A row whose last start is less than ``RESTART_GAP`` ago may start only on its grid,
 a multiple of ``INTERVAL`` after that start. An idle row may start in any cycle that is on no busy row's grid. The
 busy rows' grids therefore never meet, and one ray-store read a cycle serves them all. A row also needs a ray in its
-ready queue and a free hit-return entry. Restarts of several rows in one cycle go in round robin.
+ready queue and a free hit-return entry. Restarts of several rows in one cycle go in round robin. The start rule of
+each row is kept in a flop, formed a cycle ahead from the counts as they will be without a start. A row that starts
+is on its grid or restarts, so it is on no grid in the next cycle, and a start only clears its own row's flop. The
+ready flag of each queue is a flop as well, so the arbiter starts from flops alone.
 
 A start in cycle P reserves the hit-return entry and pops the queue. The timing of the pair counts from the
 ray-store read R = P + 1:
@@ -138,17 +157,23 @@ round robin over the rows with a completed entry. At the load the slot's leaf po
 the slot's count is released one cycle later, so the entries hold no pointer and the slot cannot change its leaf
 before the pointer is read. A miss goes out as t = +infinity, index 0 and status 0.
 
+The hit word register drives the port and has a skid register behind it. A word is loaded only while the skid
+register is empty: into the hit word register if that is empty or sends in the cycle, else into the skid register.
+``hit_ready`` therefore steers only these two registers and the ``hit_valid`` flop, and reaches no queue. A load
+into an empty port register goes out in the next cycle, as without the skid register.
+
 Reset
 ~~~~~
 
 ``rst_n`` is sampled in one flop. The next stage holds six copies of the column reset, one for each unit, and one
-reset per tile row. The port release register rises one edge after the column reset falls, so the ports open at
-the third edge after the first edge that samples ``rst_n`` high. The release register also takes ``rst_n`` itself,
-so ``req_ready``, ``hit_valid``, ``l1_req_valid`` and ``l1_rsp_ready`` fall right after the first edge that samples
-it low. They were gated by ``rst_n`` directly at first, but a 40% input budget and a 50% output budget left 83 ps
-for that path, which is out of reach. Flops that need a reset take it synchronously: valids, pointers,
-counts, slot states and the free map. The SRAMs, tags, next pointers and data registers take none, since nothing
-reads them before they are written.
+reset per tile. A row's tiles span over 300 um, and each tile needs about 345 ps of the cycle inside for its own
+reset tree, so every tile pin gets a flop and a net of its own. ``req_ready``, ``hit_valid``, ``l1_req_valid`` and
+``l1_rsp_ready`` are flops that drive their ports directly. Each takes the port release, which is ``rst_n`` and the
+sampled ``rst_n`` high with the column reset low, so the ports open at the third edge after the first edge that
+samples ``rst_n`` high, and fall right after the first edge that samples it low. They were gated by ``rst_n``
+directly at first, but a 40% input budget and a 50% output budget left 83 ps for that path, which is out of reach.
+Flops that need a reset take it synchronously: valids, pointers, counts, slot states and the free map. The SRAMs,
+tags, next pointers and data registers take none, since nothing reads them before they are written.
 
 Latency
 ~~~~~~~
@@ -178,6 +203,7 @@ Request to hit is therefore 29 + ``TILE_LATENCY`` cycles: 111, 110 and 103 at on
 Size
 ~~~~
 
-A trial synthesis of the column at the SS corner, with the tiles as black boxes, gave about 36,400 cells, of which
-13,600 are registers and about 6,600 belong to the ray setup's binary32 units. These are estimates before scan
-insertion and layout, which adds buffers on the wide fanouts (the next-pointer write data reaches 256 registers).
+A synthesis of the column at the SS corner, with the tiles as black boxes, gives about 37,500 cells, of which 13,800
+are registers, and meets the clock in its own estimate. The ray setup's binary32 units take about 7,200 cells when
+synthesized alone at the same clock. These are estimates before scan insertion and layout, which adds buffers on
+the wide fanouts (the next-pointer write data reaches 256 registers).

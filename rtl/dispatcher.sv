@@ -52,14 +52,17 @@ module dispatcher
   localparam int PHASE_W = 5;
 
   logic [ROWS-1:0]                 eligible;
+  logic [ROWS-1:0]                 popped;
   logic [1:0]                      priority_row;
   logic [ROWS-1:0][SINCE_W-1:0]    since_start;          // cycles since the row's last start, saturating
   logic [ROWS-1:0][PHASE_W-1:0]    phase;                // the same, modulo INTERVAL
-  logic [ROWS-1:0]                 scheduled;            // the tile still runs the row's schedule
-  logic [ROWS-1:0]                 grid_cycle;
-  logic [ROWS-1:0]                 on_grid;
-  logic [ROWS-1:0]                 restart;
-  logic                            grid_taken;
+  logic [ROWS-1:0][SINCE_W-1:0]    since_start_held;     // next values without a start
+  logic [ROWS-1:0][PHASE_W-1:0]    phase_held;
+  logic [ROWS-1:0]                 grid_cycle_held;
+  logic [ROWS-1:0]                 on_grid_held;
+  logic [ROWS-1:0]                 restart_held;
+  logic                            grid_taken_next;
+  logic [ROWS-1:0]                 may_start;            // the row may start in this cycle as far as the tiles go
 
   logic [STAGES-1:0]               stage_valid;
   logic [STAGES-1:0][1:0]          stage_row;
@@ -81,17 +84,9 @@ module dispatcher
   // and an idle row restarts in any cycle that is on no busy row's grid, which keeps the busy rows' grids apart.
   // Then no two rows ever want one cycle, and the round robin only orders restarts. A row also needs a free
   // hit-return entry.
-  for (genvar r = 0; r < ROWS; r++) begin : g_eligible
-    assign scheduled[r] = since_start[r] < SINCE_W'(RESTART_GAP);
-    assign grid_cycle[r] = scheduled[r] & (phase[r] == '0);
-    assign on_grid[r] = grid_cycle[r] & (since_start[r] >= SINCE_W'(INTERVAL));
-    assign restart[r] = ~scheduled[r];
-  end
-
-  assign grid_taken = |grid_cycle;
-
   for (genvar r = 0; r < ROWS; r++) begin : g_start
-    assign eligible[r] = row_ready[r] & return_space[r] & (on_grid[r] | (restart[r] & ~grid_taken));
+    assign eligible[r] = row_ready[r] & return_space[r] & may_start[r];
+    assign popped[r] = pop_valid & (pop_row == 2'(r));
   end
 
   always_comb begin
@@ -102,26 +97,40 @@ module dispatcher
         pop_row = 2'(priority_row + 2'(k));
   end
 
+  // The start rule is kept as a flop per row for the next cycle, formed from the counts as they will be without a
+  // start. A row that starts is on its grid or restarts, so it is never on its grid in the next cycle, and the grid
+  // count of the next cycle does not depend on the start. The arbiter's choice only clears its own row's flop.
+  for (genvar r = 0; r < ROWS; r++) begin : g_grid
+    assign since_start_held[r] = (since_start[r] < SINCE_W'(RESTART_GAP)) ? since_start[r] + 1'b1 : since_start[r];
+    assign phase_held[r] = (phase[r] == PHASE_W'(INTERVAL - 1)) ? '0 : phase[r] + 1'b1;
+    assign restart_held[r] = since_start_held[r] >= SINCE_W'(RESTART_GAP);
+    assign grid_cycle_held[r] = ~restart_held[r] & (phase_held[r] == '0);
+    assign on_grid_held[r] = grid_cycle_held[r] & (since_start_held[r] >= SINCE_W'(INTERVAL));
+  end
+
+  assign grid_taken_next = |grid_cycle_held;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       priority_row <= '0;
       since_start <= {ROWS{SINCE_W'(RESTART_GAP)}};
       phase <= '0;
+      may_start <= '1;
       row_pair <= '0;
     end else begin
       if (pop_valid)
         priority_row <= pop_row + 2'd1;
       for (int r = 0; r < ROWS; r++)
-        if (pop_valid && pop_row == 2'(r)) begin
+        if (popped[r]) begin
           since_start[r] <= SINCE_W'(1);
           phase[r] <= PHASE_W'(1);
+          may_start[r] <= 1'b0;
         end else begin
-          if (scheduled[r])
-            since_start[r] <= since_start[r] + 1'b1;
-          phase[r] <= (phase[r] == PHASE_W'(INTERVAL - 1)) ? '0 : phase[r] + 1'b1;
+          since_start[r] <= since_start_held[r];
+          phase[r] <= phase_held[r];
+          may_start[r] <= on_grid_held[r] | (restart_held[r] & ~grid_taken_next);
         end
-      for (int r = 0; r < ROWS; r++)
-        row_pair[r] <= pop_valid && pop_row == 2'(r);
+      row_pair <= popped;
     end
   end
 
@@ -244,6 +253,7 @@ module dispatcher
 `ifndef SYNTHESIS
   pair_gets_return_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                            pop_valid |-> return_space[pop_row]);
+  start_leaves_grid: assert property (@(posedge clk) disable iff (reset !== 1'b0) (popped & grid_cycle_held) == '0);
   initial
     staging_outlives_setup: assert (SETUP_LATENCY <= INTERVAL);
 `endif

@@ -5,7 +5,7 @@ module hit_return
   input  logic                          clk,
   input  logic                          reset,
   input  logic                          scan_en,
-  input  logic                          port_open,
+  input  logic                          ports_opening,
 
   // RESERVATION AND LABELS
   input  logic                          start_valid,     // a pair starts on start_row
@@ -53,9 +53,14 @@ module hit_return
   logic [ROWS-1:0]                               result_valid;
   chain_t [ROWS-1:0]                             result;
 
-  logic                                          out_valid;
-  logic                                          out_load;
+  logic                                          out_valid;       // word on the port
+  logic                                          out_move;
   logic                                          out_clock;
+  logic                                          skid_valid;      // word behind it
+  logic                                          skid_clock;
+  logic [HIT_W-1:0]                              skid_data;
+  logic [HIT_W-1:0]                              word;
+  logic                                          load;
   logic [1:0]                                    priority_row;
   logic [1:0]                                    priority_next;
   logic [ROWS-1:0][COUNT_W-1:0]                  completed_next;
@@ -127,11 +132,11 @@ module hit_return
   // multiplexers start from flops. Each row looks up its own head's leaf pointer.
   always_comb begin
     for (int r = 0; r < ROWS; r++) begin
-      completed_next[r] = completed[r] + COUNT_W'(result_valid[r]) - COUNT_W'(out_load && pick_row == 2'(r));
+      completed_next[r] = completed[r] + COUNT_W'(result_valid[r]) - COUNT_W'(load && pick_row == 2'(r));
       waiting_out[r] = completed_next[r] != '0;
       head_leaf[r] = slot_leaf[r * SLOTS_PER_ROW + int'(entry_slot[r][head_pointer[r]])];
     end
-    priority_next = out_load ? pick_row + 2'd1 : priority_row;
+    priority_next = load ? pick_row + 2'd1 : priority_row;
     pick_row_next = priority_next;
     for (int k = ROWS - 1; k >= 0; k--)
       if (waiting_out[2'(priority_next + 2'(k))])
@@ -142,26 +147,45 @@ module hit_return
     pick_leaf = head_leaf[pick_row];
   end
 
-  assign hit_valid = port_open & out_valid;
+  // A miss goes out as t = +infinity, index 0 and status 0, whatever else the chain word holds.
+  always_comb begin
+    word[31:0] = pick_result.hit ? pick_result.t : FP_POS_INF;
+    word[63:32] = {5'b0, pick_leaf, pick_result.hit ? pick_result.index : 3'd0};
+    word[71:64] = pick_tag;
+    word[95:72] = {21'b0, pick_result.hit ? pick_result.kind : KIND_NONE, pick_result.hit};
+  end
+
+  // The port register has a skid register behind it. A word is loaded only while the skid register is empty, so
+  // hit_ready steers only the two registers and reaches no queue.
   assign sent = hit_valid & hit_ready;
-  assign out_load = pick_valid & (~out_valid | sent);
+  assign load = pick_valid & ~skid_valid;
+  assign out_move = (~out_valid | sent) & (skid_valid | load);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       out_valid <= 1'b0;
+      skid_valid <= 1'b0;
       priority_row <= '0;
       pick_valid <= 1'b0;
       pick_row <= '0;
       release_valid <= 1'b0;
     end else begin
-      release_valid <= out_load;
-      if (~out_valid | sent)
-        out_valid <= pick_valid;
+      release_valid <= load;
+      if (~out_valid | sent) begin
+        out_valid <= skid_valid | load;
+        skid_valid <= 1'b0;
+      end else begin
+        skid_valid <= skid_valid | load;
+      end
       priority_row <= priority_next;
       pick_valid <= |waiting_out;
       pick_row <= pick_row_next;
     end
   end
+
+  // hit_valid is a flop of its own with the port release folded in.
+  always_ff @(posedge clk)
+    hit_valid <= ports_opening & ~reset & ((out_valid & ~sent) | skid_valid | load);
 
   // The release goes to the directory a cycle after the load, which keeps the output pick off the directory's
   // decision path. The slot stays counted in that cycle, and its pointer is already in the hit word.
@@ -170,18 +194,23 @@ module hit_return
 
   clock_gate u_out_gate (
     .clk        (clk),
-    .enable     (out_load),
+    .enable     (out_move),
     .test_enable(scan_en),
     .gclk       (out_clock)
   );
 
-  // A miss goes out as t = +infinity, index 0 and status 0, whatever else the chain word holds.
-  always_ff @(posedge out_clock) begin
-    hit_data[31:0] <= pick_result.hit ? pick_result.t : FP_POS_INF;
-    hit_data[63:32] <= {5'b0, pick_leaf, pick_result.hit ? pick_result.index : 3'd0};
-    hit_data[71:64] <= pick_tag;
-    hit_data[95:72] <= {21'b0, pick_result.hit ? pick_result.kind : KIND_NONE, pick_result.hit};
-  end
+  clock_gate u_skid_gate (
+    .clk        (clk),
+    .enable     (load & out_valid & ~sent),
+    .test_enable(scan_en),
+    .gclk       (skid_clock)
+  );
+
+  always_ff @(posedge out_clock)
+    hit_data <= skid_valid ? skid_data : word;
+
+  always_ff @(posedge skid_clock)
+    skid_data <= word;
 
   // POINTERS
   always_ff @(posedge clk) begin
@@ -199,14 +228,14 @@ module hit_return
           label_pointer[r] <= label_pointer[r] + 1'b1;
         if (result_valid[r])
           done_pointer[r] <= done_pointer[r] + 1'b1;
-        if (out_load && pick_row == 2'(r))
+        if (load && pick_row == 2'(r))
           head_pointer[r] <= head_pointer[r] + 1'b1;
         completed[r] <= completed_next[r];
         reserved[r] <= reserved[r] + COUNT_W'(start_valid && start_row == 2'(r))
-                       - COUNT_W'(out_load && pick_row == 2'(r));
+                       - COUNT_W'(load && pick_row == 2'(r));
       end
       hit_sent <= sent;
-      return_idle <= (reserved == '0) & ~out_valid;
+      return_idle <= (reserved == '0) & ~out_valid & ~skid_valid;
     end
   end
 

@@ -66,9 +66,8 @@ module isect_array
   // CLOCKS AND RESETS
   logic                          clk_axi;
   logic [RESET_COPIES-1:0]       core_reset;
-  logic [ROWS-1:0]               tile_rst_n;
-  logic                          ports_open;
-  logic                          port_open;
+  logic [TILES-1:0]              tile_rst_n;
+  logic                          ports_opening;
 
   // CONFIGURATION
   logic                          ctrl_enable;
@@ -162,16 +161,12 @@ module isect_array
   reset_pipe #(
     .COPIES(RESET_COPIES)
   ) u_reset_pipe (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .core_reset(core_reset),
-    .tile_rst_n(tile_rst_n),
-    .ports_open(ports_open)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .core_reset   (core_reset),
+    .tile_rst_n   (tile_rst_n),
+    .ports_opening(ports_opening)
   );
-
-  // The core ports close right after the first edge that samples rst_n low, before the pipeline reaches the logic.
-  // A registered release keeps rst_n off the port-to-port paths.
-  assign port_open = ports_open;
 
   // CONFIGURATION
   cfg_regs u_cfg_regs (
@@ -223,7 +218,7 @@ module isect_array
     .clk            (clk),
     .reset          (core_reset[RESET_INTAKE]),
     .scan_en        (scan_en),
-    .port_open      (port_open),
+    .ports_opening  (ports_opening),
     .ctrl_enable    (ctrl_enable),
     .req_valid      (req_valid),
     .req_ready      (req_ready),
@@ -248,7 +243,7 @@ module isect_array
     .clk            (clk),
     .reset          (core_reset[RESET_DIRECTORY]),
     .scan_en        (scan_en),
-    .port_open      (port_open),
+    .ports_opening  (ports_opening),
     .leaf_invalidate(leaf_invalidate),
     .lookup_valid   (lookup_valid),
     .lookup_ready   (lookup_ready),
@@ -372,7 +367,7 @@ module isect_array
     .clk          (clk),
     .reset        (core_reset[RESET_RETURN]),
     .scan_en      (scan_en),
-    .port_open    (port_open),
+    .ports_opening(ports_opening),
     .start_valid  (pop_valid),
     .start_row    (pop_row),
     .return_space (return_space),
@@ -463,7 +458,7 @@ module isect_array
 
   isect_tile u_tile_r0c1 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[0]),
+    .rst_n           (tile_rst_n[1]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[1]),
     .scan_out        (tile_scan_out[1]),
@@ -481,7 +476,7 @@ module isect_array
 
   isect_tile u_tile_r0c2 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[0]),
+    .rst_n           (tile_rst_n[2]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[2]),
     .scan_out        (tile_scan_out[2]),
@@ -499,7 +494,7 @@ module isect_array
 
   isect_tile u_tile_r0c3 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[0]),
+    .rst_n           (tile_rst_n[3]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[3]),
     .scan_out        (tile_scan_out[3]),
@@ -517,7 +512,7 @@ module isect_array
 
   isect_tile u_tile_r1c0 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[1]),
+    .rst_n           (tile_rst_n[4]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[4]),
     .scan_out        (tile_scan_out[4]),
@@ -535,7 +530,7 @@ module isect_array
 
   isect_tile u_tile_r1c1 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[1]),
+    .rst_n           (tile_rst_n[5]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[5]),
     .scan_out        (tile_scan_out[5]),
@@ -553,7 +548,7 @@ module isect_array
 
   isect_tile u_tile_r1c2 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[1]),
+    .rst_n           (tile_rst_n[6]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[6]),
     .scan_out        (tile_scan_out[6]),
@@ -571,7 +566,7 @@ module isect_array
 
   isect_tile u_tile_r1c3 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[1]),
+    .rst_n           (tile_rst_n[7]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[7]),
     .scan_out        (tile_scan_out[7]),
@@ -589,7 +584,7 @@ module isect_array
 
   isect_tile u_tile_r2c0 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[2]),
+    .rst_n           (tile_rst_n[8]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[8]),
     .scan_out        (tile_scan_out[8]),
@@ -607,7 +602,7 @@ module isect_array
 
   isect_tile u_tile_r2c1 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[2]),
+    .rst_n           (tile_rst_n[9]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[9]),
     .scan_out        (tile_scan_out[9]),
@@ -625,7 +620,7 @@ module isect_array
 
   isect_tile u_tile_r2c2 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[2]),
+    .rst_n           (tile_rst_n[10]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[10]),
     .scan_out        (tile_scan_out[10]),
@@ -643,7 +638,7 @@ module isect_array
 
   isect_tile u_tile_r2c3 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[2]),
+    .rst_n           (tile_rst_n[11]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[11]),
     .scan_out        (tile_scan_out[11]),
@@ -661,7 +656,7 @@ module isect_array
 
   isect_tile u_tile_r3c0 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[3]),
+    .rst_n           (tile_rst_n[12]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[12]),
     .scan_out        (tile_scan_out[12]),
@@ -679,7 +674,7 @@ module isect_array
 
   isect_tile u_tile_r3c1 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[3]),
+    .rst_n           (tile_rst_n[13]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[13]),
     .scan_out        (tile_scan_out[13]),
@@ -697,7 +692,7 @@ module isect_array
 
   isect_tile u_tile_r3c2 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[3]),
+    .rst_n           (tile_rst_n[14]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[14]),
     .scan_out        (tile_scan_out[14]),
@@ -715,7 +710,7 @@ module isect_array
 
   isect_tile u_tile_r3c3 (
     .clk             (clk),
-    .rst_n           (tile_rst_n[3]),
+    .rst_n           (tile_rst_n[15]),
     .scan_en         (scan_en),
     .scan_in         (tile_scan_in[15]),
     .scan_out        (tile_scan_out[15]),

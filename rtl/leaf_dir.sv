@@ -5,7 +5,7 @@ module leaf_dir
   input  logic                         clk,
   input  logic                         reset,
   input  logic                         scan_en,
-  input  logic                         port_open,
+  input  logic                         ports_opening,
   input  logic                         leaf_invalidate,
 
   // LOOKUP
@@ -101,7 +101,15 @@ module leaf_dir
   logic [FETCH_W-1:0]           fetch_tail;      // next to allocate
   logic [FETCH_W-1:0]           fetch_send;      // next to request
   logic [FETCH_W-1:0]           fetch_head;      // oldest requested, receiving beats
+  logic [FETCH_W-1:0]           fetch_send_next;
+  logic [SLOT_W-1:0]            send_slot;       // slot at fetch_send
+  logic                         send_copy;
+  logic                         queued_valid;    // next request, read from the queue
+  logic [LEAF_W-1:0]            queued_leaf;
+  logic                         queued_copy;
+  logic                         queued_load;
   logic                         request_valid;
+  logic                         request_valid_next;
   logic [LEAF_W-1:0]            request_leaf;
   logic                         request_copy;
   logic                         request_sent;
@@ -113,8 +121,10 @@ module leaf_dir
   logic                         capture_stray;
   logic [SLOT_W-1:0]            capture_slot;
   logic [2:0]                   capture_beat;
+  logic                         capture_last;
   logic                         response_done;
-  logic                         response_ready;
+  logic                         ready_after_capture;
+  logic                         ready_after_none;
   logic                         beat_valid;
   logic                         beat_stray;
   logic [SLOT_W-1:0]            beat_slot;
@@ -122,9 +132,10 @@ module leaf_dir
   logic [RECORD_W-1:0]          beat_data;
   logic                         beat_clock;
   logic                         beat_taken;
-  logic                         beat_next_valid;
-  logic                         beat_next_stray;
-  logic [1:0]                   beat_next_row;
+  logic [ROWS-1:0][8:0]         waiting_up;
+  logic [ROWS-1:0][8:0]         waiting_down;
+  logic [SLOTS-1:0][8:0]        count_kept;      // after this cycle's release
+  logic [SLOTS-1:0][8:0]        count_up;
 
   assign slot_resident = resident;
   assign slot_leaf = tag;
@@ -232,6 +243,17 @@ module leaf_dir
   assign done = link_valid & link_ready;
 
   // SLOT UPDATE
+  // The counts are formed both ways from flops, and the decision only selects one.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_count
+    assign count_kept[s] = count[s] - 9'(released[s]);
+    assign count_up[s] = count[s] + 9'(!released[s]);
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_waiting
+    assign waiting_down[r] = waiting[r] - 9'(pop_valid && pop_row == 2'(r));
+    assign waiting_up[r] = waiting[r] + 9'(!(pop_valid && pop_row == 2'(r)));
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       filling <= '0;
@@ -248,7 +270,7 @@ module leaf_dir
           stale[s] <= 1'b0;
           count[s] <= 9'd1;
         end else begin
-          count[s] <= count[s] - 9'(released[s]) + 9'(done & chosen[s]);
+          count[s] <= (done && chosen[s]) ? count_up[s] : count_kept[s];
           if (leaf_invalidate)
             stale[s] <= 1'b1;
           if (splice_valid && splice_slot == SLOT_W'(s)) begin
@@ -261,7 +283,10 @@ module leaf_dir
       end
 
       for (int r = 0; r < ROWS; r++)
-        waiting[r] <= waiting[r] + 9'(done & row_pick[r]) - 9'(pop_valid && pop_row == 2'(r));
+        if (done && row_pick[r])
+          waiting[r] <= waiting_up[r];
+        else
+          waiting[r] <= waiting_down[r];
 
       allocated_last <= (done && allocate) ? chosen : '0;
     end
@@ -293,47 +318,76 @@ module leaf_dir
     end
 
   // L1 REQUEST
-  assign l1_req_valid = port_open & request_valid;
-  assign l1_req_leaf = request_leaf;
+  // The next request is read from the queue into a register of its own, so that the request register, which
+  // drives the port, loads from one register and can stand by the port. It loads only while it is empty, so nothing
+  // lies behind l1_req_ready but its own valid. That leaves a cycle between requests, well inside the eight beats
+  // of each response.
   assign request_sent = l1_req_valid & l1_req_ready;
-  // The request register loads only while it is empty, so nothing behind l1_req_ready but its own valid. That
-  // leaves a cycle between requests, well inside the eight beats of each response.
-  assign request_load = ~request_valid & (fetch_send != fetch_tail) & (outstanding < 4'(L1_OUTSTANDING));
+  assign request_load = ~request_valid & queued_valid & (outstanding < 4'(L1_OUTSTANDING));
+  assign queued_load = (fetch_send != fetch_tail) & (~queued_valid | request_load);
+  assign request_valid_next = request_valid ? ~request_sent : request_load;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_tail <= '0;
       fetch_send <= '0;
+      queued_valid <= 1'b0;
       request_valid <= 1'b0;
       outstanding <= '0;
     end else begin
       if (done && allocate)
         fetch_tail <= fetch_tail + 1'b1;
-      if (request_load)
+      if (queued_load)
         fetch_send <= fetch_send + 1'b1;
-      if (request_valid)
-        request_valid <= ~request_sent;
-      else
-        request_valid <= request_load;
-      outstanding <= outstanding + 4'(request_sent) - 4'(response_done);
+      queued_valid <= queued_load | (queued_valid & ~request_load);
+      request_valid <= request_valid_next;
+      case ({request_sent, response_done})
+        2'b10: outstanding <= outstanding + 4'd1;
+        2'b01: outstanding <= outstanding - 4'd1;
+        default: outstanding <= outstanding;
+      endcase
     end
   end
 
   always_ff @(posedge clk)
-    if (request_load) begin
-      request_leaf <= tag[fetch_slot[fetch_send[SLOT_W-1:0]]];
-      request_copy <= fetch_copy[fetch_send[SLOT_W-1:0]];
+    l1_req_valid <= ports_opening & ~reset & request_valid_next;
+
+  // The slot at the send pointer is kept in a register, so that the next request reads the tags through one
+  // multiplexer. It follows the pointer, and takes the decision's slot when that is written at the pointer.
+  assign fetch_send_next = fetch_send + FETCH_W'(queued_load);
+
+  always_ff @(posedge clk)
+    if (done && allocate && fetch_send_next == fetch_tail) begin
+      send_slot <= chosen_slot;
+      send_copy <= copy;
+    end else if (queued_load) begin
+      send_slot <= fetch_slot[fetch_send_next[SLOT_W-1:0]];
+      send_copy <= fetch_copy[fetch_send_next[SLOT_W-1:0]];
     end
+
+  always_ff @(posedge clk) begin
+    if (queued_load) begin
+      queued_leaf <= tag[send_slot];
+      queued_copy <= send_copy;
+    end
+    if (request_load) begin
+      request_leaf <= queued_leaf;
+      request_copy <= queued_copy;
+    end
+  end
+
+  assign l1_req_leaf = request_leaf;
 
   // BEAT CAPTURE
   // A beat with no request outstanding is taken and dropped. The register ahead of the leaf buffers holds one beat;
   // the ready for the next cycle is high only if that beat will be written then, which the dispatch schedule of
-  // the beat's row tells a cycle ahead.
-  assign l1_rsp_ready = port_open & response_ready;
+  // the beat's row tells a cycle ahead. The ready is formed from flops for both outcomes of this cycle's capture,
+  // which only selects between them, and the ready flop takes the port release itself.
   assign capture = l1_rsp_valid & l1_rsp_ready;
   assign capture_stray = outstanding == '0;
   assign capture_slot = fetch_slot[fetch_head[SLOT_W-1:0]];
-  assign response_done = capture & ~capture_stray & (capture_beat == 3'd7);
+  assign capture_last = ~capture_stray & (capture_beat == 3'd7);
+  assign response_done = capture & capture_last;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -349,21 +403,21 @@ module leaf_dir
 
   // FILL WRITE
   assign beat_taken = beat_valid & (beat_stray | ~leaf_read_now[beat_slot[SLOT_W-1 -: 2]]);
-  assign beat_next_valid = capture | (beat_valid & ~beat_taken);
-  assign beat_next_stray = capture ? capture_stray : beat_stray;
-  assign beat_next_row = capture ? capture_slot[SLOT_W-1 -: 2] : beat_slot[SLOT_W-1 -: 2];
+  assign ready_after_capture = capture_stray | ~leaf_read_next[capture_slot[SLOT_W-1 -: 2]];
+  assign ready_after_none = ~beat_valid | beat_taken | beat_stray | ~leaf_read_next[beat_slot[SLOT_W-1 -: 2]];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       beat_valid <= 1'b0;
-      response_ready <= 1'b0;
       splice_valid <= 1'b0;
     end else begin
-      beat_valid <= beat_next_valid;
-      response_ready <= ~beat_next_valid | beat_next_stray | ~leaf_read_next[beat_next_row];
+      beat_valid <= capture | (beat_valid & ~beat_taken);
       splice_valid <= beat_taken & ~beat_stray & (beat_index == 3'd7);
     end
   end
+
+  always_ff @(posedge clk)
+    l1_rsp_ready <= ports_opening & ~reset & (capture ? ready_after_capture : ready_after_none);
 
   always_ff @(posedge clk) begin
     if (capture) begin
@@ -436,6 +490,9 @@ module leaf_dir
 
   no_count_below_zero: assert property (@(posedge clk) disable iff (reset !== 1'b0) (released & count_empty) == '0);
   one_slot_chosen: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(chosen));
+  send_slot_follows: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                                     queued_load |-> send_slot == fetch_slot[fetch_send[SLOT_W-1:0]]
+                                                     && send_copy == fetch_copy[fetch_send[SLOT_W-1:0]]);
   outstanding_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) outstanding <= 4'(L1_OUTSTANDING));
 `endif
 

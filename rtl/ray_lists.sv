@@ -60,11 +60,17 @@ module ray_lists
   logic [ENTRY_W-1:0]                  append_head;
   logic [ENTRY_W-1:0]                  append_tail;
   logic                                pop_single;
+  logic [ROWS-1:0]                     single;
+  logic [ROWS-1:0]                     popped;
+  logic [ROWS-1:0]                     appended;
   logic [ROWS-1:0]                     empty_after_pop;
 
   logic                                next_write;
   logic [ENTRY_W-1:0]                  next_write_entry;
   logic [ENTRY_W-1:0]                  next_write_value;
+  logic                                next_store;      // the write of the cycle before, into the table
+  logic [ENTRY_W-1:0]                  next_store_entry;
+  logic [ENTRY_W-1:0]                  next_store_value;
 
   // LINK STAGE
   // The label goes to the store in a cycle without a dispatch read, and in that cycle the ray joins a list, so it
@@ -108,11 +114,14 @@ module ray_lists
     end
   end
 
-  assign pop_single = row_head[pop_row] == row_tail[pop_row];
-
   for (genvar r = 0; r < ROWS; r++) begin : g_empty
-    assign empty_after_pop[r] = ~row_listed[r] | (pop_valid & (pop_row == 2'(r)) & pop_single);
+    assign single[r] = row_head[r] == row_tail[r];
+    assign popped[r] = pop_valid & (pop_row == 2'(r));
+    assign appended[r] = append & (append_row == 2'(r));
+    assign empty_after_pop[r] = ~row_listed[r] | (popped[r] & single[r]);
   end
+
+  assign pop_single = single[pop_row];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -120,9 +129,9 @@ module ray_lists
       pending <= 1'b0;
     end else begin
       for (int r = 0; r < ROWS; r++)
-        if (append && append_row == 2'(r))
+        if (appended[r])
           row_listed[r] <= 1'b1;
-        else if (pop_valid && pop_row == 2'(r) && pop_single)
+        else if (popped[r] && single[r])
           row_listed[r] <= 1'b0;
       pending <= pop_valid & ~pop_single;
     end
@@ -130,7 +139,7 @@ module ray_lists
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (append && append_row == 2'(r)) begin
+      if (appended[r]) begin
         if (empty_after_pop[r])
           row_head[r] <= append_head;
         row_tail[r] <= append_tail;
@@ -142,8 +151,14 @@ module ray_lists
     pending_entry <= row_head[pop_row];
   end
 
-  for (genvar r = 0; r < ROWS; r++) begin : g_ready
-    assign row_ready[r] = row_listed[r] & ~(pending & (pending_row == 2'(r)));
+  // row_ready is a flop for the next cycle, so that the arbiter starts from flops. A row that pops a queue of more
+  // than one ray is not ready in the next cycle, which waits for the new head.
+  always_ff @(posedge clk) begin
+    if (reset)
+      row_ready <= '0;
+    else
+      for (int r = 0; r < ROWS; r++)
+        row_ready[r] <= popped[r] ? single[r] & appended[r] : row_listed[r] | appended[r];
   end
 
   // SLOT LISTS
@@ -203,25 +218,42 @@ module ray_lists
     end
   end
 
+  // The write lands a cycle late, so that the list decision of this cycle only reaches three flops and the decode
+  // to the 256 clock gates starts from them. Nothing reads the entry in that cycle: an entry's next pointer is
+  // written while the entry is a list's tail, and it is read in the cycle after the entry leaves the head of a ready
+  // queue with more rays behind it, which is a cycle after that write at the earliest.
+  always_ff @(posedge clk) begin
+    if (reset)
+      next_store <= 1'b0;
+    else
+      next_store <= next_write;
+    next_store_entry <= next_write_entry;
+    next_store_value <= next_write_value;
+  end
+
   for (genvar e = 0; e < RAY_ENTRIES; e++) begin : g_next
     logic               next_clock;
     logic [ENTRY_W-1:0] next_word;
 
     clock_gate u_next_gate (
       .clk        (clk),
-      .enable     (next_write && next_write_entry == ENTRY_W'(e)),
+      .enable     (next_store && next_store_entry == ENTRY_W'(e)),
       .test_enable(scan_en),
       .gclk       (next_clock)
     );
 
     always_ff @(posedge next_clock)
-      next_word <= next_write_value;
+      next_word <= next_store_value;
 
     assign next_entry[e] = next_word;
   end
 
 `ifndef SYNTHESIS
-  no_pop_of_empty_row: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop_valid |-> row_ready[pop_row]);
+  no_pop_of_empty_row: assert property (@(posedge clk) disable iff (reset !== 1'b0) pop_valid |-> row_listed[pop_row]);
+  ready_rows_listed: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                                      row_ready == (row_listed & ~({ROWS{pending}} & (ROWS'(1) << pending_row))));
+  next_read_after_write: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                                          pending && next_store |-> next_store_entry != pending_entry);
 `endif
 
 endmodule

@@ -5,7 +5,7 @@ module req_intake
   input  logic               clk,
   input  logic               reset,
   input  logic               scan_en,
-  input  logic               port_open,        // rst_n and the reset pipeline released
+  input  logic               ports_opening,    // the ports are released in the next cycle
   input  logic               ctrl_enable,
 
   // REQUEST PORT
@@ -40,7 +40,6 @@ module req_intake
     logic [ENTRY_W-1:0] entry;
   } lookup_t;
 
-  logic                     ready;
   logic                     accept;
   logic                     request_valid;
   request_t                 request;
@@ -49,12 +48,13 @@ module req_intake
   logic                     request_clock;
 
   logic [RAY_ENTRIES-1:0]   free_map;
-  logic                     candidate_valid;
+  logic                     candidate_valid;     // entry for the next accept
   logic [ENTRY_W-1:0]       candidate;
-  logic                     take;
+  logic                     reserve_valid;       // entry drawn behind the candidate
+  logic [ENTRY_W-1:0]       reserve;
+  logic                     draw;
   logic                     first_found;
-  logic [RAY_ENTRIES-1:0]   first_free;          // one-hot, lowest free entry
-  logic [ENTRY_W-1:0]       first_entry;
+  logic [ENTRY_W-1:0]       first_entry;         // lowest free entry
 
   lookup_t                  queue [QUEUE_DEPTH];
   logic [1:0]               queue_count;
@@ -64,10 +64,10 @@ module req_intake
 
   logic                     request_valid_next;
   logic                     candidate_valid_next;
+  logic                     reserve_valid_next;
   logic [2:0]               queue_bound_next;
 
   // REQUEST PORT
-  assign req_ready = port_open & ready;
   assign accept = req_valid & req_ready;
 
   always_ff @(posedge clk) begin
@@ -99,41 +99,57 @@ module req_intake
   assign ray_data = request[255:0];
 
   // FREE LIST
-  // The candidate entry is taken out of the free map a cycle ahead, so the port's accept only decides whether a
-  // new candidate is drawn.
-  assign take = accept | ~candidate_valid;
+  // Two entries are drawn ahead of the port: the candidate, which the next accept takes, and a reserve behind it.
+  // The search of the free map depends on registers alone, and an accept only moves the reserve or the search
+  // result into the candidate.
+  function automatic logic [ENTRY_W:0] lowest_free(logic [RAY_ENTRIES-1:0] map);
+    logic [RAY_ENTRIES-1:0]              found;
+    logic [RAY_ENTRIES-1:0][ENTRY_W-1:0] index;
+    found = map;
+    index = '0;
+    for (int level = 0; level < ENTRY_W; level++)
+      for (int node = 0; node < (RAY_ENTRIES >> (level + 1)); node++) begin
+        index[node] = found[2 * node] ? index[2 * node] : (index[2 * node + 1] | ENTRY_W'(1 << level));
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
+    return {found[0], index[0]};
+  endfunction
+
+  assign {first_found, first_entry} = lowest_free(free_map);
+  assign draw = first_found & ~(candidate_valid & reserve_valid);
 
   always_comb begin
-    first_found = 1'b0;
-    for (int i = 0; i < RAY_ENTRIES; i++) begin
-      first_free[i] = free_map[i] & ~first_found;
-      first_found = first_found | free_map[i];
+    if (accept) begin
+      candidate_valid_next = reserve_valid | draw;
+      reserve_valid_next = 1'b0;
+    end else begin
+      candidate_valid_next = candidate_valid | draw;
+      reserve_valid_next = reserve_valid | (candidate_valid & draw);
     end
-    first_entry = '0;
-    for (int i = 0; i < RAY_ENTRIES; i++)
-      if (first_free[i])
-        first_entry = first_entry | ENTRY_W'(i);
   end
-
-  assign candidate_valid_next = take ? first_found : candidate_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       free_map <= '1;
       candidate_valid <= 1'b0;
+      reserve_valid <= 1'b0;
     end else begin
       for (int i = 0; i < RAY_ENTRIES; i++)
-        if (take && first_free[i])
+        if (draw && first_entry == ENTRY_W'(i))
           free_map[i] <= 1'b0;
         else if (entry_release && entry_released == ENTRY_W'(i))
           free_map[i] <= 1'b1;
       candidate_valid <= candidate_valid_next;
+      reserve_valid <= reserve_valid_next;
     end
   end
 
-  always_ff @(posedge clk)
-    if (take)
-      candidate <= first_entry;
+  always_ff @(posedge clk) begin
+    if (accept || !candidate_valid)
+      candidate <= reserve_valid ? reserve : first_entry;
+    if (!reserve_valid)
+      reserve <= first_entry;
+  end
 
   // LOOKUP QUEUE
   assign queue_pop = lookup_valid & lookup_ready;
@@ -163,16 +179,13 @@ module req_intake
 
   // READY
   // The ready for the next cycle assumes that the queue does not move, and that the request register drains only
-  // where no dispatch read is scheduled, so an accepted request always finds room.
+  // where no dispatch read is scheduled, so an accepted request always finds room. The ready flop takes the port
+  // release itself, so that nothing but its own wire lies between it and the port.
   assign queue_bound_next = 3'(queue_count) + 3'(drain);
 
-  always_ff @(posedge clk) begin
-    if (reset)
-      ready <= 1'b0;
-    else
-      ready <= ctrl_enable & candidate_valid_next
-               & (~request_valid_next | (~store_read_next & (queue_bound_next < 3'(QUEUE_DEPTH))));
-  end
+  always_ff @(posedge clk)
+    req_ready <= ports_opening & ~reset & ctrl_enable & candidate_valid_next
+                 & (~request_valid_next | (~store_read_next & (queue_bound_next < 3'(QUEUE_DEPTH))));
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -183,7 +196,9 @@ module req_intake
 
 `ifndef SYNTHESIS
   accept_finds_entry: assert property (@(posedge clk) accept |-> candidate_valid && !free_map[candidate]);
-  accept_finds_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) request_valid && ready |-> drain);
+  accept_finds_room: assert property (@(posedge clk) disable iff (reset !== 1'b0) request_valid && req_ready |-> drain);
+  reserve_behind_candidate: assert property (@(posedge clk) disable iff (reset !== 1'b0)
+                                             reserve_valid |-> candidate_valid);
 `endif
 
 endmodule
