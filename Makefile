@@ -55,7 +55,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath $(LEVEL_DIR)/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(PNR_DONT_USE)" \
 	SDC_FILE=$(abspath $(FLOW_SDC)) SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/synth.v)
-LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(NUM_CORES) dont_use=$(PNR_DONT_USE) overrides=$(MAKEOVERRIDES)
+# Which views are written changes no layout, so VIEW_STAGE is left out of the stamps.
+LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(NUM_CORES) dont_use=$(PNR_DONT_USE) \
+	overrides=$(filter-out VIEW_STAGE=%,$(MAKEOVERRIDES))
 FLOORPLAN_INPUTS = flow/common/orfs.mk flow/common/util.tcl flow/common/scan.tcl $(LEVEL_DIR)/config.mk \
 	$(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/scan_swap.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl
 PLACE_INPUTS = flow/common/util.tcl flow/common/scan.tcl flow/common/report_stage.tcl flow/common/report_place.tcl flow/common/repair_place.tcl $(LEVEL_DIR)/place.mk $(LEVEL_DIR)/scan_stitch.tcl
@@ -83,6 +85,70 @@ $(RESULTS)/3_place.odb: $(BUILD)/stamps/place
 
 $(BUILD)/$(LEVEL).place.def: $(RESULTS)/3_place.odb
 	ODB_FILE=$(RESULTS)/3_place.odb DEF_FILE=$@ $(PNR_EXE) -exit flow/common/write_def.tcl > $(BUILD)/write_def.log 2>&1
+
+# CLOCK TREE, ROUTING AND FINISH
+# Each stage starts from the database that the stage before saved, and hashes it with its own settings and hooks.
+STAGE_REPORTS = flow/common/util.tcl flow/common/report_stage.tcl flow/common/report_clock.tcl
+LATE_SETTINGS = $(wildcard $(LEVEL_DIR)/route.mk)
+CTS_INPUTS = $(LATE_SETTINGS) flow/common/clock_wires.tcl flow/common/repair_cts.tcl $(STAGE_REPORTS) $(LEVEL_CTS_INPUTS)
+GRT_INPUTS = $(LATE_SETTINGS) flow/common/report_grt.tcl $(STAGE_REPORTS) $(LEVEL_GRT_INPUTS)
+ROUTE_INPUTS = $(LATE_SETTINGS) $(LEVEL_ROUTE_INPUTS)
+ECO_INPUTS = $(LATE_SETTINGS) flow/common/eco.tcl $(STAGE_REPORTS) $(LEVEL_ECO_INPUTS)
+FINAL_INPUTS = $(LATE_SETTINGS) flow/common/report_final.tcl $(STAGE_REPORTS) $(LEVEL_FINAL_INPUTS)
+
+.PHONY: cts grt route eco final
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_3_fillcell.odb
+eco: $(RESULTS)/5_route.odb
+final: $(BUILD)/$(LEVEL).final.def $(BUILD)/$(LEVEL).gds
+
+$(BUILD)/stamps/cts: $(RESULTS)/3_place.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(RESULTS)/3_place.odb $(CTS_INPUTS)
+
+$(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts
+	$(ORFS) do-cts > $(BUILD)/cts.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/cts.log; exit 1; }
+	@cat $(REPORTS)/4_cts_summary.txt $(REPORTS)/4_cts_clock.txt
+
+$(BUILD)/stamps/grt: $(RESULTS)/4_cts.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(RESULTS)/4_cts.odb $(GRT_INPUTS)
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/stamps/grt
+	$(ORFS) do-grt > $(BUILD)/grt.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/grt.log; exit 1; }
+	@cat $(REPORTS)/5_1_grt_summary.txt $(REPORTS)/5_1_grt_clock.txt
+
+# Detailed routing starts from the global routes, so the flow's route target, which routes globally again, is not used.
+$(BUILD)/stamps/route: $(RESULTS)/5_1_grt.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(RESULTS)/5_1_grt.odb $(ROUTE_INPUTS)
+
+$(RESULTS)/5_3_fillcell.odb: $(BUILD)/stamps/route
+	$(ORFS) do-5_2_route do-5_3_fillcell > $(BUILD)/route.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/route.log; exit 1; }
+	@grep -h "Number of violations" $(BUILD)/route.log | tail -n 1
+
+# The ECO repairs timing on the extracted wires, routes what it changed and writes the database that the flow's
+# final stage reads.
+$(BUILD)/stamps/eco: $(RESULTS)/5_3_fillcell.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS)
+
+$(RESULTS)/5_route.odb: $(BUILD)/stamps/eco
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1 || \
+		{ grep -E "ERROR|Error" $(BUILD)/eco.log; exit 1; }
+	@grep -hE "^ECO" $(BUILD)/eco.log
+	@cat $(REPORTS)/5_4_eco_summary.txt $(REPORTS)/5_4_eco_clock.txt
+
+$(BUILD)/stamps/final: $(RESULTS)/5_route.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(RESULTS)/5_route.odb $(FINAL_INPUTS)
+
+$(RESULTS)/6_final.odb: $(BUILD)/stamps/final
+	$(ORFS) do-finish > $(BUILD)/final.log 2>&1 || { grep -E "ERROR|Error" $(BUILD)/final.log; exit 1; }
+	$(ORFS) do-gds > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
+	@cat $(REPORTS)/6_final_summary.txt $(REPORTS)/6_final_clock.txt
+
+$(BUILD)/$(LEVEL).final.def: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.def $@
+
+$(BUILD)/$(LEVEL).gds: $(RESULTS)/6_final.odb
+	cp $(RESULTS)/6_final.gds $@
 
 # PICTURE
 picture: $(BUILD)/$(LEVEL).png

@@ -21,3 +21,4 @@ export SCAN_CHAINS = 16
 export SCAN_CHAIN_LIMIT = 500
 
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/route.mk

@@ -2,4 +2,5 @@
 # The target density sits a tenth of the free room above the tile's own utilization.
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
+export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/repair_place.tcl

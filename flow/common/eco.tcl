@@ -1,0 +1,107 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FLOW_COMMON)/util.tcl
+
+# ROUTED WIRES
+# ASAP7 has one set of extraction rules, so both corners read the same extraction.
+proc read_routed_parasitics { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# CHANGED NETS
+# A net is routed again when it gains or loses a pin, or when a cell on it moves or changes size.
+proc signal_nets { block } {
+  set nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc net_pins { net } {
+  return [lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]]
+}
+
+proc cell_shape { inst } {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+# A level without ECO_REPAIR passes its routed database on unchanged.
+set block [ord::get_db_block]
+if { [env_var_equals ECO_REPAIR 1] } {
+  # BEFORE
+  read_routed_parasitics 5_4_eco_before
+  puts [format "ECO before: setup %.1f ps (TNS %.1f), hold %.1f ps" [worst_slack -max] [total_negative_slack -max] \
+    [worst_slack -min]]
+  remove_fillers
+  set pins_before [dict create]
+  foreach net [signal_nets $block] {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [cell_shape $inst]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_timing_helper
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+
+  # The detailed router keeps the wires that it finds, so the wires of every changed net are removed first.
+  set changed_cells [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_shape $inst] } {
+      dict set changed_cells $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [signal_nets $block] {
+    set pins [net_pins $net]
+    set changed [expr { ![dict exists $pins_before [$net getName]] || [dict get $pins_before [$net getName]] ne $pins }]
+    if { !$changed } {
+      foreach iterm [$net getITerms] {
+        if { [dict exists $changed_cells [[$iterm getInst] getName]] } {
+          set changed 1
+          break
+        }
+      }
+    }
+    if { $changed && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  puts "ECO: [dict size $changed_cells] cells changed, $rerouted nets routed again"
+  global_route -end_incremental
+
+  # ROUTE AND FILL
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  if { ![design_is_routed] } {
+    utl::error FLW 831 "The ECO left unrouted nets."
+  }
+}
+
+# The database is written before the extraction, which drops the router's patches.
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+
+read_routed_parasitics 5_4_eco_after
+set ::env(REPORT_STAGE) 5_4_eco
+source $::env(FLOW_COMMON)/report_stage.tcl
+source $::env(FLOW_COMMON)/report_clock.tcl
