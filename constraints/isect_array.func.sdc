@@ -88,3 +88,9 @@ set_input_delay {*}$core -max $budget [get_ports scan_in]
 set_input_delay {*}$core -min 0 [get_ports scan_in]
 set_output_delay {*}$core -max $budget [get_ports scan_out]
 set_output_delay {*}$core -min 0 [get_ports scan_out]
+
+# The scan ports carry data only in shift, at 10 ns in the shift mode. With scan_en at 0 no scan flop takes SI,
+# which the equivalence check with scan_en held at 0 proves, so their setup paths are false in function. Hold
+# stays timed, so that the layout repairs the ports' shift paths too.
+set_false_path -setup -from [get_ports scan_in]
+set_false_path -setup -to [get_ports scan_out]
