@@ -12,7 +12,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
 # FLOORPLAN
 # The die follows from the column's utilization and the tile array, in the floorplan hook.
 export TOP_UTILIZATION = 62
-export COLUMN_GROWTH_PCT = 9
+export COLUMN_GROWTH_PCT = 8
 export CHANNEL_MAX = 8
 export CORE_MARGIN = 1.08
 export SRAM_HALO = 2

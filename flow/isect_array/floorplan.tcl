@@ -39,8 +39,8 @@ foreach name {fakeram_256x128 fakeram_256x128 fakeram7_256x32} {
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set keep_out [expr { $keep_out + 4 * ($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo) }]
 
-# Placement adds port buffers, timing-driven buffers and the repair's sizing: 8.9 to 9.3% of the scan netlist's
-# column area in the placements of commit 34b3f89, with and without repair.
+# Placement adds port buffers, timing-driven buffers and the repair's sizing: 7.7% of the scan netlist's column
+# area in the placement of commit ba0ffa3, where timing was met, and 9% in earlier ones that missed it.
 set place_growth [expr { ($cell_area + $scan_growth) * $::env(COLUMN_GROWTH_PCT) / 100.0 }]
 set utilization [expr { $::env(TOP_UTILIZATION) / 100.0 }]
 set needed_area [expr { ($cell_area + $scan_growth + $place_growth) / $utilization + $keep_out }]
@@ -57,13 +57,18 @@ if { $column_width < $least_width } {
 # DIE
 # The array stands east of the column behind a channel, with a channel's margin on its other three sides.
 set margin $::env(CORE_MARGIN)
-set core_width [snap_up [expr { $column_width + 2 * $channel_x + $array_width + $::grid_x }] $::core_grid]
+# The array is anchored at the east edge, so the rounding of the core lands in the column: the core is rounded to
+# the nearest step rather than up, which keeps the column within half a step of its width.
+set core_width [expr { round(($column_width + 2 * $channel_x + $array_width + $::grid_x) / $::core_grid) * $::core_grid }]
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr { $margin + $core_width }] \
   [expr { $margin + $core_height }]]
 
+# The column as the geometry will place it: the array snaps west onto the grid from the core's east edge.
+set array_x0 [snap_down [expr { $margin + $core_width - $channel_x - $array_width }] $::grid_x]
+set column_width [expr { $array_x0 - $channel_x - $margin }]
 set placeable [expr { $column_width * $core_height - $keep_out }]
 puts [format "Floorplan: tile %.2f x %.2f um, tile pitch %.3f x %.3f um" $tile_width $tile_height $pitch_x $pitch_y]
 puts [format "Floorplan: column cells %.1f um2, scan growth %.1f um2, placement growth %.1f um2,\
