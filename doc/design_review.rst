@@ -127,8 +127,9 @@ of that test stands in the README's table of results.
        point, and request to hit reaches 112 + 23 = 135 cycles at one lane.
      - high
      - The interface document counts a pair started in the same row less than ``RESTART_GAP`` earlier as
-       contention, so the 120-cycle bound does not apply to that ray. No directed test at this gap yet.
-     - Not covered yet (listed).
+       contention, and bounds such a ray at 112 + ``INTERVAL`` - 1 = 135 cycles at one lane.
+     - Array bench run ``latency``: second rays 1 to 26 cycles behind the first, on both sides of each grid point
+       and of ``RESTART_GAP``; at most 134 cycles (``FIGURE contended_hit_latency_cycles``).
    * - D3
      - With round robin at the one ray-store port, rows that become ready on one another's grid points lock onto a
        shared grid, and each row gets one pair in 48 or 72 cycles instead of 24.

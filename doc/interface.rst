@@ -106,7 +106,8 @@ A miss returns t = +infinity, status 0, and the request's leaf pointer with inde
 with equal t the lower index wins. With ``hit_ready`` held high and the leaf resident, the time from the request's
 transfer to its hit's transfer is at most 120 cycles when no other ray competes for the row. A pair that started in
 the same row less than ``RESTART_GAP`` cycles earlier counts as competing, since the new pair must wait for the row's
-next grid point (up to ``INTERVAL`` - 1 cycles).
+next grid point (up to ``INTERVAL`` - 1 cycles). Such a ray, with no other ray ahead of it, takes at most 135
+cycles at one lane: the 112-cycle budget of the plan and ``INTERVAL`` - 1.
 
 Leaf fetch
 ----------

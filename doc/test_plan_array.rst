@@ -29,7 +29,7 @@ the first edge that samples ``aresetn`` low.
   ``rst_n`` at the first edge of a chosen beat, and send stray beats when no fetch is open. Changing the map stands
   for new contents of a leaf in memory.
 - The AXI4-Lite master writes with the address before, with or after the data, and takes responses at once or a set
-  number of cycles late.
+  number of cycles late. Once an address or write data is taken, the master changes it to a random value.
 
 A case ray is sent with its tag, and where a run moves a ray to another leaf pointer, the pointer is replaced in the
 request and in the ``prim_id`` of the expected hit word. The result depends only on the ray and the records, so a
@@ -80,10 +80,17 @@ Plusargs                Drives                                          Checks b
                         kept full; after 600 cycles the ``ROWn_PAIRS``  ``FIGURE row_pair_interval`` of the
                         counters are read at the start and the end of   worst row, at most ``INTERVAL``
                         a window of 2,400 cycles
-``+test=latency``       one ray at a time on resident leaves of each    ``FIGURE hit_latency_cycles``, the    R5
+``+test=latency``       one ray at a time on resident leaves of each    ``FIGURE hit_latency_cycles``, the    R5, D2
                         kind mix of the alternating set (spheres,       longest request-to-hit time, at most
-                        disks, the two in turn, in pairs), three        120; no second fetch
-                        rounds
+                        disks, the two in turn, in pairs), three        120; no second fetch; the second
+                        rounds; then two rays on one resident leaf,     ray starts on the first cycle the
+                        so on one row, the second taken 1 to            row's grid allows, or one later when
+                        ``INTERVAL`` + 2 cycles after the first and     its ray-store write waited for the
+                        on both sides of each grid point and of         first one's read; ``FIGURE
+                        ``RESTART_GAP``                                 contended_hit_latency_cycles``, at
+                                                                        most the latency budget plus
+                                                                        ``INTERVAL`` - 1 below
+                                                                        ``RESTART_GAP``, else 120
 ``+test=leaf_races``    two back-to-back rays on a missing leaf; a      one fetch per leaf in each case; a    R2
                         second ray on a resident leaf from 12 cycles    miss waits while no slot can be had
                         before to 2 after the first one's hit; misses
@@ -92,8 +99,10 @@ Plusargs                Drives                                          Checks b
                         before to 8 after its last beat; every slot
                         held by waiting rays behind full hit queues
                         while misses on 40 leaves arrive
-``+test=columns``       the columns set back to back: the nearest hit   every tag and ``prim_id``             R3
-                        in columns 0 to 3 in turn, then 3 to 0
+``+test=columns``       the columns set back to back: the nearest hit   every tag and ``prim_id``; the pairs  R3
+                        in columns 0 to 3 in turn, then 3 to 0; then    that each row took of the special
+                        the special set in one burst with               set are shown
+                        back-pressure
 ``+test=intake``        four misses while the L1 holds its answers,     the four misses go one to each row;   R7
                         then 16 bursts at full rate on three rows with  cycles in which a request is offered
                         one ray on the idle row's leaf amid them; then  and ``req_ready`` is low are counted
@@ -112,9 +121,11 @@ Plusargs                Drives                                          Checks b
 ``+test=registers``     every register and unmapped address, byte       read values; requests held while      --
                         offsets, writes to read-only registers,         ``ENABLE`` is 0; ``IDLE`` low with a
                         ``wstrb``, address before and after data, late  fetch open; the stray flag sticky
-                        responses, a write and a read of ``CTRL``       and cleared only by a 1 in byte 0
-                        together, stray beats and their clear, a stray
-                        beat from 6 cycles before a clear to 6 after
+                        responses, a write and a read of ``CTRL``       and cleared only by a 1 in byte 0;
+                        together, stray beats and their clear, a stray  read data held while the counters
+                        beat from 6 cycles before a clear to 6 after;   move
+                        counters read with late responses during
+                        traffic
 ``+test=core_reset``    ``rst_n`` alone in mid-traffic and in           each leaf fetched anew; the stray     R6
                         mid-fill, with rays offered in the first cycle  flag set, then cleared by the reset;
                         after; a stray beat in the first cycle after;   the write answered within four
@@ -142,6 +153,65 @@ Plusargs                Drives                                          Checks b
 
 The review's findings R10 and R11 concern the layout and are covered by the project's own checks, not by this
 bench.
+
+Contended latency
+~~~~~~~~~~~~~~~~~
+
+Finding D2 is checked in the latency run. Both rays of a trial name one resident leaf, so they share its row, and
+the first is taken with the row idle. The second can start only on the first one's grid until ``RESTART_GAP``
+has passed, so its start lies at the first spacing s' >= s that is a multiple of ``INTERVAL`` or at least
+``RESTART_GAP``, where s is the spacing of the two requests. We allow one cycle more, for an intake write that
+waits for the first ray's dispatch read. Below ``RESTART_GAP`` its request to hit is held to the latency budget of
+the tile schedule (30 + ``TILE_LATENCY``, 112 at one lane) plus ``INTERVAL`` - 1, 135 cycles. From
+``RESTART_GAP`` on the ray is not contended and the 120-cycle bound applies. At one lane the first ray takes 111
+cycles and the second 111 plus exactly the grid wait in every trial, 134 at most (``FIGURE
+contended_hit_latency_cycles``). A copy of the dispatcher that restarted 20 cycles early made the run fail.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The first mutant run at the array caught 24 of 30 drawn mutants. Most survivors sat in one tile instance each,
+in the divider, the comparators and the sphere's miss test, which the array's case sets reach only with ordinary
+values. We added the special set to the columns run: tile cases with special, extreme, zero and midpoint values,
+origins and centers at opposite extremes and far roots, each on a leaf of its own with the other six primitives
+of kind 0, moved to every column. The misses of one burst spread over the rows by their waiting rays (160 pairs
+a row), and the cases that need one tile instance each, rays whose a overflows, whose t overflows on a disk of
+infinite radius, whose a·delta flushes to zero on a grazing miss, and far roots on a tile's first primitive, go
+four times into each column, so that they reach every row. The registers run now reads the counters with late
+responses during traffic, and the AXI4-Lite master changes address and data once they are taken.
+
+=====================  ====================  ====================  ===========================================
+Check                  Before                After                 Output folders
+=====================  ====================  ====================  ===========================================
+Mutants, all           24 of 30              27 of 30              ``build/mutants/array_m1``, ``array_m3``
+Mutants, control       16 of 20              16 of 20
+Lines                  98.22% (940 of 957)   100% (1004 of 1004)   ``build/mutants/array_c1``, ``array_c3``
+Branches               97.75% (391 of 400)   100% (416 of 416)
+=====================  ====================  ====================  ===========================================
+
+The control column's RTL changed between the two runs, so the draws differ in a few mutants. One exclusion is
+set: the failing branch of ``leaf_dir``'s check that no row holds one leaf in two live slots, which no input
+reaches while the directory is correct. The twelve runs take 11.4 s together in Verilator, of which the
+latency and columns runs take 1.7 s and 1.6 s.
+
+The survivors of the sign-off's draw are these:
+
+- ``fp_divsqrt_step`` in one tile, the first digit's threshold for divisors in [1.625, 1.75). About one divide in
+  ten with such a divisor gives a wrong quotient, but the array reaches that tile with only a few hundred
+  divides. The tile bench's sweep of the digit table drives the same threshold in the tile.
+- ``clock_gate``, the clock of one store gate inverted. The store then loads at the falling edge, from values
+  that were settled at the rising one, and no run shows a difference in simulation without delays.
+- ``prim_engine``, bit 1 of a new pair record's index inverted at every write. A record is written once at the
+  start and held for 23 more cycles before it shifts on, 24 writes in all, so the bit arrives unchanged.
+- ``prim_engine``, bit 23 of the phase register's reset value. The extra bit causes one shift of empty records in
+  the first cycle after reset, and no pair can start that early.
+- ``leaf_dir``, bit 4 of one slot's count stuck at 0. It shows only with 16 or more rays waiting on that one slot
+  (row 0, slot 6), which no run sets up, because the bench cannot choose a ray's slot.
+- ``ray_lists``, the load enable of slot 31's list head held high. The extra loads come while rays on that slot
+  go to the ready queue directly, and no run shows them in a hit or a fetch.
+- ``cfg_regs``, the read address register loading in every cycle. The master changes ``axi_araddr`` once a read
+  is taken, and every read still returns its own register, so the core side takes the address before the
+  change reaches it.
 
 What the bench leaves open
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -78,8 +78,9 @@ Plusargs                       Drives                                           
 ``+test=spheres +seed=5``      the all-sphere set at ``INTERVAL``, 100 pairs in each                              R1
                                column, then the set in its own columns
 ``+test=special +seed=6``      the sets at_t_min, at_t_max, ties, special_fields,
-                               kind_none_reserved and every set numbered 10 or more
-                               in their own columns, back to back
+                               kind_none_reserved, zeros, extremes, rounding,
+                               degenerate and any later set in their own columns,
+                               back to back
 ``+test=reset +seed=7``        in each column, two pairs back to back and a reset in   no stray ``chain_out``,    R9
                                every cycle from the second ray beat to one past its    first pair after reset
                                result, 4 cycles long (4 to 11 every fifth), then a
@@ -94,3 +95,60 @@ Plusargs                       Drives                                           
 
 The tile has no throughput figure of its own: the spheres run shows that pairs of two spheres are accepted and
 answered at ``INTERVAL``, and the array testbench measures ``row_pair_interval``.
+
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's mutant and coverage checks run the eight runs above. The first mutant run left survivors in the
+comparator's both-zero case, in the square-root steps of the divider and in the adder's alignment and
+normalization, and the first coverage run missed the overflow and underflow branches of the adder, the
+multiplier and the divider. We answered them with four case sets, which the special run plays:
+
+- zeros: ray origins on a sphere's surface or on a disk's plane, so that a root is exactly +0 or -0, against
+  t_min and t_max of either zero or the smallest subnormal of either sign, with the primitive in either slot.
+  A root of +0 must count against t_max = -0.
+- extremes: the largest finite values and values near 2^-126 in every field, origins and centers at opposite
+  extremes, rays so long that a = d·d or a disk's t overflows and so short that a·delta flushes to zero on a
+  grazing miss, and whole scenes scaled by up to 2^110 and 2^-110.
+- rounding: disks whose hit point lies at a square root next to a rounding midpoint, with the nearer disk's
+  radius one unit in the last place below that distance and the farther one's equal to it, so a root rounded
+  the wrong way changes the hit. Then disk hits whose quotient t = num / den lies next to a midpoint or to 1,
+  and a sweep of the divider's digit table, with divisors in each eighth of [1, 2) against dividends across
+  [1, 2).
+- degenerate: rays exactly parallel to a disk's plane, so den = 0, centers that agree with the origin in their
+  leading 8 to 20 bits, so o - c cancels, values near 2^-126 against exact zeros, and disk hits at a t near
+  2^-126.
+
+The last set answers a second draw (``--seed 2``), first run with the other three sets in place, whose survivors
+showed a divide by zero taken as a normal operand, a zero operand's significand in the adder and a leading-zero
+count after a large cancellation.
+
+=====================  ====================  ====================  ===========================================
+Check                  Before                After                 Output folders
+=====================  ====================  ====================  ===========================================
+Mutants, all           26 of 30              28 of 30              ``build/mutants/tile_m1``, ``tile_m5``
+Mutants, control       19 of 20              19 of 20
+Seed 2, all            27 of 30              29 of 30              ``tile_m4_seed2``, ``tile_m5_seed2``
+Seed 2, control        16 of 20              17 of 20
+Lines                  97.98% (388 of 396)   100% (396 of 396)     ``build/mutants/tile_c1``, ``tile_c5``
+Branches               97.87% (184 of 188)   100% (188 of 188)
+=====================  ====================  ====================  ===========================================
+
+The eight runs take 2.5 s together in Verilator. The survivors of the sign-off's draw are these:
+
+- ``fp_add``, the shift limit ``distance > 27`` lowered to 25. Distances of 26 and 27 then shift by 27 instead
+  of 26, and at either shift every bit of the smaller significand lands below the guard bits, so the aligned
+  operand is the sticky bit alone in both. No input tells the two apart, and the proof did not finish.
+- ``fp_add``, the leading-zero count for a sum whose only set bit is bit 0. Bit 0 of the sum is set only when
+  the smaller operand was shifted by three or more places, and then at most one place cancels, so that sum
+  never occurs.
+- ``fp_divsqrt_step``, one bit of the last digit's subtrahend taken from the other register in a digit of -2.
+  It moves the final remainder by about 2^-19 of its range, so only a root or quotient within about 10^-6 of a
+  unit in the last place of a rounding boundary can show it. None of 40,000 square roots and 20,000 quotients
+  chosen within 10^-3 and 10^-4 of a midpoint showed it when the divider was simulated alone, and no short test
+  is known to reach it.
+
+Those of the second draw are a square root of -0 read as a negative number, which only a sphere already missed
+(delta below zero) can produce, the chain output register loading outside its valid cycle, which the interface
+leaves undefined, a store clock gate enabled while the tile is idle, and the pair start taken again on the
+second own beat, which a legal stream never allows since no ray beat comes between the two own beats.

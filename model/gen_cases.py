@@ -22,6 +22,7 @@ SPECIAL_VALUES = (
 TILE_SETS = (
     "random", "at_t_min", "at_t_max", "both_roots", "far_root",
     "ties", "special_fields", "kind_none_reserved", "alternating", "all_sphere",
+    "zeros", "extremes", "rounding", "degenerate",
 )
 
 
@@ -395,6 +396,350 @@ def _tile_kind_none_reserved(rng, set_id, count):
     return cases
 
 
+# ZEROS, EXTREMES AND ROUNDING
+SIGNED_ZERO_LIMITS = (fp32.NEG_ZERO, fp32.POS_ZERO, 0x8000_0001, 0x0000_0001)
+HUGE_VALUES = (0x7F7F_FFFF, 0x7F00_0000, f32(1e30), f32(3e19))
+TINY_VALUES = (0x0080_0000, 0x0080_0001, 0x00C0_0000, f32(1e-19))
+
+
+def _shifted(values, offset):
+    return tuple(v + o for v, o in zip(values, offset))
+
+
+def _tile_zeros(rng, set_id, count):
+    """Roots at exactly +0 or -0, against range limits that are zeros or subnormals of either sign."""
+    limits_min = (f32(-1.0),) + SIGNED_ZERO_LIMITS
+    limits_max = (fp32.POS_INF,) + SIGNED_ZERO_LIMITS
+    directions = ((0.0, 0.0, 1.0), (0.0, 0.0, -1.0), (-0.0, 0.0, 2.0), (0.0, -0.0, -0.5))
+    cases = []
+    number = 0
+    for zero_kind in ("near_surface", "far_surface", "plane"):
+        for t_min in limits_min:
+            for t_max in limits_max:
+                for order in (0, 1):
+                    offset = (float(rng.randint(-3, 3)), float(rng.randint(-3, 3)), 0.0)
+                    origin = _shifted((0.0, 0.0, 4.0), offset)
+                    direction = directions[number % len(directions)]
+
+                    # The origin lies on the primitive, so one root is a signed zero
+                    if zero_kind == "near_surface":
+                        fields = (*_shifted((0.0, 0.0, 5.0), offset), 1.0, 0.0, 0.0, 0.0)
+                        kind = isect.KIND_SPHERE
+                    elif zero_kind == "far_surface":
+                        fields = (*_shifted((0.0, 0.0, 3.0), offset), 1.0, 0.0, 0.0, 0.0)
+                        kind = isect.KIND_SPHERE
+                    else:
+                        fields = (*_shifted((0.5, 0.0, 4.0), offset), 2.0, 0.0, 0.0, rng.choice((1.0, -1.0)))
+                        kind = isect.KIND_DISK
+                    touching = isect.Prim(*(f32(v) for v in fields), kind)
+                    partner = rng.choice((
+                        isect.Prim(*(f32(v) for v in (*_shifted((0.0, 0.0, 9.0), offset), 2.0, 0, 0, 1)),
+                                   isect.KIND_DISK),
+                        touching._replace(kind=isect.KIND_NONE),
+                        touching,
+                    ))
+                    prims = [touching, partner] if order == 0 else [partner, touching]
+
+                    request = isect.Request(*(f32(v) for v in (*origin, *direction)), t_min, t_max, 0, 0)
+                    ray = isect.ray_beat(request)
+                    column = number % isect.COLUMNS
+                    hits = [result.t for result in _own_results(ray, prims, column) if result.hit]
+                    east = _random_east(rng, ray, column, hits[0] if hits else None)
+                    cases.append(_tile_case(set_id, ray, prims, column, east))
+                    number += 1
+    return cases[:count]
+
+
+def _tile_extremes(rng, set_id, count):
+    """Finite values so large or small that sums, products and quotients overflow or flush to zero."""
+    ray_fields = ("org_x", "org_y", "org_z", "dir_x", "dir_y", "dir_z", "t_min", "t_max")
+    prim_fields = ("center_x", "center_y", "center_z", "radius", "normal_x", "normal_y", "normal_z")
+    cases = []
+
+    def add_case(request, prims):
+        ray = isect.ray_beat(request)
+        column = rng.randrange(isect.COLUMNS)
+        hits = [result.t for result in _own_results(ray, prims, column) if result.hit]
+        cases.append(_tile_case(set_id, ray, prims, column,
+                                _random_east(rng, ray, column, hits[0] if hits else None)))
+
+    # Each extreme of either sign in each field
+    for value in HUGE_VALUES + TINY_VALUES:
+        for sign in (0, fp32.SIGN):
+            for field in ray_fields + prim_fields:
+                origin, direction = _random_ray(rng)
+                prims = [_random_prim(rng, origin, direction, outcomes=("hit",)) for _ in range(2)]
+                request = isect.Request(*(f32(v) for v in (*origin, *direction, 0.0, math.inf)), 0, 0)
+                if field in ray_fields:
+                    request = _with_field(request, field, value | sign)
+                else:
+                    target = rng.randrange(2)
+                    prims[target] = _with_field(prims[target], field, value | sign)
+                add_case(request, prims)
+
+    cases += _opposite_extremes(rng, set_id)
+    cases += _extreme_rays(rng, set_id, 32)
+
+    # Whole scenes scaled by a large power of two, with the direction scaled apart
+    while len(cases) < count:
+        origin, direction = _random_ray(rng)
+        prims = [_random_prim(rng, origin, direction) for _ in range(2)]
+        scene = 2.0 ** rng.choice((-110, -90, -70, 40, 60, 90, 110))
+        along = 2.0 ** rng.choice((-64, -50, -30, 0, 30, 50, 64))
+        request = isect.Request(*(f32(v * scene) for v in origin), *(f32(v * along) for v in direction),
+                                fp32.POS_ZERO, fp32.POS_INF, 0, 0)
+        scaled = []
+        for prim in prims:
+            fields = [f32(fp32.to_float(v) * scene) for v in prim[:4]] + list(prim[4:7])
+            scaled.append(isect.Prim(*fields, prim.kind))
+        add_case(request, scaled)
+    return cases
+
+
+def _opposite_extremes(rng, set_id):
+    """Origin and center at opposite extremes, so o - c overflows, or a subnormal apart, so it flushes to zero."""
+    ray_fields = ("org_x", "org_y", "org_z")
+    prim_fields = ("center_x", "center_y", "center_z")
+    cases = []
+    for axis in range(3):
+        for origin_value, center_value in ((0x7F7F_FFFF, 0xFF7F_FFFF), (0xFF00_0000, 0x7F40_0000),
+                                           (0x00C0_0000, 0x00A0_0000), (0x8090_0000, 0x8080_0001)):
+            origin, direction = _random_ray(rng)
+            prims = [_random_prim(rng, origin, direction, outcomes=("hit",)) for _ in range(2)]
+            request = isect.Request(*(f32(v) for v in (*origin, *direction, 0.0, math.inf)), 0, 0)
+            request = _with_field(request, ray_fields[axis], origin_value)
+            target = rng.randrange(2)
+            prims[target] = _with_field(prims[target], prim_fields[axis], center_value)
+            ray = isect.ray_beat(request)
+            column = rng.randrange(isect.COLUMNS)
+            hits = [result.t for result in _own_results(ray, prims, column) if result.hit]
+            cases.append(_tile_case(set_id, ray, prims, column,
+                                    _random_east(rng, ray, column, hits[0] if hits else None)))
+    return cases
+
+
+def _extreme_rays(rng, set_id, count):
+    """Rays so long or so short that a = d·d overflows, t overflows or a·delta flushes to zero."""
+    cases = []
+    number = 0
+    while len(cases) < count:
+        variant = number % 4
+        order = (number // 4) % 2
+        number += 1
+        origin = _round_vector(tuple(rng.uniform(-20, 20) for _ in range(3)))
+        unit = _random_unit(rng)
+
+        if variant < 2:
+            # a overflows: a primitive around the origin, hit at t = 0 when t_min is below 0
+            length = rng.choice((3e19, 1e25, 1e32, 3e38)) if variant == 0 else 3e38
+            direction = _round_vector(_scaled(unit, length))
+            ray = _make_ray_beat(origin, direction, -1.0, math.inf)
+            offset = _offset(origin, _random_unit(rng), 0.5)
+            if variant == 0:
+                near = isect.Prim(*(f32(v) for v in (*_round_vector(offset), 2.0)), 0, 0, 0, isect.KIND_SPHERE)
+            else:
+                normal = _round_vector(unit)
+                near = isect.Prim(*(f32(v) for v in (*_round_vector(offset), 2.0, *normal)), isect.KIND_DISK)
+            other = _random_prim(rng, origin, _scaled(unit, 1.0))._replace(kind=rng.choice((0, 1, 2)))
+        elif variant == 2:
+            # t = num / den overflows on a disk of infinite radius, beside a hit at a finite t
+            direction = _round_vector(_scaled(unit, 1e-9))
+            ray = _make_ray_beat(origin, direction, 0.0, math.inf)
+            center = _round_vector(_offset(origin, unit, 1e30))
+            normal = _round_vector(_scaled(tuple(u + rng.uniform(-0.3, 0.3) for u in unit), 1.0))
+            near = isect.Prim(*(f32(v) for v in center), fp32.POS_INF, *(f32(v) for v in normal), isect.KIND_DISK)
+            other = _random_prim(rng, origin, direction, outcomes=("hit",))
+        else:
+            # a·delta flushes to -0 on a grazing miss, which must stay a miss
+            origin = _round_vector(tuple(rng.uniform(-2, 2) for _ in range(3)))
+            direction = _round_vector(_scaled(unit, 2.0 ** -50))
+            ray = _make_ray_beat(origin, direction, 0.0, math.inf)
+            radius = 2.0 ** rng.choice((-14, -13, -12))
+            center = _offset(_offset(origin, unit, rng.uniform(1.0, 4.0)), _perpendicular(rng, unit),
+                             radius * (1.0 + 2.0 ** rng.choice((-4, -3, -2))))
+            near = isect.Prim(*(f32(v) for v in (*_round_vector(center), radius)), 0, 0, 0, isect.KIND_SPHERE)
+            other = near._replace(kind=isect.KIND_NONE)
+            terms = isect.sphere_terms(ray, near)
+            if not terms["missed"] or not fp32.is_zero(fp32.mul(ray.a, terms["delta"])):
+                continue
+        prims = [near, other] if order == 0 else [other, near]
+        column = rng.randrange(isect.COLUMNS)
+        hits = [result.t for result in _own_results(ray, prims, column) if result.hit]
+        cases.append(_tile_case(set_id, ray, prims, column,
+                                _random_east(rng, ray, column, hits[0] if hits else None)))
+    return cases
+
+
+def _midpoint_radicands(rng, count):
+    """Radicands in [1, 4) whose square root lies within 1e-4 of a unit in the last place of a rounding midpoint."""
+    radicands = []
+    while len(radicands) < count:
+        root = rng.randrange(1 << 23, 1 << 24)
+        odd_square = (2 * root + 1) ** 2
+        for shift, field in ((25, 127), (26, 128)):
+            unit = 1 << shift
+            scaled = (odd_square + unit // 2) // unit
+            if not (1 << 23) <= scaled < (1 << 24):
+                continue
+            if abs(scaled * unit - odd_square) < 8 * root // 10000:
+                radicands.append((field << 23) | (scaled - (1 << 23)))
+    return radicands[:count]
+
+
+def _squares_summing_to(target):
+    """Components (x, y) with (x·x + y·y) equal to target after rounding, or None."""
+    root = fp32.sqrt(target)
+    for below in range(1, 6):
+        x = root - below
+        partial = fp32.mul(x, x)
+        residual = fp32.to_float(target) - fp32.to_float(partial)
+        if residual <= 0:
+            continue
+        y = f32(math.sqrt(residual))
+        if fp32.add(partial, fp32.mul(y, y)) == target:
+            return x, y
+    return None
+
+
+def _disk_at_distance(target, depth, radius, swap):
+    """Disk across the z axis ray whose hit point lies at sqrt(target) from its center."""
+    x, y = _squares_summing_to(target)
+    if swap:
+        x, y = y, x
+    center = (fp32.neg(x), fp32.neg(y), f32(depth))
+    return isect.Prim(*center, radius, fp32.POS_ZERO, fp32.POS_ZERO, f32(1.0), isect.KIND_DISK)
+
+
+def _tile_rounding(rng, set_id, count):
+    """Square roots and quotients whose exact value lies at a rounding midpoint or next to a power of two."""
+    cases = []
+    origin = (0.0, 0.0, 0.0)
+    ray = _make_ray_beat(origin, (0.0, 0.0, 1.0), 0.0, math.inf)
+
+    # The distance against a radius one unit below it on the nearer disk and equal to it on the farther one, so
+    # a distance rounded either way changes the result
+    radicands = [0x3F80_0001, 0x4080_0001, 0x3E80_0001, 0x4180_0001, 0x3F7F_FFFF, 0x407F_FFFF, 0x4000_0001]
+    radicands += _midpoint_radicands(rng, count)
+    for radicand in radicands:
+        scale = rng.choice((0, 0, 2, -2, 6, -6))
+        target = radicand + (scale << 23)
+        if _squares_summing_to(target) is None:
+            continue
+        dist = fp32.sqrt(target)
+        swap = rng.random() < 0.5
+        nearer = _disk_at_distance(target, rng.choice((3.0, 4.0, 6.0)), dist - 1, swap)
+        farther = _disk_at_distance(target, 8.0, dist, swap)
+        column = rng.randrange(isect.COLUMNS)
+        cases.append(_tile_case(set_id, ray, [nearer, farther], column, _random_east(rng, ray, column)))
+        if len(cases) >= count:
+            break
+
+    # Quotients t = num / den at a midpoint or next to one, on a disk across a ray of slope den
+    while len(cases) < 2 * count:
+        den = rng.randrange(1 << 23, 1 << 24)
+        if rng.random() < 0.2:
+            num = den + rng.choice((-1, 0, 1))
+        else:
+            doubled = (2 * rng.randrange(1 << 23, 1 << 24) + 1) * den
+            num = (doubled + (1 << 23)) >> 24
+            if abs((num << 24) - doubled) > 2 * den // 10000:
+                continue
+        if not (1 << 23) <= num < (1 << 24):
+            continue
+        direction = (0.0, 0.0, fp32.to_float((127 << 23) | (den - (1 << 23))))
+        ray = _make_ray_beat(origin, direction, 0.0, math.inf)
+        disk = isect.Prim(fp32.POS_ZERO, fp32.POS_ZERO, (127 << 23) | (num - (1 << 23)), f32(64.0),
+                          fp32.POS_ZERO, fp32.POS_ZERO, f32(1.0), isect.KIND_DISK)
+        other = _random_prim(rng, origin, direction)
+        prims = [disk, other] if rng.random() < 0.5 else [other, disk]
+        column = rng.randrange(isect.COLUMNS)
+        hits = [result.t for result in _own_results(ray, prims, column) if result.hit]
+        cases.append(_tile_case(set_id, ray, prims, column,
+                                _random_east(rng, ray, column, hits[0] if hits else None)))
+
+    # The divider's digit table: divisors in each eighth of [1, 2), dividends across [1, 2)
+    for eighth in range(8):
+        for step in (0.25, 0.75):
+            den = f32(1.0 + (eighth + step) / 8.0)
+            direction = (0.0, 0.0, fp32.to_float(den))
+            ray = _make_ray_beat(origin, direction, 0.0, math.inf)
+            for sixteenth in range(16):
+                num = f32(1.0 + (sixteenth + rng.random()) / 16.0)
+                disk = isect.Prim(fp32.POS_ZERO, fp32.POS_ZERO, num, f32(64.0), fp32.POS_ZERO, fp32.POS_ZERO,
+                                  f32(1.0), isect.KIND_DISK)
+                dead = disk._replace(kind=isect.KIND_NONE)
+                column = rng.randrange(isect.COLUMNS)
+                prims = [disk, dead] if sixteenth % 2 else [dead, disk]
+                cases.append(_tile_case(set_id, ray, prims, column, _random_east(rng, ray, column)))
+    return cases
+
+
+def _tile_degenerate(rng, set_id, count):
+    """Rays parallel to a disk's plane, coordinates that cancel in o - c, values near 2^-126 summed with zeros, and
+    hits at a t near 2^-126."""
+    cases = []
+
+    def add_case(ray, prims):
+        if rng.random() < 0.5:
+            prims = prims[::-1]
+        column = rng.randrange(isect.COLUMNS)
+        hits = [result.t for result in _own_results(ray, prims, column) if result.hit]
+        cases.append(_tile_case(set_id, ray, prims, column,
+                                _random_east(rng, ray, column, hits[0] if hits else None)))
+
+    while len(cases) < count:
+        variant = len(cases) % 4
+        origin, direction = _random_ray(rng)
+        if variant == 0:
+            # den = d·n is exactly 0, so t = num / 0 and the disk is missed
+            axis = rng.randrange(3)
+            along = [0.0, 0.0, 0.0]
+            along[axis] = rng.choice((-1.0, 1.0)) * 2.0 ** rng.randint(-3, 3)
+            normal = [0.0, 0.0, 0.0]
+            normal[(axis + rng.randint(1, 2)) % 3] = rng.choice((-1.0, 1.0))
+            center = _offset(origin, normal, rng.choice((0.0, 0.5, 3.0)))
+            ray = _make_ray_beat(origin, along, *_random_range(rng))
+            disk = isect.Prim(*(f32(v) for v in (*_round_vector(center), 4.0, *normal)), isect.KIND_DISK)
+            add_case(ray, [disk, _random_prim(rng, origin, along)])
+        elif variant == 1:
+            # Each center agrees with the origin in its leading 8 to 20 bits
+            ray = _make_ray_beat(origin, direction, *_random_range(rng))
+            prims = [_random_prim(rng, origin, direction, outcomes=("hit",)) for _ in range(2)]
+            target = rng.randrange(2)
+            fields = list(prims[target])
+            for axis in range(3):
+                kept = rng.randint(8, 20)
+                mask = fp32.MASK ^ ((1 << (23 - kept)) - 1)
+                fields[axis] = (ray[axis] & mask) | (rng.getrandbits(23 - kept))
+            prims[target] = isect.Prim(*fields)
+            add_case(ray, prims)
+        elif variant == 3:
+            # From a point near 2^-126 on an axis to a disk through 0 across it, so t is near 2^-126 too
+            axis = rng.randrange(3)
+            start = [fp32.POS_ZERO] * 3
+            start[axis] = rng.choice(TINY_VALUES[:3])
+            along = [0.0, 0.0, 0.0]
+            along[axis] = -rng.choice((1.0, 0.5))
+            normal = [0.0, 0.0, 0.0]
+            normal[axis] = rng.choice((-1.0, 1.0))
+            request = isect.Request(*start, *(f32(v) for v in along), rng.choice((fp32.POS_ZERO, fp32.NEG_ZERO)),
+                                    fp32.POS_INF, 0, 0)
+            disk = isect.Prim(0, 0, 0, f32(1.0), *(f32(v) for v in normal), isect.KIND_DISK)
+            add_case(isect.ray_beat(request), [disk, disk._replace(kind=rng.choice((0, 2)))])
+        else:
+            # Values near 2^-126 against exact zeros, in the origin, the center and the direction
+            tiny = rng.choice(TINY_VALUES[:3]) | rng.choice((0, fp32.SIGN))
+            axis = rng.randrange(3)
+            request = isect.Request(*(f32(v) for v in (*origin, *direction, 0.0, math.inf)), 0, 0)
+            request = request._replace(**{("org_x", "org_y", "org_z")[axis]: tiny})
+            prims = [_random_prim(rng, origin, direction, outcomes=("hit",)) for _ in range(2)]
+            prims[0] = prims[0]._replace(**{("center_x", "center_y", "center_z")[axis]: fp32.POS_ZERO})
+            if rng.random() < 0.5:
+                request = request._replace(**{("dir_x", "dir_y", "dir_z")[(axis + 1) % 3]: fp32.POS_ZERO})
+            add_case(isect.ray_beat(request), prims)
+    return cases
+
+
 def _tile_sequence(rng, set_id, count, kinds_of):
     cases = []
     for number in range(count):
@@ -425,10 +770,15 @@ def tile_cases():
         "kind_none_reserved": lambda rng, n: _tile_kind_none_reserved(rng, 7, n),
         "alternating": lambda rng, n: _tile_sequence(rng, 8, n, _alternating_kinds),
         "all_sphere": lambda rng, n: _tile_sequence(rng, 9, n, lambda _: (1, 1)),
+        "zeros": lambda rng, n: _tile_zeros(rng, 10, n),
+        "extremes": lambda rng, n: _tile_extremes(rng, 11, n),
+        "rounding": lambda rng, n: _tile_rounding(rng, 12, n),
+        "degenerate": lambda rng, n: _tile_degenerate(rng, 13, n),
     }
     sizes = {"random": 1000, "at_t_min": 200, "at_t_max": 200, "both_roots": 200, "far_root": 200,
              "ties": 200, "special_fields": 400, "kind_none_reserved": 120, "alternating": 400,
-             "all_sphere": 400}
+             "all_sphere": 400, "zeros": 150, "extremes": 300, "rounding": 150,
+             "degenerate": 240}
     cases = []
     for set_id, name in enumerate(TILE_SETS):
         rng = random.Random(f"tile-{name}")
@@ -568,20 +918,58 @@ def _array_alternating(rng):
     return leaves, rays
 
 
+def _array_special(rng):
+    """Tile cases with special, extreme, zero and midpoint values, each moved to every column of a leaf of its own
+    whose other six primitives are of kind 0, so every tile of a row computes them."""
+    sources = {6: 20, 10: 16, 11: 16, 12: 16, 0: 4, 1: 4, 2: 4, 4: 4}
+    by_set = {}
+    for case in tile_cases():
+        by_set.setdefault(case[0], []).append(case)
+    cases = _opposite_extremes(rng, 11)
+    for set_id, size in sources.items():
+        cases += rng.sample(by_set[set_id], size)
+    rng.shuffle(cases)
+
+    # Overflowing and flushing rays, and far roots on the first primitive of a tile, four times in each column:
+    # misses that come together go to different rows, so each of them reaches every tile
+    far_roots = [case for case in by_set[4] if isect.nearer(*_own_results(case[2], case[3], 0)).index == 0
+                 and isect.nearer(*_own_results(case[2], case[3], 0)).hit]
+    placements = [(case, column) for case in cases for column in range(isect.COLUMNS)]
+    for case in _extreme_rays(rng, 11, 10) + rng.sample(far_roots, 6):
+        placements += [(case, column) for column in range(isect.COLUMNS) for _ in range(isect.COLUMNS)]
+
+    pointers = _leaf_pointers(rng, len(placements))
+    leaves = {}
+    rays = []
+    for pointer, ((_, _, ray, prims, _, _), column) in zip(pointers, placements):
+        records = [isect.pack_prim(isect.Prim(0, 0, 0, 0, 0, 0, 0, isect.KIND_NONE))] * isect.PRIMS_PER_LEAF
+        records[2 * column] = isect.pack_prim(prims[0])
+        records[2 * column + 1] = isect.pack_prim(prims[1])
+        leaves[pointer] = records
+        rays.append((ray, pointer))
+    return leaves, rays
+
+
 ARRAY_SETS = {
     "random": _array_random,
     "sustained": _array_sustained,
     "single_leaf": _array_single_leaf,
     "columns": _array_columns,
     "alternating": _array_alternating,
+    "special": _array_special,
 }
 
 
 def array_cases(name):
     leaves, rays = ARRAY_SETS[name](random.Random(f"array-{name}"))
     words = []
-    for number, (origin, direction, t_min, t_max, pointer) in enumerate(rays):
-        request = isect.pack_request(_request(origin, direction, t_min, t_max, pointer, number % 256))
+    for number, ray in enumerate(rays):
+        if len(ray) == 2:
+            beat, pointer = ray
+            request = isect.pack_request(isect.Request(*beat[:8], pointer, number % 256))
+        else:
+            origin, direction, t_min, t_max, pointer = ray
+            request = isect.pack_request(_request(origin, direction, t_min, t_max, pointer, number % 256))
         words.append((request, isect.array_hit(request, leaves[pointer])))
     return leaves, words
 

@@ -74,7 +74,7 @@ def test_array_case_fields():
     for line in _case_lines(CASES / "case_counts.svh"):
         counts[line[2]] = int(line[4].rstrip(";"))
 
-    for name in ("random", "sustained", "single_leaf", "columns", "alternating"):
+    for name in ("random", "sustained", "single_leaf", "columns", "alternating", "special"):
         leaves = {}
         for words in _case_lines(CASES / f"array_{name}_leaves.hex"):
             assert len(words) == 9 and len(words[0]) == 6, f"{name}: leaf line"
@@ -98,7 +98,7 @@ def test_readme_counts():
         set_number = int(words[5], 16) >> 8
         tile_sets[set_number] = tile_sets.get(set_number, 0) + 1
     array_sets = {}
-    for name in ("random", "sustained", "single_leaf", "columns", "alternating"):
+    for name in ("random", "sustained", "single_leaf", "columns", "alternating", "special"):
         leaves = len(_case_lines(CASES / f"array_{name}_leaves.hex"))
         array_sets[name] = (leaves, len(_case_lines(CASES / f"array_{name}_rays.hex")))
 

@@ -41,3 +41,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched after a first placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "leaf_dir"
+text = ["if ((filling[a] || resident[a]) && !stale[a] && (filling[b] || resident[b]) && !stale[b]"]
+reason = "the failing branch of the check that no row holds one leaf in two live slots, which no input reaches while the directory is correct"

@@ -6,16 +6,17 @@ module isect_array_tb;
 `include "case_counts.svh"
 
   // CASE SETS
-  localparam int SETS = 5;
+  localparam int SETS = 6;
   localparam int SET_RANDOM = 0;
   localparam int SET_SUSTAINED = 1;
   localparam int SET_SINGLE_LEAF = 2;
   localparam int SET_COLUMNS = 3;
   localparam int SET_ALTERNATING = 4;
+  localparam int SET_SPECIAL = 5;
   localparam int TOTAL_RAYS = ARRAY_RANDOM_RAYS + ARRAY_SUSTAINED_RAYS + ARRAY_SINGLE_LEAF_RAYS
-                            + ARRAY_COLUMNS_RAYS + ARRAY_ALTERNATING_RAYS;
+                            + ARRAY_COLUMNS_RAYS + ARRAY_ALTERNATING_RAYS + ARRAY_SPECIAL_RAYS;
   localparam int TOTAL_LEAVES = ARRAY_RANDOM_LEAVES + ARRAY_SUSTAINED_LEAVES + ARRAY_SINGLE_LEAF_LEAVES
-                              + ARRAY_COLUMNS_LEAVES + ARRAY_ALTERNATING_LEAVES;
+                              + ARRAY_COLUMNS_LEAVES + ARRAY_ALTERNATING_LEAVES + ARRAY_SPECIAL_LEAVES;
 
   // REGISTERS
   localparam logic [11:0] REG_ID = 12'h000;
@@ -34,6 +35,7 @@ module isect_array_tb;
   localparam int AXI_RESET_MIN = 2;             // clk_axi cycles
   localparam int CORE_RESET_OPEN = 8;           // edges after release until the ports may open
   localparam int LATENCY_LIMIT = 120;
+  localparam int LATENCY_BUDGET = 30 + TILE_LATENCY;    // intake, dispatch, stream and hit return with the tile
   localparam int AXI_TIMEOUT = 64;              // clk_axi cycles
 
   // PORTS
@@ -255,6 +257,7 @@ module isect_array_tb;
     load_set(SET_SINGLE_LEAF, "single_leaf", ARRAY_SINGLE_LEAF_RAYS, ARRAY_SINGLE_LEAF_LEAVES);
     load_set(SET_COLUMNS, "columns", ARRAY_COLUMNS_RAYS, ARRAY_COLUMNS_LEAVES);
     load_set(SET_ALTERNATING, "alternating", ARRAY_ALTERNATING_RAYS, ARRAY_ALTERNATING_LEAVES);
+    load_set(SET_SPECIAL, "special", ARRAY_SPECIAL_RAYS, ARRAY_SPECIAL_LEAVES);
     for (int leaf = 0; leaf < TOTAL_LEAVES; leaf++) begin
       if (l1_content.exists(leaf_pointer[leaf]))
         fail($sformatf("two case sets share leaf pointer %06h", leaf_pointer[leaf]));
@@ -335,6 +338,8 @@ module isect_array_tb;
   int rays_held = 0;
   int leaf_asked [logic [LEAF_W-1:0]];           // leaves that accepted rays named since the core reset
   longint accept_log [$];                        // edges of accepted requests
+  int accept_tags [$];                           // their tags
+  int tag_latency [256];                         // request to hit of the last ray with each tag
   longint hit_valid_rise_edge = 0;
   longint fetch_valid_rise_edge = 0;
   longint last_fetch_edge = 0;
@@ -504,6 +509,7 @@ module isect_array_tb;
       count_rays_total++;
       leaf_asked[req_data[279:256]] = 1;
       accept_log.push_back(edge_now);
+      accept_tags.push_back(tag);
       if (verbose)
         $display("%0d: request tag %0d ray %0d leaf %06h", edge_now, tag, presented.ray, req_data[279:256]);
     end
@@ -521,6 +527,7 @@ module isect_array_tb;
           fail($sformatf("ray %0d (tag %0d): hit %024h, expected %024h", tag_ray[tag], tag, hit_data,
                          tag_expected[tag]));
         last_hit_latency = int'(edge_now - tag_edge[tag]);
+        tag_latency[tag] = last_hit_latency;
         if (latency_measure && last_hit_latency > latency_most)
           latency_most = last_hit_latency;
         tag_busy[tag] = 1'b0;
@@ -835,8 +842,12 @@ module isect_array_tb;
         return;
       end
     end
+    // Address and data mean nothing once taken, so they change
     axi_awvalid = 1'b0;
     axi_wvalid = 1'b0;
+    axi_awaddr = 12'(random32());
+    axi_wdata = random32();
+    axi_wstrb = 4'(random32());
     count = 0;
     forever begin
       axi_bready = count >= response_wait;
@@ -885,6 +896,7 @@ module isect_array_tb;
       end
     end
     axi_arvalid = 1'b0;
+    axi_araddr = 12'(random32());
     count = 0;
     forever begin
       axi_rready = count >= response_wait;

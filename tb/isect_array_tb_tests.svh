@@ -166,7 +166,7 @@
   // One ray at a time on resident leaves of every kind mix: all spheres, all disks, alternating, in pairs.
   task automatic test_latency();
     int shortest;
-    watchdog_cycles = 8000;
+    watchdog_cycles = 16000;
 
     for (int leaf = 0; leaf < ARRAY_ALTERNATING_LEAVES; leaf++) begin
       queue_ray(leaf_ray(set_leaf(SET_ALTERNATING, leaf), 0), cycle + 2);
@@ -190,7 +190,81 @@
       fail($sformatf("request to hit takes %0d cycles, above %0d", latency_most, LATENCY_LIMIT));
     if (fetch_count(leaf_pointer[set_leaf(SET_ALTERNATING, 0)]) != 1)
       fail("a resident leaf was fetched again");
+    test_contended();
     check_counters("latency");
+  endtask
+
+  // A row that started a pair less than RESTART_GAP earlier starts the next one only on its grid
+  function automatic int allowed_start(input int gap);
+    while (gap < RESTART_GAP && gap % INTERVAL != 0)
+      gap++;
+    return gap;
+  endfunction
+
+  // D2: two rays on one resident leaf, so one row, the second taken `spacing` edges after the first. The first
+  // is uncontended. The second starts at the first cycle that the row's grid allows, or one later when its
+  // ray-store write waited for the first one's dispatch read, and its request to hit stays within the latency
+  // budget plus INTERVAL - 1, or within the 120-cycle bound once the first pair is RESTART_GAP old.
+  task automatic test_contended();
+    int leaf;
+    int number;
+    int spacing;
+    int first;
+    int second;
+    int wait_least;
+    int contended_most;
+    int limit;
+    int spacings [$];
+    leaf = set_leaf(SET_ALTERNATING, 0);
+    number = 4;
+    contended_most = 0;
+
+    // Every spacing up to past one interval, then both sides of each grid point and of RESTART_GAP
+    for (spacing = 1; spacing <= INTERVAL + 2; spacing++)
+      spacings.push_back(spacing);
+    for (int point = 2 * INTERVAL; point <= RESTART_GAP + INTERVAL; point += INTERVAL) begin
+      spacings.push_back(point - INTERVAL / 2);
+      spacings.push_back(point - 1);
+      spacings.push_back(point);
+      spacings.push_back(point + 1);
+    end
+    for (spacing = RESTART_GAP - 2; spacing <= RESTART_GAP + 1; spacing++)
+      spacings.push_back(spacing);
+
+    foreach (spacings[trial]) begin
+      spacing = spacings[trial];
+      accept_log.delete();
+      accept_tags.delete();
+      queue_ray(leaf_ray(leaf, number), cycle + 2);
+      queue_ray(leaf_ray(leaf, number + 1), cycle + 2 + spacing);
+      number += 2;
+      wait_idle(600, $sformatf("two rays on one row %0d cycles apart", spacing));
+      if (accept_log.size() != 2) begin
+        fail($sformatf("two rays %0d cycles apart: %0d requests taken", spacing, accept_log.size()));
+        continue;
+      end
+      spacing = int'(accept_log[1] - accept_log[0]);
+      first = tag_latency[accept_tags[0]];
+      second = tag_latency[accept_tags[1]];
+      wait_least = allowed_start(spacing) - spacing;
+      limit = (spacing < RESTART_GAP) ? LATENCY_BUDGET + INTERVAL - 1 : LATENCY_LIMIT;
+      if (verbose)
+        $display("rays %0d apart: %0d and %0d cycles, grid wait at least %0d", spacing, first, second, wait_least);
+      if (first > LATENCY_LIMIT)
+        fail($sformatf("an uncontended ray took %0d cycles, above %0d", first, LATENCY_LIMIT));
+      if (second - first < wait_least)
+        fail($sformatf("a ray %0d cycles behind another on its row started %0d cycles after it, off the row's grid",
+                       spacing, spacing + second - first));
+      if (second - first > allowed_start(spacing + 1) - spacing)
+        fail($sformatf("a ray %0d cycles behind another on its row started %0d cycles after it, later than the grid",
+                       spacing, spacing + second - first));
+      if (second > limit)
+        fail($sformatf("a ray %0d cycles behind another on its row took %0d cycles, above %0d", spacing, second,
+                       limit));
+      if (spacing < RESTART_GAP && second > contended_most)
+        contended_most = second;
+    end
+    $display("FIGURE contended_hit_latency_cycles %0d", contended_most);
   endtask
 
   // LEAF RACES
@@ -282,9 +356,26 @@
 
   // COLUMNS
   task automatic test_columns();
-    watchdog_cycles = 4000;
+    watchdog_cycles = 20000;
     ray_burst(SET_COLUMNS, 0, ARRAY_COLUMNS_RAYS);
     wait_idle(3000, "columns");
+
+    // Special and extreme values in every column, each ray on a leaf of its own. The misses spread over the
+    // rows by their waiting rays, so every tile computes some, and the row counts are shown.
+    read_row_pairs();
+    hit_ready_percent = 75;
+    l1_latency = 10;
+    l1_latency_spread = 40;
+    ray_burst(SET_SPECIAL, 0, ARRAY_SPECIAL_RAYS);
+    wait_idle(12000, "special values in every column");
+    traffic_defaults();
+    begin
+      logic [31:0] previous [ROWS];
+      previous = row_pairs;
+      read_row_pairs();
+      $display("special values: rows took %0d, %0d, %0d and %0d pairs", row_pairs[0] - previous[0],
+               row_pairs[1] - previous[1], row_pairs[2] - previous[2], row_pairs[3] - previous[3]);
+    end
     check_counters("columns");
   endtask
 
@@ -588,9 +679,11 @@
     l1_stray_from = 0;
     axi_write(REG_STATUS, 32'h1);
 
-    // Counters after traffic
+    // Counters after traffic, read with late responses while they move, so the read data must hold
     traffic_rough();
     ray_burst(SET_RANDOM, 100, 60);
+    for (int n = 0; n < 12; n++)
+      axi_read_full(REG_RAYS_IN + 12'(4 * (n % 3)), 6, value, answered);
     wait_idle(2000, "register traffic");
     traffic_defaults();
     check_counters("registers");
