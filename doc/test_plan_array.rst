@@ -181,15 +181,15 @@ four times into each column, so that they reach every row. The registers run now
 responses during traffic, and the AXI4-Lite master changes address and data once they are taken.
 
 =====================  ====================  ====================  ===========================================
-Check                  Before                After                 Output folders
+Check                  Before                After                 Run
 =====================  ====================  ====================  ===========================================
-Mutants, all           24 of 30              27 of 30              ``build/mutants/array_m1``, ``array_m3``
+Mutants, all           24 of 30              27 of 30              ``signoff run --only mutants``
 Mutants, control       16 of 20              16 of 20
-Lines                  98.22% (940 of 957)   100% (1004 of 1004)   ``build/mutants/array_c1``, ``array_c3``
+Lines                  98.22% (940 of 957)   100% (1004 of 1004)   ``signoff run --only coverage``
 Branches               97.75% (391 of 400)   100% (416 of 416)
 =====================  ====================  ====================  ===========================================
 
-The control column's RTL changed between the two runs, so the draws differ in a few mutants. One exclusion is
+The after figures come from the benches of commit 6d76a91. The control column's RTL changed between the two runs, so the draws differ in a few mutants. One exclusion is
 set: the failing branch of ``leaf_dir``'s check that no row holds one leaf in two live slots, which no input
 reaches while the directory is correct. The twelve runs take 11.4 s together in Verilator, of which the
 latency and columns runs take 1.7 s and 1.6 s.

@@ -124,17 +124,17 @@ showed a divide by zero taken as a normal operand, a zero operand's significand 
 count after a large cancellation.
 
 =====================  ====================  ====================  ===========================================
-Check                  Before                After                 Output folders
+Check                  Before                After                 Run
 =====================  ====================  ====================  ===========================================
-Mutants, all           26 of 30              28 of 30              ``build/mutants/tile_m1``, ``tile_m5``
+Mutants, all           26 of 30              28 of 30              ``signoff run --only mutants``
 Mutants, control       19 of 20              19 of 20
-Seed 2, all            27 of 30              29 of 30              ``tile_m4_seed2``, ``tile_m5_seed2``
+Seed 2, all            27 of 30              29 of 30              ``signoff run --only mutants --seed 2``
 Seed 2, control        16 of 20              17 of 20
-Lines                  97.98% (388 of 396)   100% (396 of 396)     ``build/mutants/tile_c1``, ``tile_c5``
+Lines                  97.98% (388 of 396)   100% (396 of 396)     ``signoff run --only coverage``
 Branches               97.87% (184 of 188)   100% (188 of 188)
 =====================  ====================  ====================  ===========================================
 
-The eight runs take 2.5 s together in Verilator. The survivors of the sign-off's draw are these:
+The after figures come from the benches of commit 6d76a91. The eight runs take 2.5 s together in Verilator. The survivors of the sign-off's draw are these:
 
 - ``fp_add``, the shift limit ``distance > 27`` lowered to 25. Distances of 26 and 27 then shift by 27 instead
   of 26, and at either shift every bit of the smaller significand lands below the guard bits, so the aligned
