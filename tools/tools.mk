@@ -12,6 +12,10 @@ PNR_VERSION := $(shell $(PNR_EXE) -version 2>/dev/null | head -n 1)
 # The router draws no image, so layouts are drawn by OpenROAD from DEF.
 VIEW_EXE ?= openroad
 
+# LAYOUT OPTIONS
+# Procedures that hold the router's own commands, for the flow's hooks.
+export LAYOUT_OPTIONS_TCL = $(abspath tools/layout_options.tcl)
+
 # SIMULATION
 # Netlist runs start every flop unknown and leave the cells' timing out. $(1) is a file list, $(2) the top module.
 SIM_EXE ?= poppy

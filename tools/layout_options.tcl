@@ -1,0 +1,15 @@
+# NOISE REPAIR
+# laypnr's repair buffers nets that neighbouring wires may slow by crosstalk, beside its slew and load repair.
+# No limit of the project asks for that, and at the array it filled the channels with buffers until global
+# routing overflowed, so it is turned off. The setting is kept in the database.
+proc layout_skip_noise_repair {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# NET LAYERS
+# Keeps the given nets on a range of routing layers, for estimates and both routers.
+proc layout_route_on_layers { nets layers } {
+  foreach net $nets {
+    set_net_routing -layers $layers $net
+  }
+}
