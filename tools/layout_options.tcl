@@ -13,3 +13,9 @@ proc layout_route_on_layers { nets layers } {
     set_net_routing -layers $layers $net
   }
 }
+
+# ROUTABILITY
+# A trial global route of a copy of the placement; returns 1 where it routes and writes where it crowds.
+proc layout_routable { report_file } {
+  return [check_routability -report_file $report_file]
+}
