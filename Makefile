@@ -201,16 +201,29 @@ CI_STEP = flow/common/ci.sh step $(CI_DIR)
 CI_SIGNOFF = flow/common/ci.sh signoff $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory
 
-# Levels that CI places, in order. The array reads the views of the tile placed before it.
+# Levels that CI builds, in order: placement, the floorplan checks, routing to GDS, equivalence and a whole
+# sign-off run. The array reads the routed tile's views and the tile's sign-off report.
 CI_LEVELS ?= isect_tile isect_array
-CI_TARGETS_isect_tile = synth place picture $(if $(filter isect_array,$(CI_LEVELS)),views)
-CI_TARGETS_isect_array = synth place picture
-CI_FLOORPLAN_ARGS_isect_array = --lef build/isect_tile/views/isect_tile_place.lef
+CI_VIEWS_isect_tile = $(if $(filter isect_array,$(CI_LEVELS)),views VIEW_STAGE=final)
+CI_FLOORPLAN_ARGS_isect_array = --lef build/isect_tile/views/isect_tile_final.lef
+# The array's DRC deck takes most of an hour in 279 windows, so CI runs every other check there and make signoff
+# runs the whole command.
+ci_comma := ,
+ci_space := $(subst ,, )
+CI_ARRAY_CHECKS = $(subst $(ci_space),$(ci_comma),$(strip lock design bench coverage mutants gatesim size equiv rtl \
+	structure crossings frozen placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
+	electrical sdc constrained exceptions rebuilt levels goals faults))
+CI_SIGNOFF_ARGS_isect_array = $(if $(SIGNOFF_WHOLE),,--only $(CI_ARRAY_CHECKS))
+# The array's equivalence check ends without an answer (signoff/pending), so CI gives it a short time limit.
+CI_EQUIV_isect_array = EQUIV_WALL_S_isect_array=300
 
 define ci_level
-	@$(CI_STEP) place_$(2) $(CI_MAKE) $(CI_TARGETS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
+	@$(CI_STEP) place_$(2) $(CI_MAKE) synth place picture LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_SIGNOFF) so_$(2)_early signoff/$(1).toml --early build/$(1)/$(1).place.def -j $(CI_CORES) --out $(CI_DIR)/so_$(2)_early
 	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
+	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
+	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1) $(CI_EQUIV_$(1))
+	@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(CI_SIGNOFF_ARGS_$(1)) -j $(CI_CORES) --out build/$(1)/signoff
 
 endef
 
@@ -219,10 +232,16 @@ ci:
 	rm -rf $(CI_DIR)
 	@$(CI_STEP) model python3 -m pytest -q -p no:cacheprovider model
 	@$(CI_STEP) fp_unit $(CI_MAKE) -f tests/unit/fp/fp.mk fp-unit
-	@$(CI_SIGNOFF) so_tile_bench signoff/isect_tile.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/so_tile_bench
-	@$(CI_SIGNOFF) so_array_bench signoff/isect_array.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_DIR)/so_array_bench
 	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
+	@$(CI_STEP) checks $(CI_MAKE) checks
 	@flow/common/ci.sh tally $(CI_DIR)
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, a whole sign-off run of each and the project's own checks: the steps
+# of CI with the array's DRC deck too.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory ci SIGNOFF_WHOLE=1
 
 # CHECKS
 # The project's own checks beside sign-off, run on the routed databases of both levels. While a level is not
@@ -411,3 +430,15 @@ check-faults: check-inputs
 	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-clock_tree \
 		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock,inside a tile)) \
 	exit $$status
+
+# EQUIVALENCE
+# The level's last netlist, the routed one once it exists, against its RTL. equiv-fault changes one gate of a copy
+# of that netlist and passes only when the check then finds a difference.
+include tools/equiv.mk
+
+.PHONY: equiv equiv-fault
+equiv:
+	$(call equiv_run,check,)
+
+equiv-fault:
+	$(call equiv_run,fault,--fault)

@@ -1,4 +1,4 @@
-include = "signoff/isect_array.limits.toml"
+include = ["signoff/isect_array.limits.toml", "signoff/isect_array.power.toml"]
 design = "designs/isect_array.json"
 
 [files]
@@ -31,9 +31,10 @@ model = ["sim/fakeram7_64x256.sv"]
 # The tile is hardened once and placed sixteen times, with a timing view for each corner.
 [[macro]]
 name = "isect_tile"
-lef = "build/isect_tile/views/isect_tile.lef"
+lef = "build/isect_tile/views/isect_tile_final.lef"
 gds = "build/isect_tile/isect_tile.gds"
-lib = { slow = "build/isect_tile/views/isect_tile_slow.lib", typical = "build/isect_tile/views/isect_tile_typical.lib", fast = "build/isect_tile/views/isect_tile_fast.lib" }
+lib = { slow = "build/isect_tile/views/isect_tile_final_slow.lib", typical = "build/isect_tile/views/isect_tile_final_typical.lib", fast = "build/isect_tile/views/isect_tile_final_fast.lib" }
+report = "build/isect_tile/signoff/report.json"
 
 # SCAN
 [[inserted]]
@@ -75,3 +76,8 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_tile_r*c*.scan_in"]
 reason = "scan data, which only shift mode uses; in function scan_en is 0 and no scan flop takes it"
+
+# TIMING
+[[timing.offset]]
+name = ["u_clk_div.u_divider"]
+reason = "review row R11: the divider takes its own early tap of the tree, so that clk_axi reaches its registers with the core's; it samples clk_div_phase that much earlier"

@@ -48,3 +48,4 @@ export SCAN_FIRST_PORT = 256
 export SCAN_EXCLUDE = *u_clk_div*u_divider*
 
 include $(LEVEL_DIR)/place.mk
+include $(LEVEL_DIR)/route.mk

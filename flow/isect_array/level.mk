@@ -2,12 +2,13 @@ ARRAY_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 ARRAY_PROJECT_DIR := $(abspath $(ARRAY_DIR)/../..)
 
 # TILE
-# The tile's views come from its own level. They are written from placement until the tile is routed.
-TILE_VIEW_STAGE ?= place
+# The tile's views come from its own level: the routed ones once they exist, else those from placement.
 TILE_VIEW_DIR ?= $(ARRAY_PROJECT_DIR)/build/isect_tile/views
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_VIEW_DIR)/isect_tile_final.lef),final,place)
 TILE_LEF = $(TILE_VIEW_DIR)/isect_tile_$(TILE_VIEW_STAGE).lef
 TILE_SLOW_LIB = $(TILE_VIEW_DIR)/isect_tile_$(TILE_VIEW_STAGE)_slow.lib
 TILE_FAST_LIB = $(TILE_VIEW_DIR)/isect_tile_$(TILE_VIEW_STAGE)_fast.lib
+TILE_GDS ?= $(ARRAY_PROJECT_DIR)/build/isect_tile/isect_tile.gds
 
 # SRAMS
 # The kit gives each SRAM one typical view, which serves at both corners.
@@ -22,8 +23,25 @@ MACRO_LEF_FILES = $(SRAM_LEFS) $(TILE_LEF)
 LEVEL_FLOORPLAN_INPUTS = $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(ARRAY_DIR)/level.mk \
 	$(foreach script,geometry macro_place tapcell post_pdn,$(ARRAY_DIR)/$(script).tcl)
 LEVEL_PLACE_INPUTS = $(ARRAY_DIR)/geometry.tcl $(ARRAY_DIR)/report_place.tcl $(ARRAY_DIR)/post_place.tcl
+LEVEL_CTS_INPUTS = $(ARRAY_DIR)/geometry.tcl $(ARRAY_DIR)/clock_tree.tcl $(ARRAY_DIR)/post_cts.tcl \
+	$(ARRAY_PROJECT_DIR)/tools/layout_options.tcl \
+	$(ARRAY_DIR)/report_clock.tcl
+LEVEL_GRT_INPUTS = $(ARRAY_DIR)/report_grt.tcl $(ARRAY_DIR)/report_clock.tcl
+LEVEL_FINAL_INPUTS = $(ARRAY_DIR)/report_final.tcl $(ARRAY_DIR)/report_clock.tcl $(ARRAY_DIR)/final_rc.tcl $(TILE_GDS)
 
 # PICTURE
 # The top's grid covers the whole die, so the picture leaves out the supply nets and shows cell density instead.
 PICTURE_HIDE = Nets/Power Nets/Ground Blockages/*
 PICTURE_SHOW = {Heat Maps/Placement Density}
+
+# POWER SOURCES
+# The sign-off configuration takes the grid's feed points, which the grid hook writes, and the tile's power from
+# its own sign-off run, so that every tile instance loads the top's grid. The target belongs to the project's
+# Makefile, which defines STAMP, and not to the flow's.
+TILE_SIGNOFF_REPORT ?= $(ARRAY_PROJECT_DIR)/build/isect_tile/signoff/report.json
+ifdef STAMP
+.PHONY: power_config
+power_config:
+	$(MAKE) --no-print-directory floorplan
+	python3 $(ARRAY_DIR)/power_config.py $(REPORTS)/2_feed_points.toml $(TILE_SIGNOFF_REPORT) signoff/isect_array.power.toml
+endif

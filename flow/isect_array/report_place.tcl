@@ -59,7 +59,8 @@ close $file
 
 # CONGESTION
 # A trial global route of a copy tells whether the placement will route, and writes where it crowds.
-set routable [check_routability -report_file $::env(REPORTS_DIR)/3_place_congestion.rpt]
+source $::env(LAYOUT_OPTIONS_TCL)
+set routable [layout_routable $::env(REPORTS_DIR)/3_place_congestion.rpt]
 set file [open $::env(REPORTS_DIR)/3_place_summary.txt a]
 puts $file "routable $routable"
 close $file

@@ -1,0 +1,43 @@
+# CLOCK TREE
+# The trunk from the port to the tiles, the column's tap and the divider's tap is built by hand in the channels,
+# with strong SLVT buffers on M5 to M7. The builder then clocks the column from its tap.
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
+export CLOCK_TRUNK_LAYERS = M5-M7
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -apply_ndr none
+# Two stages at the centre delay the tile pins by about the tile's own insertion, 155 ps at SS.
+export CLOCK_TILE_STAGES = 2
+# The divider's branch up the channel beside the column has three stages, which clock the AXI4-Lite registers
+# within some 15 ps of the core registers' mean at SS. Two more behind its tap stand for the divider's delay from
+# clock to output, which scan shift skips.
+export CLOCK_DIVIDER_STAGES = 3
+export CLOCK_SHIFT_STAGES = 2
+export CLOCK_SHIFT_BUFFER = BUFx2_ASAP7_75t_R
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+
+# Port budgets count from the mean clock arrival, so the constraints are read again once the tree stands, and
+# only then is timing repaired.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC := $(SDC_FILE)
+export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
+export PORT_BUFFER = BUFx4f_ASAP7_75t_SL
+export REPEATER_DISTANCE = 60
+# Sign-off's own extraction read hold at the column's input ports 7 ps worse than the flow's, so the margin is
+# wider than the tile's.
+export HOLD_SLACK_MARGIN = 10
+export SKIP_LAST_GASP = 0
+
+# GLOBAL ROUTE
+# The global routes put the column's clock skew at 70 to 100 ps where extraction finds 50, so hold repaired there is
+# mostly not needed. Repair waits for the extracted wires of the routed layout.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/report_grt.tcl
+
+# ROUTE
+# Timing is repaired once more on the extracted wires, and the changed nets are routed again.
+export ECO_REPAIR = 1
+
+# FINISH
+# The tile's layout is merged into the GDS. The SRAMs have none in the kit and stay empty cells.
+export ADDITIONAL_GDS = $(TILE_GDS)
+export POST_FINAL_REPORT_TCL = $(LEVEL_DIR)/report_final.tcl
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
