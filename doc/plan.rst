@@ -147,6 +147,30 @@ The top's utilization is the standard-cell area in the control column over the c
 less its SRAMs and their halos), 62%; the cells in channels are reported beside it. The die outlines of both levels
 are derived from these utilizations at RTL freeze.
 
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan hooks size both dies from the synthesized netlist, so the outlines below follow from the frozen RTL
+(commit 77e49ce) and the two utilizations. Placement adds port buffers, timing buffers and sizing, which the sizing
+counts beforehand. Sides are whole steps of 1.08 um, and each die has a margin of 1.08 um round its core.
+
+===============================  =============================  ==============================================
+Figure                           Tile                           Array
+===============================  =============================  ==============================================
+Synthesized cell area            3,038.6 um²                    6,637.5 um² in the column
+Scan flops' growth               392.0 um²                      1,004.1 um²
+Placement growth                 154.4 um² (4.5%)               611.3 um² (8%)
+Target utilization               70%                            62% of the column's placeable area
+Core                             71.28 x 71.28 um               407.16 x 333.72 um (column 74.52 um wide, the
+                                                                tiles at a pitch of 81.216 x 81.408 um)
+Die                              73.44 x 73.44 um, 5,393 um²    409.32 x 335.88 um, 137,482 um²
+Utilization reached              73.6% after routing            61.7% at placement by the floorplan check
+===============================  =============================  ==============================================
+
+The array's core height is that of the tile array, 3 x 81.408 + 73.44 = 317.66 um, plus a channel of 8 um above
+and below. Its width is the column, two channels and the tile array (3 x 81.216 + 73.44 = 317.09 um). The column's
+width is its cells at 62% plus the SRAMs and their 2 um halos (11,340.5 um²) over the core height.
+
 Power and drop
 --------------
 
