@@ -87,7 +87,9 @@ of that test stands in the README's table of results.
        registers.
      - medium
      - ``clk_div`` takes an early tap of its own.
-     - Insertion and skew script at every corner; flat hold on core to AXI4-Lite paths at FF (not built yet).
+     - Own check ``clock_tree`` at SS and FF (clk_axi registers at 499.8 ps against 517.0 ps for the latest core
+       register at SS) and own check ``flat_timing`` at FF, whose hold misses by 9.3 ps on the whole block
+       (listed in ``signoff/pending``).
    * - C1
      - "Invalidate all leaves" during a fill: a slot left filling becomes resident with old data, and a slot made
        stale loses track of the beats still due.
@@ -113,7 +115,7 @@ of that test stands in the README's table of results.
      - high
      - The plan requires every tile instance to carry its own power from the sustained workload in the top's
        analysis.
-     - Top-level IR-drop run (not built yet).
+     - Array sign-off ``ir`` with every tile at its own 11.085 mW: 1.99% against 2% (flow of commit 77e49ce).
    * - D1
      - The tile's shared reservation table is conflict-free only for pairs a whole multiple of ``INTERVAL`` apart.
        Pairs sent 13, 24 and 28 cycles apart, which the first rule ("at least ``INTERVAL``") allowed, returned wrong
