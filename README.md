@@ -35,17 +35,18 @@ figures are the layout tool's own, the others sign-off's.
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | `runs/lanes_choice.rst` |
 | Cells, whole block (16 tiles and the top) | about 330,000 | 421,287 placed, fill and taps included | own check `cells`, commit 77e49ce |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | whole run of the routed tile, flow of commit 676927f |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | whole run in CI of commit 77e49ce; first whole run on the flow of commit 676927f |
 | Tile setup / hold (SS / FF) | 0 | +12.4 ps / +7.1 ps | same run |
 | Tile IR drop | 1% | 0.41% | same run |
 | Tile utilization | 70% | 70.7% placed, 73.6% routed | flow, commit 676927f |
 | Tile clock skew / insertion | 60 ps / 650 ps | 37.7 ps / 186.5 ps at SS | flow, commit 676927f |
 | Array setup WNS at placement, SS | -42 ps | +23.1 ps | `make place LEVEL=isect_array`, commit 0662944 (`runs/array_placement.rst`) |
 | Array column utilization | 62% | 61.7% | floorplan check, same run |
-| Array setup / hold, routed (SS / FF) | 0 | +14.5 ps / +4.0 ps in function; shift hold -2.7 ps (listed) | sign-off `slack`, array flow of commit 77e49ce |
+| Array setup / hold, routed (SS / FF) | 0 | +29.4 ps / +4.0 ps in function; shift hold -2.7 ps (listed) | sign-off `slack` in CI of commit 77e49ce |
 | Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 507 ps / 493 ps at SS | flow, commit 77e49ce |
+| Array sign-off | SIGNOFF PASS | PARTIAL: 25 checks pass, slack and electrical open (listed), DRC deck not run in CI | CI of commit 77e49ce |
 | Array skew over the block | 120 ps | 42.6 ps (flow), 70.6 ps (own check with the tiles' trees) | same layout |
-| Array IR drop | 2% | 1.99% | sign-off `ir`, same layout |
+| Array IR drop | 2% | 1.39% VDD, 1.99% VSS | sign-off `ir` in CI of commit 77e49ce |
 | Hold buffers | 7% of cell area | 2.91% tile, 5.24% top, 3.23% whole | own check `cells` |
 | SLVT | 28% of cells | 19.5% tile, 17.9% top, 19.3% whole | own check `cells` |
 | Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 at the top | floorplan check and own check `scan_shift` |
