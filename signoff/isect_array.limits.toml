@@ -80,3 +80,7 @@ max = 0.0                      # 24 cycles at one lane, 12 at two, 9 at three
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 120
+
+[[goal]]
+figure = "die_area_um2"
+max = 137482.5                 # 409.32 x 335.88 um outline from 62% column utilization at RTL freeze

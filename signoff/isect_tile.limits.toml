@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["func", "shift"]
 period_ns = 0.833
 uncertainty_ns = [0.008, 0.025]
+
+# GOALS
+[[goal]]
+figure = "die_area_um2"
+max = 5393.5                   # 73.44 x 73.44 um outline from 70% utilization at RTL freeze
