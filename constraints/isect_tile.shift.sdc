@@ -29,17 +29,20 @@ if {![info exists ::timing_view] || !$::timing_view} {
 source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk_shift]
 set port_budget [expr {0.40 * $shift_period}]
+# A neighbor's data may change this much before the tile's mean arrival: the skew between tiles' clock pins and the
+# derates on the array's tree where two neighbors' branches part (plan, "Clock tree").
+set hold_budget 10
 
 # Scan chains
 set_input_delay {*}$shift -max $port_budget [get_ports scan_in]
-set_input_delay {*}$shift -min 0 [get_ports scan_in]
+set_input_delay {*}$shift -min -$hold_budget [get_ports scan_in]
 set_output_delay {*}$shift -max $port_budget [get_ports scan_out]
 set_output_delay {*}$shift -min 0 [get_ports scan_out]
 
 # Stream, hit chain and reset
 set inputs [get_ports {stream_in_valid stream_in_first stream_in_data chain_in_valid chain_in_data rst_n}]
 set_input_delay {*}$shift -max $port_budget $inputs
-set_input_delay {*}$shift -min 0 $inputs
+set_input_delay {*}$shift -min -$hold_budget $inputs
 
 set outputs [get_ports {stream_out_valid stream_out_first stream_out_data chain_out_valid chain_out_data}]
 set_output_delay {*}$shift -max $port_budget $outputs
