@@ -2,6 +2,6 @@
 # Sign-off's modes hold scan_en by case analysis, so the function constraints are read here as they stand.
 # scan_en gets no port delay here: it is constant in every mode, and timing it at the core clock would give its
 # tree to more than 13,000 flops the budget of a data port. test_mode stays at 0, so the AXI4-Lite registers keep
-# the divided clock, and their shift paths are judged by sign-off's shift mode.
+# the divided clock here; the ECO repairs hold in the shift mode's own constraints as well.
 source [file join [file dirname [file normalize [info script]]] isect_array.func.sdc]
 unset_case_analysis [get_ports scan_en]

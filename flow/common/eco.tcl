@@ -3,6 +3,7 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/util.tcl
+add_shift_mode $::env(RESULTS_DIR)/5_1_grt.sdc
 
 # ROUTED WIRES
 # ASAP7 has one set of extraction rules, so both corners read the same extraction.
@@ -41,6 +42,8 @@ if { [env_var_equals ECO_REPAIR 1] } {
   read_routed_parasitics 5_4_eco_before
   puts [format "ECO before: setup %.1f ps (TNS %.1f), hold %.1f ps" [worst_slack -max] [total_negative_slack -max] \
     [worst_slack -min]]
+  report_scenes "ECO before"
+  keep_port_buffers
   remove_fillers
   set pins_before [dict create]
   foreach net [signal_nets $block] {
@@ -58,6 +61,8 @@ if { [env_var_equals ECO_REPAIR 1] } {
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement
   check_placement -verbose
+
+  report_scenes "ECO repaired"
 
   # The detailed router keeps the wires that it finds, so the wires of every changed net are removed first.
   set changed_cells [dict create]

@@ -1,3 +1,4 @@
+source $::env(FLOW_COMMON)/util.tcl
 # CONSTRAINTS
 # The flow's SDC variable is gone by this step, so the constraints come from a variable of the project's own.
 set ::clock_tree_built 1
@@ -34,7 +35,12 @@ repair_timing_helper
 # LEGALIZE
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set places [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
 detailed_placement
+report_largest_moves $places
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

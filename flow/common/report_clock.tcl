@@ -22,6 +22,9 @@ set stage $::env(REPORT_STAGE)
 set file [open $::env(REPORTS_DIR)/${stage}_clock.txt w]
 foreach clock [all_clocks] {
   foreach scene [lmap scene [sta::scenes] { $scene name }] {
+    if { [info exists ::shift_scenes] && $scene in $::shift_scenes } {
+      continue
+    }
     set latencies [register_latencies $scene $clock]
     if { [llength $latencies] == 0 } {
       utl::error FLW 821 "Clock [get_name $clock] reaches no register at $scene."

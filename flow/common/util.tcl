@@ -2,3 +2,107 @@ proc master_area_um2 { master } {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [expr { double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
 }
+
+# PORT BUFFERS
+# A port that meets logic gets a buffer of its own.
+proc buffered { net } {
+  foreach iterm [$net getITerms] {
+    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc add_port_buffers { cell { skip {} } } {
+  set added 0
+  set groups [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0 || [buffered $net]
+         || [$net getName] eq "clk" || [$bterm getName] in $skip } {
+      continue
+    }
+    if { [$bterm getIoType] eq "INPUT" } {
+      insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name port_input -net_name port_input
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [get_ports [$bterm getName]] -buffer_name port_output \
+        -net_name port_output
+    }
+    incr added
+    regsub {\[.*} [$bterm getName] {} base
+    dict incr groups $base
+  }
+  puts "Port buffers: $added added ([join [lmap {base count} $groups { string cat $base " " $count }] {, }])"
+}
+
+# Repair may take a port's own buffer out as it takes out others, so the buffer alone on an input port's net, and
+# the one driving an output port, are kept through the repairs that follow.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getName] eq "clk" } {
+      continue
+    }
+    set iterms [$net getITerms]
+    if { [llength $iterms] != 1 } {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if { [string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "Port buffers: $kept kept"
+}
+
+# SCAN SHIFT
+# Hold is repaired in both modes at once: the function constraints stand as one mode and the shift mode's as a
+# second, timed at both corners. Parasitics read after this reach the scenes of both modes.
+proc add_shift_mode { function_sdc } {
+  if { ![info exists ::env(ECO_SHIFT_SDC)] } {
+    return
+  }
+  set ::clock_tree_built 1
+  set_mode func
+  read_sdc $function_sdc
+  set_propagated_clock [all_clocks]
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+  set_mode func
+  set ::shift_scenes {shift_slow shift_fast}
+  puts "Modes: func and shift, scenes [lmap scene [sta::scenes] { $scene name }]"
+}
+
+proc report_scenes { label } {
+  foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts [format "%s, %s: setup %.1f ps, hold %.1f ps" $label $name [worst_slack -max -scene $name] \
+      [worst_slack -min -scene $name]]
+  }
+}
+
+# LEGALIZATION
+proc report_largest_moves { places } {
+  set moves {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $places $name] } {
+      continue
+    }
+    lassign [dict get $places $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 }]
+    if { $distance > 5.0 } {
+      lappend moves [list $distance $name [[$inst getMaster] getName] [expr { $x0 / 1000.0 }] [expr { $y0 / 1000.0 }]]
+    }
+  }
+  puts "Legalization: [llength $moves] cells moved over 5 um"
+  foreach move [lrange [lsort -real -decreasing -index 0 $moves] 0 9] {
+    puts [format "Legalization: %.1f um %s (%s) from %.1f %.1f" {*}$move]
+  }
+}

@@ -42,6 +42,6 @@ TILE_SIGNOFF_REPORT ?= $(ARRAY_PROJECT_DIR)/build/isect_tile/signoff/report.json
 ifdef STAMP
 .PHONY: power_config
 power_config:
-	$(MAKE) --no-print-directory floorplan
+	@test -f $(REPORTS)/2_feed_points.toml || { echo "No feed points: build the floorplan first"; exit 1; }
 	python3 $(ARRAY_DIR)/power_config.py $(REPORTS)/2_feed_points.toml $(TILE_SIGNOFF_REPORT) signoff/isect_array.power.toml
 endif

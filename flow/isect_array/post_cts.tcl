@@ -77,34 +77,11 @@ for { set stage 1 } { $stage <= $stages } { incr stage } {
 puts [format "Test mode: %d repeaters over %.0f um" $stages $span]
 
 # PORT BUFFERS
-# A port that meets logic gets a buffer of its own. Repairs before the tree take some of the flow's port buffers
-# out again, so the ports are looked at once more here.
-proc buffered { net } {
-  foreach iterm [$net getITerms] {
-    if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
-      return 0
-    }
-  }
-  return 1
-}
-
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [llength [$net getITerms]] == 0 || [buffered $net]
-       || [$net getName] eq "clk" } {
-    continue
-  }
-  if { [$bterm getIoType] eq "INPUT" } {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [$net getName]] -buffer_name port_input \
-      -net_name port_input
-  } else {
-    insert_buffer -buffer_cell $::env(PORT_BUFFER) -load_pins [get_ports [$bterm getName]] -buffer_name port_output \
-      -net_name port_output
-  }
-  incr port_buffers
-}
-puts "Port buffers: $port_buffers added"
+# A port that meets logic gets a buffer of its own. Placement gives every port one and keeps it, so this adds one
+# only where a later step took it out.
+source $::env(FLOW_COMMON)/util.tcl
+add_port_buffers $::env(PORT_BUFFER)
+keep_port_buffers
 
 source $::env(FLOW_COMMON)/repair_cts.tcl
 source [file join [file dirname [info script]] report_clock.tcl]

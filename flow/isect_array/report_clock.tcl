@@ -10,15 +10,15 @@ proc clock_arrival { scene clock pin } {
   return ""
 }
 
-# The tile's view gives the delay of its own tree against the slew at its clock pin.
-proc tile_insertion { lib_file slew } {
-  set source [open $lib_file]
-  set text [read $source]
-  close $source
-  if { ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*.\s*values\("([^"]*)"\)} $text -> template values]
+# The tile's view gives the shortest and the longest path of its own tree against the slew at its clock pin. Their
+# mean stands for the mean arrival at its registers, which flat timing of the routed array put within 2 ps of it;
+# the longest path alone put the tiles' registers 15 to 23 ps late.
+proc tree_path { text kind slew } {
+  if { ![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> \
+         template values]
        || ![regexp {index_1\("([^"]*)"\)} [string range $text [string first "lu_table_template($template)" $text] end] \
          -> index] } {
-    utl::error FLW 831 "No clock tree delay in $lib_file."
+    return ""
   }
   set slews [split $index ,]
   set delays [split $values ,]
@@ -28,6 +28,18 @@ proc tile_insertion { lib_file slew } {
   set d0 [lindex $delays [expr { $i - 1 }]]
   set d1 [lindex $delays $i]
   return [expr { $d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0) }]
+}
+
+proc tile_insertion { lib_file slew } {
+  set source [open $lib_file]
+  set text [read $source]
+  close $source
+  set shortest [tree_path $text min $slew]
+  set longest [tree_path $text max $slew]
+  if { $shortest eq "" || $longest eq "" } {
+    utl::error FLW 831 "No clock tree delay in $lib_file."
+  }
+  return [expr { ($shortest + $longest) / 2.0 }]
 }
 
 proc spread { values } {

@@ -4,8 +4,10 @@
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_SL
 export CLOCK_TRUNK_LAYERS = M5-M7
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -apply_ndr none
-# Two stages at the centre delay the tile pins by about the tile's own insertion, 155 ps at SS.
-export CLOCK_TILE_STAGES = 2
+# Stages at the centre delay the tile pins until the tiles' registers are clocked with the column's. With two, flat
+# timing of the routed array found the tiles' registers 20 ps (FF) and 24 ps (SS) ahead of the column's on the mean,
+# and one stage takes about 15 and 24 ps.
+export CLOCK_TILE_STAGES = 3
 # The divider's branch up the channel beside the column has three stages, which clock the AXI4-Lite registers
 # within some 15 ps of the core registers' mean at SS. Two more behind its tap stand for the divider's delay from
 # clock to output, which scan shift skips.
@@ -35,6 +37,8 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/report_grt.tcl
 # ROUTE
 # Timing is repaired once more on the extracted wires, and the changed nets are routed again.
 export ECO_REPAIR = 1
+# Hold is repaired in the shift mode too, since the flow's own constraints time function alone.
+export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/isect_array.shift.sdc
 
 # FINISH
 # The tile's layout is merged into the GDS. The SRAMs have none in the kit and stay empty cells.

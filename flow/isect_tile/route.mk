@@ -29,6 +29,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/report_grt.tcl
 # ECO
 # Timing is repaired once more on the extracted wires of the routed tile.
 export ECO_REPAIR = 1
+# Hold is repaired in the shift mode too, since the flow's own constraints time function alone.
+export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/isect_tile.shift.sdc
 
 # FINISH
 export POST_FINAL_REPORT_TCL = $(FLOW_COMMON)/report_final.tcl
