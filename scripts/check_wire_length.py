@@ -8,7 +8,7 @@ import check_floorplan as floorplan  # noqa: E402
 
 # Every net between two tiles is at most its channel plus this margin.
 MARGIN_UM = 2.0
-REPEATERS = re.compile(r"(BUF|INV|HB)")
+REPEATERS = re.compile(r"(BUF|INV|HB|CKINVDC)")
 
 
 def tile_sinks(net, tiles):

@@ -8,8 +8,8 @@ import netlist
 TILE = "isect_tile"
 ARRAY = "isect_array"
 TILE_SCAN_CHAINS = 16
-REPEATERS = re.compile(r"(BUF|INV|HB)")
-INVERTERS = re.compile(r"INV")
+REPEATERS = re.compile(r"(BUF|INV|HB|CKINVDC)")
+INVERTERS = re.compile(r"(INV|CKINVDC)")
 EXTRA_SHIFTS = 64
 
 # Ports that hold the level in scan shift; every other input is 0.
