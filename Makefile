@@ -93,7 +93,7 @@ LATE_SETTINGS = $(wildcard $(LEVEL_DIR)/route.mk)
 CTS_INPUTS = $(LATE_SETTINGS) flow/common/clock_wires.tcl flow/common/repair_cts.tcl $(STAGE_REPORTS) $(LEVEL_CTS_INPUTS)
 GRT_INPUTS = $(LATE_SETTINGS) flow/common/report_grt.tcl $(STAGE_REPORTS) $(LEVEL_GRT_INPUTS)
 ROUTE_INPUTS = $(LATE_SETTINGS) $(LEVEL_ROUTE_INPUTS)
-ECO_INPUTS = $(LATE_SETTINGS) flow/common/eco.tcl $(STAGE_REPORTS) $(LEVEL_ECO_INPUTS)
+ECO_INPUTS = $(LATE_SETTINGS) flow/common/eco.tcl $(STAGE_REPORTS) $(wildcard constraints/$(LEVEL).shift.sdc) $(LEVEL_ECO_INPUTS)
 FINAL_INPUTS = $(LATE_SETTINGS) flow/common/report_final.tcl $(STAGE_REPORTS) $(LEVEL_FINAL_INPUTS)
 
 .PHONY: cts grt route eco final
@@ -201,21 +201,20 @@ CI_STEP = flow/common/ci.sh step $(CI_DIR)
 CI_SIGNOFF = flow/common/ci.sh signoff $(CI_DIR)
 CI_MAKE = $(MAKE) --no-print-directory
 
-# Levels that CI builds, in order: placement, the floorplan checks, routing to GDS, equivalence and a whole
-# sign-off run. The array reads the routed tile's views and the tile's sign-off report.
+# Levels in order: placement, the early sign-off run and the floorplan check, routing to GDS and equivalence. The
+# array reads the routed tile's views.
 CI_LEVELS ?= isect_tile isect_array
 CI_VIEWS_isect_tile = $(if $(filter isect_array,$(CI_LEVELS)),views VIEW_STAGE=final)
 CI_FLOORPLAN_ARGS_isect_array = --lef build/isect_tile/views/isect_tile_final.lef
-# The array's DRC deck takes most of an hour in 279 windows, so CI runs every other check there and make signoff
-# runs the whole command.
-ci_comma := ,
-ci_space := $(subst ,, )
-CI_ARRAY_CHECKS = $(subst $(ci_space),$(ci_comma),$(strip lock design bench coverage mutants gatesim size equiv rtl \
-	structure crossings frozen placement macros grid routing antenna power ir lvs corners parasitics slack clocks \
-	electrical sdc constrained exceptions rebuilt levels goals faults))
-CI_SIGNOFF_ARGS_isect_array = $(if $(SIGNOFF_WHOLE),,--only $(CI_ARRAY_CHECKS))
+
 # The array's equivalence check ends without an answer (signoff/pending), so CI gives it a short time limit.
 CI_EQUIV_isect_array = EQUIV_WALL_S_isect_array=300
+
+# The benches, their mutants and coverage need no layout, so they run beside the flow from the start.
+CI_BENCH_CHECKS = lock,design,bench,coverage,mutants
+CI_BENCH_CORES = 4
+ci_bench = $(CI_SIGNOFF) bench_$(patsubst isect_%,%,$(1)) signoff/$(1).toml --only $(CI_BENCH_CHECKS) \
+	-j $(CI_BENCH_CORES) --out $(CI_DIR)/bench_$(patsubst isect_%,%,$(1))
 
 define ci_level
 	@$(CI_STEP) place_$(2) $(CI_MAKE) synth place picture LEVEL=$(1) NUM_CORES=$(CI_CORES)
@@ -223,22 +222,30 @@ define ci_level
 	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
 	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1) $(CI_EQUIV_$(1))
-	@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(CI_SIGNOFF_ARGS_$(1)) -j $(CI_CORES) --out build/$(1)/signoff
+	$(if $(SIGNOFF_WHOLE),@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(CI_CORES) --out build/$(1)/signoff)
 
 endef
 
 .PHONY: ci
 ci:
 	rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	$(if $(SIGNOFF_WHOLE),,@$(call ci_bench,isect_array) &)
+	$(if $(SIGNOFF_WHOLE),,@$(call ci_bench,isect_tile) &)
 	@$(CI_STEP) model python3 -m pytest -q -p no:cacheprovider model
 	@$(CI_STEP) fp_unit $(CI_MAKE) -f tests/unit/fp/fp.mk fp-unit
 	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
-	@$(CI_STEP) checks $(CI_MAKE) checks
+	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) checks $(CI_MAKE) checks)
+	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) handoff $(CI_MAKE) handoff)
+	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_tile)
+	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_array)
 	@flow/common/ci.sh tally $(CI_DIR)
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, a whole sign-off run of each and the project's own checks: the steps
-# of CI with the array's DRC deck too.
+# Every level from a clean checkout to GDS, a whole sign-off run of each, which takes in its bench and mutants,
+# under the release bars and recorded in runs/signoff.csv, the project's own checks and the hand-off views.
+SIGNOFF_RUN_ARGS ?= --release --record
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory ci SIGNOFF_WHOLE=1
@@ -442,3 +449,7 @@ equiv:
 
 equiv-fault:
 	$(call equiv_run,fault,--fault)
+
+# HAND-OFF
+# The views that chip integration reads, for each level from its routed database.
+include flow/common/handoff.mk

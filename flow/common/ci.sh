@@ -46,6 +46,20 @@ step|signoff)
   record "$name" "$status" $(( $(date +%s) - start )) "$log"
   ;;
 
+# A step started in the background is awaited by its name in the record.
+await)
+  name=$1
+  waited=0
+  while ! grep -q "^$name " "$dir/steps.txt" 2>/dev/null; do
+    if [ "$waited" -ge "$limit" ]; then
+      record "$name" fail "$waited" /dev/null
+      exit 0
+    fi
+    sleep 10
+    waited=$((waited + 10))
+  done
+  ;;
+
 # TALLY
 tally)
   if [ ! -s "$dir/steps.txt" ]; then
