@@ -18,7 +18,7 @@ Top-level ports
 =================  =====  ==========================  =========  ========================================
 Port               Dir    Width                       Clock      Function
 =================  =====  ==========================  =========  ========================================
-clk                in     1                           --         core clock, 1.2 GHz (10 MHz in shift)
+clk                in     1                           --         core clock, 1.2 GHz (100 MHz in shift)
 clk_div_phase      in     1                           clk_core   phase of the cluster's 600 MHz clock
 rst_n              in     1                           clk_core   core reset, active low, synchronous
 aresetn            in     1                           clk_axi    AXI4-Lite reset, active low, synchronous

@@ -105,7 +105,10 @@ Clocking
 ``clk`` enters at the northeast corner of the array, where the cluster's clock spine lands. The top-level tree runs
 in the channels only: a trunk from the corner to the center of the tile array, an H-tree through the channels to
 each tile's clock pin in the middle of its north edge, and a matched branch west to the control column. The tile's
-own tree is the same in all sixteen copies, so the top balances the tile pins and not the tile's registers.
+own tree is the same in all sixteen copies, so the top delays the tile pins by whole buffer stages at the centre
+until the tiles' registers are clocked with the column's on the mean. A tile's registers are taken at its pin
+arrival plus the mean of the shortest and longest paths of its tree, as its timing view gives them; flat timing of
+the routed array agrees with that within 2 ps. Three stages bring the two means within 3 ps at FF and 7 ps at SS.
 
 ``clk_div`` stands beside ``cfg_regs`` at the north end of the column on a tap of its own, taken early by the delay of
 the divider register, the test mux and the AXI4-Lite tree (about 120 to 175 ps at SS), so that the AXI4-Lite
@@ -120,6 +123,18 @@ Insertion delay, clk_axi registers     765 ps
 Skew inside a tile                     60 ps
 Skew over the block                    120 ps
 =====================================  ==========
+
+Hold between tiles. A tile's inputs come from a neighbor's registered outputs, and the tile judges their hold from
+a minimum input delay at its own mean arrival. The tile constraints give every input a hold budget of 10 ps (a
+minimum input delay of -10 ps) for what the array adds on top of the tile's own analysis:
+
+- the skew between tile clock pins, 0.9 ps at FF and 1.1 ps at SS on the routed array;
+- the derates on the branches of the array's tree that two tiles do not share, 10% of the unshared delay. Tiles in a
+  row part at the row buffer (33 ps at FF below it), tiles in a column at the centre stages (78 ps at FF), which
+  gives 3.3 and 7.8 ps.
+
+The budget covers the larger case, a neighbor in the next row, with some room. Hops between neighbors in a row
+hold with 80.7 ps at FF in flat timing, since a hop leaves a register some 70 ps after its clock edge.
 
 In scan shift (``test_mode`` = 1) the clock is ``clk_shift`` at 100 MHz on the same port, and the AXI4-Lite domain
 is muxed onto it. Scan chains stay within a partition and hold at most 500 flops each: about 14 to 16 in a tile and

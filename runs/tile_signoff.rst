@@ -21,8 +21,10 @@ The first whole run failed setup by 0.1 ps at one endpoint, ``chain_in_valid`` i
 compare has 60% of the period for about 425 ps of logic, and after the tree the input loses about 30 ps against
 the late-derated reference register. Three changes closed it: SLVT BUFx12 tree buffers (insertion 210 to 177 ps),
 repair after the tree and at global route, and one buffer ahead of the clock pins of the 33 registers that miss
-setup from an input, which clocks them 24 ps after the mean, inside the 41.65 ps port-skew limit. Every tile has the
-same shift, so it cancels on tile-to-tile paths. The same run failed ``electrical`` on 15 ``scan_out`` ports driven
+setup from an input, which clocks them 24 ps after the mean, inside the 41.65 ps port-skew limit. On a hop between
+tiles that late capture gives the path 24 ps of setup and takes it from hold; it does not cancel. Flat timing of the
+routed array (run record "Hold across the hierarchy") shows the hops holding with 80.7 ps at FF all the same, since
+a hop leaves a register some 70 ps after its clock edge. The same run failed ``electrical`` on 15 ``scan_out`` ports driven
 straight by a flop, since the stitch moves each port off the buffer that placement gave it; the stitch now adds one.
 
 From the recorded run::
