@@ -41,7 +41,7 @@
     "top": "isect_array_tb",
     "files": ["tb/isect_array_tb_handshake.sv", "tb/isect_array_tb.sv"],
     "inc": ["tb", "tests/cases"],
-    "data": ["tests/cases/array_*.hex"],
+    "data": ["tests/cases/array_*.hex", "tb/array_divisors_*.hex"],
     "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,10 +53,10 @@
       "+test=single_leaf +seed=6",
       "+test=invalidate +seed=7",
       "+test=registers +seed=8",
-      "+test=core_reset +seed=9",
-      "+test=axi_reset +seed=10",
-      "+test=reset_edges +seed=11",
-      "+test=reset_min +seed=12"
+      "+test=core_reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=axi_reset +seed=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=reset_edges +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_min +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,7 +29,7 @@ of that test stands in the README's table of results.
      - high
      - Match, allocation and count increment in one cycle in ``leaf_dir``, with that cycle's releases and fill
        completions applied first; the slot index travels with the ray and the pair.
-     - Array bench run ``leafdir`` (the three cases); assertion in ``leaf_dir`` that no row holds one leaf in two
+     - Array bench run ``leaf_races`` (the three cases); assertion in ``leaf_dir`` that no row holds one leaf in two
        live slots.
    * - R3
      - With primitives sent in column order, column 0 holds its result 12 cycles for the east one, and at a nine-cycle
@@ -74,7 +74,7 @@ of that test stands in the README's table of results.
        accepted and lost.
      - medium
      - Synchronous resets; each port's ready and valid use the reset input directly.
-     - Array bench run ``reset_sweep`` (a reset in every cycle of each kind of transfer, with protocol assertions).
+     - Array bench run ``reset_edges`` (a reset in every cycle of each kind of transfer, with protocol assertions).
    * - R10
      - Counting channels as placeable area, no outline meets the top's 62%, and the placer spreads logic into the
        channels.
@@ -96,7 +96,7 @@ of that test stands in the README's table of results.
      - high
      - Stale is a flag beside the slot's state. A stale filling slot completes its fill, serves the rays already
        linked, matches no new ray, and is freed at count zero.
-     - Array bench run ``leafdir`` (invalidate with rays waiting and with a fill in flight).
+     - Array bench run ``invalidate`` (invalidate with rays waiting and with a fill in flight).
    * - C2
      - The meaning of ``clk_div_phase`` was open; read as the cluster clock's level, it puts ``clk_axi`` in
        antiphase with the master's clock.
@@ -108,7 +108,7 @@ of that test stands in the README's table of results.
        pipeline and is lost.
      - high
      - Every port stays closed from the reset's assertion until the last stage of the reset pipeline has released.
-     - Array bench runs ``core_reset`` and ``reset_sweep`` (an access in the first cycle after each reset).
+     - Array bench runs ``core_reset`` and ``reset_edges`` (an access in the first cycle after each reset).
    * - C4
      - The top's drop analysis loads its grid with the SRAMs alone, while the tiles draw most of the current through
        it.
@@ -151,5 +151,8 @@ of that test stands in the README's table of results.
      - medium
      - The interface document defines a transfer at that edge only where ``rst_n`` was high at the three edges
        before it; at power-up and after scan shift the cluster and the L1 ignore that edge.
-     - Array bench runs ``reset_edges`` and ``reset_min`` check every core port closed from the second edge of each
-       reset. No run checks the first edge of a reset from a random state in that register (not covered).
+     - Array bench, every run: each partner offers a transfer at the first edge, every core port must be closed at
+       the second, and no hit, fetch, count or stray flag of the first edge may remain after the reset. Runs
+       ``core_reset``, ``axi_reset``, ``reset_edges`` and ``reset_min`` start from random two-state values, and
+       between them each of the four ports is high at the first edge; the gate-level check adds three random
+       starts and all ones on each netlist. Leaving scan shift is not run (Array testbench, "Power-up").

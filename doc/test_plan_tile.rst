@@ -134,7 +134,8 @@ Lines                  97.98% (388 of 396)   100% (396 of 396)     ``signoff run
 Branches               97.87% (184 of 188)   100% (188 of 188)
 =====================  ====================  ====================  ===========================================
 
-The after figures come from the benches of commit 6d76a91. The eight runs take 2.5 s together in Verilator. The survivors of the sign-off's draw are these:
+The after figures come from the benches of commit 6d76a91, whose eight runs took 2.5 s together in Verilator. The
+survivors of the sign-off's draw are these:
 
 - ``fp_add``, the shift limit ``distance > 27`` lowered to 25. Distances of 26 and 27 then shift by 27 instead
   of 26, and at either shift every bit of the smaller significand lands below the guard bits, so the aligned
@@ -152,3 +153,17 @@ Those of the second draw are a square root of -0 read as a negative number, whic
 (delta below zero) can produce, the chain output register loading outside its valid cycle, which the interface
 leaves undefined, a store clock gate enabled while the tile is idle, and the pair start taken again on the
 second own beat, which a legal stream never allows since no ray beat comes between the two own beats.
+
+The checks were run again (``signoff run --only lock,design,bench,coverage,mutants``) once the array bench had
+gained the stimulus of its sections "Power-up", "Hot leaves" and "Divisors in the sixth eighth" (Array
+testbench). The tile bench did not change, its eight runs took 3.2 s together in Verilator, and the survivors of
+the sign-off's draw are the three listed above.
+
+=====================  ==========================  ==========================================
+Check                  CI run of commit 77e49ce    This run, 2026-12-24, commit <commit>
+=====================  ==========================  ==========================================
+Mutants, all           28 of 30                    28 of 30
+Mutants, control       19 of 20                    19 of 20
+Lines                  100%                        100% (396 of 396)
+Branches               100%                        100% (188 of 188)
+=====================  ==========================  ==========================================

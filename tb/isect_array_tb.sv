@@ -6,17 +6,22 @@ module isect_array_tb;
 `include "case_counts.svh"
 
   // CASE SETS
-  localparam int SETS = 6;
+  // The divisor set is the bench's own, written by tb/divisor_cases.py from the model.
+  localparam int ARRAY_DIVISORS_LEAVES = 8;
+  localparam int ARRAY_DIVISORS_RAYS = 512;
+  localparam int SETS = 7;
   localparam int SET_RANDOM = 0;
   localparam int SET_SUSTAINED = 1;
   localparam int SET_SINGLE_LEAF = 2;
   localparam int SET_COLUMNS = 3;
   localparam int SET_ALTERNATING = 4;
   localparam int SET_SPECIAL = 5;
+  localparam int SET_DIVISORS = 6;
   localparam int TOTAL_RAYS = ARRAY_RANDOM_RAYS + ARRAY_SUSTAINED_RAYS + ARRAY_SINGLE_LEAF_RAYS
-                            + ARRAY_COLUMNS_RAYS + ARRAY_ALTERNATING_RAYS + ARRAY_SPECIAL_RAYS;
+                            + ARRAY_COLUMNS_RAYS + ARRAY_ALTERNATING_RAYS + ARRAY_SPECIAL_RAYS + ARRAY_DIVISORS_RAYS;
   localparam int TOTAL_LEAVES = ARRAY_RANDOM_LEAVES + ARRAY_SUSTAINED_LEAVES + ARRAY_SINGLE_LEAF_LEAVES
-                              + ARRAY_COLUMNS_LEAVES + ARRAY_ALTERNATING_LEAVES + ARRAY_SPECIAL_LEAVES;
+                              + ARRAY_COLUMNS_LEAVES + ARRAY_ALTERNATING_LEAVES + ARRAY_SPECIAL_LEAVES
+                              + ARRAY_DIVISORS_LEAVES;
 
   // REGISTERS
   localparam logic [11:0] REG_ID = 12'h000;
@@ -208,7 +213,7 @@ module isect_array_tb;
   logic [REQ_W-1:0] ray_file [2*TOTAL_RAYS];
   logic [PRIM_W-1:0] leaf_file [9*TOTAL_LEAVES];
 
-  task automatic load_set(input int set, input string name, input int rays, input int leaves);
+  task automatic load_set(input int set, input string folder, input string name, input int rays, input int leaves);
     int first_ray;
     int first_leaf;
     first_ray = (set == 0) ? 0 : set_first_ray[set-1] + set_rays[set-1];
@@ -222,8 +227,8 @@ module isect_array_tb;
       ray_file[i] = 'x;
     for (int i = 0; i < 9 * leaves; i++)
       leaf_file[i] = 'x;
-    $readmemh({"tests/cases/array_", name, "_leaves.hex"}, leaf_file, 0, 9 * leaves - 1);
-    $readmemh({"tests/cases/array_", name, "_rays.hex"}, ray_file, 0, 2 * rays - 1);
+    $readmemh({folder, "/array_", name, "_leaves.hex"}, leaf_file, 0, 9 * leaves - 1);
+    $readmemh({folder, "/array_", name, "_rays.hex"}, ray_file, 0, 2 * rays - 1);
 
     for (int leaf = 0; leaf < leaves; leaf++) begin
       if ($isunknown(leaf_file[9*leaf+8]))
@@ -252,12 +257,13 @@ module isect_array_tb;
   int l1_content [logic [LEAF_W-1:0]];
 
   task automatic load_cases();
-    load_set(SET_RANDOM, "random", ARRAY_RANDOM_RAYS, ARRAY_RANDOM_LEAVES);
-    load_set(SET_SUSTAINED, "sustained", ARRAY_SUSTAINED_RAYS, ARRAY_SUSTAINED_LEAVES);
-    load_set(SET_SINGLE_LEAF, "single_leaf", ARRAY_SINGLE_LEAF_RAYS, ARRAY_SINGLE_LEAF_LEAVES);
-    load_set(SET_COLUMNS, "columns", ARRAY_COLUMNS_RAYS, ARRAY_COLUMNS_LEAVES);
-    load_set(SET_ALTERNATING, "alternating", ARRAY_ALTERNATING_RAYS, ARRAY_ALTERNATING_LEAVES);
-    load_set(SET_SPECIAL, "special", ARRAY_SPECIAL_RAYS, ARRAY_SPECIAL_LEAVES);
+    load_set(SET_RANDOM, "tests/cases", "random", ARRAY_RANDOM_RAYS, ARRAY_RANDOM_LEAVES);
+    load_set(SET_SUSTAINED, "tests/cases", "sustained", ARRAY_SUSTAINED_RAYS, ARRAY_SUSTAINED_LEAVES);
+    load_set(SET_SINGLE_LEAF, "tests/cases", "single_leaf", ARRAY_SINGLE_LEAF_RAYS, ARRAY_SINGLE_LEAF_LEAVES);
+    load_set(SET_COLUMNS, "tests/cases", "columns", ARRAY_COLUMNS_RAYS, ARRAY_COLUMNS_LEAVES);
+    load_set(SET_ALTERNATING, "tests/cases", "alternating", ARRAY_ALTERNATING_RAYS, ARRAY_ALTERNATING_LEAVES);
+    load_set(SET_SPECIAL, "tests/cases", "special", ARRAY_SPECIAL_RAYS, ARRAY_SPECIAL_LEAVES);
+    load_set(SET_DIVISORS, "tb", "divisors", ARRAY_DIVISORS_RAYS, ARRAY_DIVISORS_LEAVES);
     for (int leaf = 0; leaf < TOTAL_LEAVES; leaf++) begin
       if (l1_content.exists(leaf_pointer[leaf]))
         fail($sformatf("two case sets share leaf pointer %06h", leaf_pointer[leaf]));
@@ -299,6 +305,34 @@ module isect_array_tb;
   function automatic int leaf_ray(input int leaf, input int number);
     return leaf_ray_list[leaf_ray_first[leaf] + number % leaf_ray_count[leaf]];
   endfunction
+
+  // POWER-UP
+  // The first edge samples rst_n low while the port registers still hold the start state, so the interface
+  // defines no transfer there and the partners ignore it. Each partner still offers one at that edge: a request
+  // on a leaf that no case lists, with a tag that comes into use only after 255 others, a stray beat, and both
+  // readies. Nothing of them may show after the reset.
+  localparam int FIRST_EDGE_TAG = 255;
+  logic [LEAF_W-1:0] first_edge_leaf = '0;
+  logic [3:0] first_edge_ports;                  // req_ready, hit_valid, l1_req_valid, l1_rsp_ready at edge 1
+
+  task automatic offer_at_first_edge();
+    first_edge_leaf = 24'h5a5a5a;
+    while (l1_content.exists(first_edge_leaf))
+      first_edge_leaf++;
+    req_data = ray_request[0];
+    req_data[279:256] = first_edge_leaf;
+    req_data[287:280] = 8'(FIRST_EDGE_TAG);
+    req_valid = 1'b1;
+    hit_ready = 1'b1;
+    l1_req_ready = 1'b1;
+    l1_rsp_data = ~leaf_record[0];
+    l1_rsp_valid = 1'b1;
+  endtask
+
+  // Flops take their new values after every process woken by the edge, so this reads the values at edge 1
+  always @(posedge clk)
+    if (cycle == 1)
+      first_edge_ports = {req_ready, hit_valid, l1_req_valid, l1_rsp_ready};
 
   // TRAVERSAL
   typedef struct packed {
@@ -520,6 +554,8 @@ module isect_array_tb;
       tag = hit_data[71:64];
       if (verbose)
         $display("%0d: hit tag %0d %024h", edge_now, tag, hit_data);
+      if (hit_data[58:35] == first_edge_leaf)
+        fail($sformatf("hit %024h for the request offered at the first edge", hit_data));
       if (!tag_busy[tag]) begin
         fail($sformatf("hit %024h with tag %0d, which no ray in flight carries", hit_data, tag));
       end else begin
@@ -1068,6 +1104,9 @@ module isect_array_tb;
   // MAIN
   initial begin
     logic [31:0] seed;
+    // The design's assertions stay off until the reset has reached every unit at edge 3, because from a random
+    // start they would judge state that no reset has cleared.
+    $assertoff;
     for (int tag = 0; tag < 256; tag++)
       tag_busy[tag] = 1'b0;
     void'($value$plusargs("test=%s", test_name));
@@ -1077,8 +1116,12 @@ module isect_array_tb;
     load_cases();
     index_rays();
     axi_idle();
+    offer_at_first_edge();
     // The first edge comes before the first sample, so requests queued now outlast the reset's entry
     cycles(3);
+    $asserton;
+    $display("first edge: req_ready %b, hit_valid %b, l1_req_valid %b, l1_rsp_ready %b", first_edge_ports[3],
+             first_edge_ports[2], first_edge_ports[1], first_edge_ports[0]);
     if (test_name == "reset_min")
       ray_burst(SET_RANDOM, 600, 8);
     cycles(2 * AXI_RESET_MIN + CORE_RESET_OPEN + 1);

@@ -14,7 +14,7 @@ module isect_array_tb_handshake #(
 );
 
   logic started = 1'b0;                  // a reset has been sampled
-  logic reset_last = 1'b1;
+  logic reset_last = 1'b0;               // the first edge of a run samples the reset low and comes before any sample
   logic pending = 1'b0;                  // valid held at the last edge without a transfer
   logic [WIDTH-1:0] held = '0;
 

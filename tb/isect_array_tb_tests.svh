@@ -274,7 +274,7 @@
     longint start;
     int base;
     int number;
-    watchdog_cycles = 12000;
+    watchdog_cycles = 30000;
 
     // Two back-to-back requests on one missing leaf
     leaf = set_leaf(SET_RANDOM, 0);
@@ -352,6 +352,78 @@
     hit_ready_percent = 100;
     wait_idle(3000, "every slot held");
     check_counters("leaf races");
+
+    // Hot leaves in every slot of every row, the first burst filling the whole store
+    for (int slot = 0; slot < SLOTS_PER_ROW; slot++)
+      hot_leaf_round(slot, (slot == 0) ? RAY_ENTRIES : 4 * (HOT_RAYS_LEAST + 1) + 4 * slot);
+  endtask
+
+  // HOT LEAVES
+  // A burst on one leaf while it fills. One miss on each of ROWS x slot other leaves first takes the slots below
+  // `slot` in every row, since each miss goes to the row with the fewest rays waiting, so the hot leaf and its
+  // three copies land in slot `slot` of all four rows, each with at least HOT_RAYS_LEAST rays linked. A slot
+  // count that stops short of zero after such a burst keeps the leaf resident, so 32 misses on other leaves,
+  // which take every slot when each count is back at zero, must leave it to be fetched again.
+  localparam int HOT_RAYS_LEAST = 16;
+
+  task automatic wait_taken(input int timeout);
+    longint start;
+    start = cycle;
+    while ((send_queue.size() > 0 || presenting) && cycle - start < timeout)
+      cycles(1);
+  endtask
+
+  task automatic hot_leaf_round(input int slot, input int burst);
+    int hot;
+    int earlier;
+    logic [LEAF_W-1:0] pointer;
+    logic [31:0] pairs;
+    string what;
+    what = $sformatf("hot leaf in slot %0d, %0d rays", slot, burst);
+    hot = set_leaf(SET_SUSTAINED, slot);
+    pointer = leaf_pointer[hot];
+    traffic_defaults();
+    pulse_core_reset();
+    wait_core_release();
+
+    // The L1 holds its answers until every ray is linked
+    l1_hold = 1;
+    for (int n = 0; n < ROWS * slot; n++)
+      queue_ray(leaf_ray(set_leaf(SET_RANDOM, n), 0), cycle + 2);
+    for (int n = 0; n < burst; n++)
+      queue_ray(leaf_ray(hot, n), cycle + 2);
+    wait_taken(2 * RAY_ENTRIES + 100);
+    if (send_queue.size() > 0 || presenting)
+      fail($sformatf("%s: %0d rays not taken with %0d held", what, send_queue.size() + presenting, rays_held));
+    cycles(8);
+    l1_hold = 0;
+    wait_idle(4000, what);
+    if (fetch_count(pointer) != ROWS)
+      fail($sformatf("%s: %0d fetches of the hot leaf, one a row expected", what, fetch_count(pointer)));
+    for (int row = 0; row < ROWS; row++) begin
+      axi_read(REG_ROW_PAIRS + 12'(4 * row), pairs);
+      if (pairs < slot + HOT_RAYS_LEAST)
+        fail($sformatf("%s: row %0d took %0d pairs, fewer than %0d on the hot leaf", what, row, pairs - slot,
+                       HOT_RAYS_LEAST));
+      if (verbose)
+        $display("%s: row %0d took %0d pairs of the hot leaf", what, row, pairs - slot);
+    end
+    check_counters(what);
+
+    // Every slot taken by a miss on a leaf of its own, then the hot leaf again
+    l1_hold = 1;
+    for (int n = 0; n < SLOTS; n++)
+      queue_ray(set_ray(SET_SPECIAL, SLOTS * slot + n), cycle + 2);
+    wait_taken(200);
+    cycles(8);
+    l1_hold = 0;
+    wait_idle(2000, {what, ": misses on every slot"});
+    earlier = fetch_count(pointer);
+    queue_ray(leaf_ray(hot, burst), cycle + 2);
+    wait_idle(600, {what, ": hot leaf after the misses"});
+    if (fetch_count(pointer) != earlier + 1)
+      fail($sformatf("%s: the hot leaf was used without a fetch after 32 misses took every slot", what));
+    check_counters({what, ": misses on every slot"});
   endtask
 
   // COLUMNS
@@ -376,7 +448,29 @@
       $display("special values: rows took %0d, %0d, %0d and %0d pairs", row_pairs[0] - previous[0],
                row_pairs[1] - previous[1], row_pairs[2] - previous[2], row_pairs[3] - previous[3]);
     end
+    test_divisors();
     check_counters("columns");
+  endtask
+
+  // DIVISORS IN [1.625, 1.75)
+  // The eight disks of a divisor leaf meet its rays at one t, each with den = d·n in the sixth eighth of [1, 2), so
+  // every tile divides by such a den twice a pair, and a quotient that comes out short wins the row. The leaves go
+  // resident in every row as the copies come in, and each row must take DIVISOR_PAIRS_LEAST of the rays.
+  localparam int DIVISOR_PAIRS_LEAST = 100;
+
+  task automatic test_divisors();
+    logic [31:0] previous [ROWS];
+    read_row_pairs();
+    previous = row_pairs;
+    ray_burst(SET_DIVISORS, 0, ARRAY_DIVISORS_RAYS);
+    wait_idle(6000, "divisors in [1.625, 1.75)");
+    read_row_pairs();
+    $display("divisors in [1.625, 1.75): rows took %0d, %0d, %0d and %0d pairs", row_pairs[0] - previous[0],
+             row_pairs[1] - previous[1], row_pairs[2] - previous[2], row_pairs[3] - previous[3]);
+    for (int row = 0; row < ROWS; row++)
+      if (row_pairs[row] - previous[row] < DIVISOR_PAIRS_LEAST)
+        fail($sformatf("divisors in [1.625, 1.75): row %0d took %0d pairs, fewer than %0d", row,
+                       row_pairs[row] - previous[row], DIVISOR_PAIRS_LEAST));
   endtask
 
   // INTAKE
