@@ -151,9 +151,12 @@ $(BUILD)/$(LEVEL).gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.gds $@
 
 # PICTURE
-picture: $(BUILD)/$(LEVEL).png
+# The placed layout by default; PICTURE_STAGE=final draws the routed one.
+PICTURE_STAGE ?= place
+PICTURE_FILE = $(BUILD)/$(LEVEL)$(if $(filter final,$(PICTURE_STAGE)),_final).png
+picture: $(PICTURE_FILE)
 
-$(BUILD)/$(LEVEL).png: $(BUILD)/$(LEVEL).place.def flow/common/picture.tcl
+$(PICTURE_FILE): $(BUILD)/$(LEVEL).$(PICTURE_STAGE).def flow/common/picture.tcl
 	rm -f $@
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(MACRO_LEF_FILES)" PICTURE_HIDE="$(PICTURE_HIDE)" PICTURE_SHOW="$(PICTURE_SHOW)" DEF_FILE=$< IMAGE_FILE=$@ $(VIEW_EXE) -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s $@
