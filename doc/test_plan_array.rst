@@ -285,7 +285,7 @@ run again (``signoff run --only lock,design,bench,coverage,mutants``). The RTL i
 same.
 
 =====================  ==========================  ==========================================
-Check                  CI run of commit 77e49ce    This run, 2026-12-24, commit <commit>
+Check                  CI run of commit 77e49ce    Benches of commit 92d95ee
 =====================  ==========================  ==========================================
 Mutants, all           27 of 30                    28 of 30
 Mutants, control       16 of 20                    17 of 20

@@ -160,7 +160,7 @@ testbench). The tile bench did not change, its eight runs took 3.2 s together in
 the sign-off's draw are the three listed above.
 
 =====================  ==========================  ==========================================
-Check                  CI run of commit 77e49ce    This run, 2026-12-24, commit <commit>
+Check                  CI run of commit 77e49ce    Benches of commit 92d95ee
 =====================  ==========================  ==========================================
 Mutants, all           28 of 30                    28 of 30
 Mutants, control       19 of 20                    19 of 20
