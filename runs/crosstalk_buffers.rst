@@ -49,3 +49,8 @@ the tree, one with the repair turned back on (before port buffers moved to place
 The cells in the channels at placement are 2,265 buffers, 1,806 inverters, 263 tie cells and 28 clock inverters,
 as the plan allows. The tile had no overflow with the repair on; it is off there as well, and the tile's placement
 kept 21,478 cells with its new hold budget.
+
+Left open: the floorplan check measures the control column at 58.9% of its placeable area after placement, below
+its band of 62 +/- 2 (61.7% at RTL freeze). The outline was sized at freeze with a placement growth of 8%, and the
+crosstalk buffers were part of what that growth measured. The outline stays as frozen and no cells are added to fill
+it, so the item stands in ``signoff/pending``; after routing the column is at 64.9%.

@@ -413,7 +413,7 @@ def is_flop(inst):
     return re.match(r"(SDF|DFF)", inst.getMaster().getName()) is not None
 
 
-BUFFER_CELLS = r"(BUF|INV|HB)"
+BUFFER_CELLS = r"(BUF|INV|HB|CKINVDC)"
 
 
 def chain_targets(net):
