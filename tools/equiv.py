@@ -5,6 +5,7 @@ import re
 import sys
 
 PHYSICAL_CELLS = r"(?:TAPCELL|FILLER|DECAP)\w*"
+STORAGE_CELL = re.compile(r"^\s*(?:DFF|SDF|ICG|DHL|DLL|ASYNC_DFF)\w*_ASAP7_75t_\w+\s+\\?(\S+)", re.M)
 FAULT_SWAP = {"XOR2": "XNOR2", "XNOR2": "XOR2"}
 
 
@@ -39,12 +40,29 @@ def plant_fault(text):
     return text, f"{match.group(4)} {match.group(2)}{match.group(3)} -> {cell}"
 
 
+# The hints pair the registers by the names that synthesis gave them, so the layout must keep every one.
+def storage_names(text):
+    return {match.group(1) for match in STORAGE_CELL.finditer(text)}
+
+
+def check_registers(text, synthesized):
+    kept = storage_names(text)
+    named = storage_names(open(synthesized).read())
+    lost = sorted(named - kept)
+    if lost or not named:
+        fail(f"netlist copy: {len(lost)} of {len(named)} registers and clock gates of {synthesized} are missing"
+             f" by name{': ' + ', '.join(lost[:4]) if lost else ''}")
+    return f"{len(named)} registers and clock gates named as in synthesis"
+
+
 def netlist(args):
     text = open(args.input).read()
     text, dropped = re.subn(rf"^[ \t]*{PHYSICAL_CELLS}\s+\S+\s*\([^;]*\);[ \t]*\n", "", text, flags=re.M)
     for port in args.remove_port:
         text = remove_port(text, port)
     note = f"{dropped} physical cells dropped, ports removed: {' '.join(args.remove_port) or 'none'}"
+    if args.registers_of:
+        note += ", " + check_registers(text, args.registers_of)
     if args.fault:
         text, change = plant_fault(text)
         note += f", fault: {change}"
@@ -70,19 +88,15 @@ def job(args):
         f"verilog_design1_top: '{design['top']}'",
         f"verilog_design2_top: '{design['top']}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
-        "golden_x: free",
+        f"mode: {args.mode}",
+        f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(clocks)}",
     ]
-    if len(clocks) > 1:
+    if args.registers:
+        lines.append(f"registers: {args.registers}")
+    if len(clocks) > 1 or args.control_rule == "off":
         lines.append("control_rule: off")
-    if args.reset_cycles:
-        resets = [design["reset"]] + (design.get("more_resets") or [])
-        levels = ", ".join(f"{reset['port']}: {0 if reset['active'] == 'low' else 1}" for reset in resets)
-        lines += [f"reset: {{{levels}}}", f"reset_cycles: {args.reset_cycles}"]
-    if args.unset_registers:
-        lines.append(f"unset_registers: {args.unset_registers}")
     if args.hints:
         lines.append(f"hints: {quoted([args.hints])}")
     if args.constant:
@@ -135,14 +149,17 @@ def main():
     copy.add_argument("output")
     copy.add_argument("--remove-port", action="append", default=[])
     copy.add_argument("--fault", action="store_true")
+    copy.add_argument("--registers-of")
 
     writer = commands.add_parser("job")
     writer.add_argument("--design", required=True)
     writer.add_argument("--lib", action="append", default=[])
     writer.add_argument("--constant", action="append", default=[])
     writer.add_argument("--hints")
-    writer.add_argument("--unset-registers")
-    writer.add_argument("--reset-cycles", type=int, default=0)
+    writer.add_argument("--mode", default="replace")
+    writer.add_argument("--registers", choices=["paired", "free"])
+    writer.add_argument("--golden-x", default="free", choices=["free", "dont_care"])
+    writer.add_argument("--control-rule", default="on", choices=["on", "off"])
     writer.add_argument("--threads", type=int, default=4)
     writer.add_argument("--wall", type=int, required=True)
     writer.add_argument("-o", "--output", required=True)
