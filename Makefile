@@ -210,9 +210,6 @@ CI_LEVELS ?= isect_tile isect_array
 CI_VIEWS_isect_tile = $(if $(filter isect_array,$(CI_LEVELS)),views VIEW_STAGE=final)
 CI_FLOORPLAN_ARGS_isect_array = --lef build/isect_tile/views/isect_tile_final.lef
 
-# The array's equivalence check ends without an answer (signoff/pending), so CI gives it a short time limit.
-CI_EQUIV_isect_array = EQUIV_WALL_S_isect_array=300
-
 # The benches, their mutants and coverage need no layout, so they run beside the flow from the start.
 CI_BENCH_CHECKS = lock,design,bench,coverage,mutants
 CI_BENCH_CORES = 4
@@ -224,7 +221,7 @@ define ci_level
 	@$(CI_SIGNOFF) so_$(2)_early signoff/$(1).toml --early build/$(1)/$(1).place.def -j $(CI_CORES) --out $(CI_DIR)/so_$(2)_early
 	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
 	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
-	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1) $(CI_EQUIV_$(1))
+	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1)
 	$(if $(SIGNOFF_WHOLE),@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(CI_CORES) --out build/$(1)/signoff)
 
 endef

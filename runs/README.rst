@@ -1,0 +1,323 @@
+Runs
+====
+
+Every synthesis, layout, equivalence and sign-off run that decided something is listed here, failed runs included,
+in the order of the commits they ran on. Setup is timed at SS and hold at FF, and the run records in this folder
+quote the reports behind the rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 6 14 7 7 9 7 8 11 30
+
+   * - Commit
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um²)
+     - Decided
+   * - c0b3f37
+     - tile
+     - synthesis, LANES = 2
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - 3,943 cell
+     - Two lanes dropped at 25,692 cells, 43% over the plan.
+   * - c0b3f37
+     - tile
+     - synthesis, LANES = 1
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - 2,941 cell
+     - LANES = 1 at 19,414 cells, 8% over the plan (set in 9795146).
+   * - a06c160
+     - array
+     - placement, RTL before 3fd605e
+     - -267.9
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - Column at 63.3% (56.6% in the CI run). Timing and column left open, with the worst paths in the reset ports,
+       hit return, leaf directory and ray setup.
+   * - d0b6036
+     - tile
+     - placement
+     - +7.9
+     - n/r
+     - +0.6
+     - n/a
+     - n/a
+     - n/r
+     - Setup and hold repair at placement kept, 70.4% utilization. Placement and early sign-off run in CI.
+   * - 56cd52d
+     - array
+     - placement, no repair
+     - -384.2
+     - -117.6
+     - -11.5
+     - n/a
+     - n/a
+     - n/r
+     - Column 66.2%. The L1 ports close from a register that takes rst_n (34b3f89).
+   * - 34b3f89
+     - array
+     - placement, no repair
+     - -534.3
+     - -126.7
+     - -10.5
+     - n/a
+     - n/a
+     - n/r
+     - Column 66.5%, ray setup multipliers worst. Placement repairs timing on ideal clocks (14d7969).
+   * - 34b3f89
+     - array
+     - placement
+     - -186.8
+     - -9.0
+     - +0.2
+     - n/a
+     - n/a
+     - n/r
+     - Tile-to-tile paths fail only through the placed tile views. Column sized for placement growth (14d7969).
+   * - 14d7969
+     - array
+     - placement
+     - -312.7
+     - -92.1
+     - +0.3
+     - n/a
+     - n/a
+     - n/r
+     - Column 60.9%. Synthesis had relaxed the clock again, and the ports and wide decodes move behind flops
+       (9c5b3d2).
+   * - a980714
+     - array
+     - floorplan check on the placement of 14d7969
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/r
+     - The check measures the same column as placement, 60.3% against 62 +/- 2. Its pending row removed (b4f8213).
+   * - 9c5b3d2
+     - array
+     - synthesis
+     - met 833 ps (estimate)
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - Control column changes kept at 37,503 cells. The estimate had been 452 ps short with the clock relaxed.
+   * - not recorded
+     - tile
+     - whole sign-off
+     - -0.1
+     - n/r
+     - n/r
+     - n/a
+     - n/r
+     - n/r
+     - Setup miss at ``chain_in_valid`` and 15 ``scan_out`` ports without a buffer. SLVT BUFx12 tree, repair after
+       the tree and at global route, a clock buffer ahead of 33 input registers, and a buffer on each scan output
+       (676927f).
+   * - 676927f
+     - tile
+     - final (GDS)
+     - +6.7
+     - 0
+     - +7.2
+     - 0
+     - 0 router
+     - 5,393.43 die
+     - Tile flow to GDS kept. 73.6% utilization routed, insertion 186.5 ps and skew 37.7 ps at SS.
+   * - 676927f
+     - tile
+     - whole sign-off, recorded
+     - +12.4
+     - n/r
+     - +7.1
+     - n/a
+     - 0 deck
+     - 5,393.43 die, 3,737.52 cell
+     - SIGNOFF PASS isect_tile, IR drop 0.41%. The tile's pending rows removed (b5a34d0).
+   * - not recorded
+     - array
+     - placement
+     - -393
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - Scan port setup paths worst, ``scan_in`` to a tile 300 um away. They are false in function and their hold
+       stays timed (5ad71c8).
+   * - 5ad71c8
+     - array
+     - placement
+     - -711.1
+     - -1,387.1
+     - 0.0
+     - n/a
+     - n/a
+     - n/r
+     - Column 59.8%, ``scan_en`` tree timed at the core clock. Its port delay removed (ba0ffa3).
+   * - ba0ffa3
+     - array
+     - placement, final tile views
+     - +15.1
+     - 0
+     - +0.1
+     - n/a
+     - n/a
+     - n/r
+     - Column 59.5%. Tile-to-tile paths pass on the routed tile views. Core rounded to the nearest step (0662944).
+   * - 0662944
+     - array
+     - placement, final tile views
+     - +23.1
+     - 0
+     - +0.3
+     - n/a
+     - n/a
+     - n/r
+     - Column 62.3% (floorplan check 61.7%). Array floorplan and placement closed.
+   * - not recorded
+     - array
+     - clock tree
+     - n/r
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - n/r
+     - The stock tree builder clocked only the column. Own trunk and H-tree in the channels (77e49ce).
+   * - not recorded
+     - array
+     - global route
+     - n/r
+     - n/r
+     - n/r
+     - overflowed, count n/r
+     - n/a
+     - n/r
+     - Crosstalk repair added 34,000 buffers in the channels. It is off from the clock tree on (6971bf0, 77e49ce).
+   * - not recorded
+     - array
+     - drop analysis, first grid
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - Drop 5.4% on VDD and 6.3% on VSS with 1.6 um straps at 21.6 um and no tile power. Straps of 1.8 um at 6 um,
+       M5 straps over the SRAMs and every tile's own power in the analysis (77e49ce).
+   * - not recorded
+     - array
+     - whole sign-off, second layout
+     - n/r
+     - n/r
+     - -1.0
+     - n/a
+     - 0 deck
+     - n/r
+     - Slack, electrical, ir (2.37% on VSS), clocks, crossings and structure open. Repeaters on ``test_mode``, port
+       buffers, a 10 ps hold margin, the grid and the configuration (454699f, 77e49ce).
+   * - 6971bf0
+     - tile
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Last netlist equal to the RTL, 401 points in 11 s, and the fault run finds the changed gate.
+   * - 6971bf0
+     - array
+     - equivalence
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - No answer at the time limit. Sign-off's own ``equiv`` check judges the array, and the miss is listed in
+       pending.
+   * - 77e49ce
+     - array
+     - final (GDS), third layout
+     - +10.7
+     - n/r
+     - +9.4
+     - 0
+     - 0 router
+     - 137,482 die
+     - Array flow committed. Insertion 507 ps and skew 42.6 ps at SS, hold buffers 5.25% of cell area.
+   * - 77e49ce
+     - array
+     - sign-off, slack to grid only
+     - +14.5
+     - n/r
+     - +4.0 (shift -2.7)
+     - n/a
+     - not run
+     - 137,482 die
+     - IR drop 1.99% on VSS. Shift-mode hold and the ``req_valid`` port buffer listed in pending.
+   * - 77e49ce
+     - tile
+     - whole sign-off in CI
+     - +12.4
+     - n/r
+     - +7.1
+     - n/a
+     - passed, count n/r
+     - 5,393 die
+     - SIGNOFF PASS at RTL freeze, IR drop 0.41%.
+   * - 77e49ce
+     - array
+     - sign-off in CI, all but DRC
+     - +29.4
+     - n/r
+     - +4.0 (shift -2.7)
+     - n/a
+     - not run
+     - 137,482 die
+     - PARTIAL, 25 checks pass, IR drop 1.39% on VDD and 1.99% on VSS. Slack and electrical stay in pending.
+   * - 77e49ce
+     - array, flat
+     - own check ``flat_timing``
+     - +7.5
+     - n/r
+     - -9.3 (shift -9.9)
+     - n/a
+     - n/a
+     - n/r
+     - Hold across the hierarchy misses (TNS -191 ps in function) and is listed in pending (198ba16).
+
+Notes on the table:
+
+- n/r means that no run record, commit message or recorded sign-off figure gives the value.
+- "not recorded" in the commit column marks a run on a working tree ahead of the commit that carries its fix, and
+  the row stands just before that commit.
+- n/a means that the run does not produce the figure, either because it stopped before that stage or because its
+  check does not report it.
+- Synthesis timing is the synthesis estimate, and placement timing uses ideal clocks. Hold is in function,
+  with the shift-mode figure in parentheses where one was recorded.
+- DRC "router" is the count after detailed routing, and "deck" is the sign-off DRC deck.
+- Cell areas at synthesis are synthesis figures. The tile's die and cell area of 676927f are the recorded sign-off
+  figures, and the dies of 77e49ce are the outlines in the plan ("Outlines at RTL freeze").
+- Bench runs are not listed. Their figures are in the "Tile testbench" and "Array testbench" plans.
