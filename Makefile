@@ -222,7 +222,7 @@ define ci_level
 	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
 	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1)
-	$(if $(SIGNOFF_WHOLE),@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(CI_CORES) --out build/$(1)/signoff)
+	$(if $(SIGNOFF_WHOLE),@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/$(1)/signoff)
 
 endef
 
@@ -242,13 +242,20 @@ ci:
 	@flow/common/ci.sh tally $(CI_DIR)
 
 # SIGN-OFF
-# Every level from a clean checkout to GDS, a whole sign-off run of each, which takes in its bench and mutants,
-# under the release bars and recorded in runs/signoff.csv, the project's own checks and the hand-off views.
-SIGNOFF_RUN_ARGS ?= --release --record
+# Every level from a clean checkout to GDS, a whole sign-off run of each under the release bars, which takes in its
+# bench and mutants and compares the figures with runs/signoff.csv, the project's own checks and the hand-off views.
+# A release run writes no record: after a change that moves the figures, record them first in a run of their own
+# (make record), and commit the file.
+SIGNOFF_RUN_ARGS ?= --release
+SIGNOFF_CORES = 12
 
-.PHONY: signoff
+.PHONY: signoff record
 signoff:
 	$(MAKE) --no-print-directory ci SIGNOFF_WHOLE=1
+
+record:
+	$(foreach level,isect_tile isect_array,signoff run signoff/$(level).toml --record -j $(SIGNOFF_CORES) \
+		--out build/$(level)/signoff &&) true
 
 # CHECKS
 # The project's own checks beside sign-off, run on the routed databases of both levels. While a level is not
