@@ -118,7 +118,7 @@ Skew over the block                         47.7 ps   40.1 ps   120 ps  flow's f
 Skew over the block, tile trees flat        54.5 ps   40.2 ps   120 ps  own check ``clock_tree``
 ==========================================  ========  ========  ======  ===========================
 
-All figures are from the routed array of commit <commit>, the flow's report
+All figures are from the routed array of commit 800de95, the flow's report
 (``build/isect_array/orfs/reports/asap7/isect_array/base/6_final_clock.txt``) and the own check's logs
 (``build/checks/final/clock_slow.log`` and ``clock_fast.log``). The timing views give the clock pin's tree delay to
 the registers, at the smallest input slew, as 317.1 to 516.5 ps at SS, 251.6 to 401.6 ps at TT and 215.6 to
@@ -201,7 +201,7 @@ Control column              32      256 to 287            430 to 431         ``i
 The records list each chain's flops in shift order, from its ``scan_in`` to its ``scan_out``, and a tile's chain c
 is the array's chain 16t + c. A load takes 431 shift cycles, 4.31 us. ASAP7's scan flop has only an inverting
 output, so a chain inverts where its path inverts an odd number of times. The own check ``scan_shift`` traces every
-chain in the routed netlists and writes the parity into its bench. At commit <commit> chain 15 of each tile and 14
+chain in the routed netlists and writes the parity into its bench. At commit 800de95 chain 15 of each tile and 14
 of the column's 32 chains invert. In function ``scan_in`` is a static input, and its setup paths are false.
 
 Power
@@ -226,20 +226,20 @@ current, which flows in on VDD and out on VSS alike.
 ==========================================  ==============  ==============  ========================================
 Figure                                      Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Power, sustained workload                   11.35 mW        248.8 mW        sign-off ``power``, commit <commit>
-Current on each rail                        16.2 mA         355.4 mA        same, at 0.7 V
-Average current a pad, VDD / VSS            --              6.3 / 7.4 mA    same
+Power, sustained workload                   11.35 mW        253.4 mW        sign-off ``power``, commit 800de95
+Current on each rail                        16.2 mA         362.0 mA        same, at 0.7 V
+Average current a pad, VDD / VSS            --              6.5 / 7.5 mA    same
 Drop limit                                  1%              2%              plan, "Power and drop"
-Drop, VDD / VSS                             0.43 / 0.39%    1.39 / 1.99%    sign-off ``ir``, commit <commit>
+Drop, VDD / VSS                             0.43 / 0.39%    1.39 / 1.98%    sign-off ``ir``, commit 800de95
 ==========================================  ==============  ==============  ========================================
 
 The array's figure takes in every tile at the tile's own sign-off figure, the SRAMs at their Liberty power and the
-4 or 5 mW each that the plan assumes, and the column's own cells. In the array's run above these came to 177.4 mW,
-54.7 mW and 16.8 mW.
+4 or 5 mW each that the plan assumes, and the column's own cells. In the array's run above these came to 181.6 mW,
+54.7 mW and 17.1 mW.
 
 The shares add up to 3% per rail. The tile's 1% is measured from its own M6 supply pins, and the array's 2% from
 the feed points to every cell and tile pin, with each feed point held at exactly 0.7 V and 0 V. The cluster's grid
-must therefore hold the feed points at the nominal supply while it carries 355 mA per rail into them, and whatever
+must therefore hold the feed points at the nominal supply while it carries 362 mA per rail into them, and whatever
 it loses before them comes on top of the array's 3%. The analysis is static, and no transient current was
 computed.
 
@@ -255,12 +255,7 @@ Open items and estimates
 - The timing views cover function mode only. Shift is timed from the shift constraints with the netlist and SPEF.
 - The timing views leave out path exceptions that use ``-through`` or ``-to``, so the arcs to ``scan_out`` stand in
   them although function mode declares those setup paths false. The cluster's constraints must do the same.
-- ``signoff/pending`` lists these at commit <commit>.
-
-  - The array's equivalence check ends without an answer, and sign-off's own ``equiv`` check judges the array's
-    netlist.
-  - ``req_valid`` meets logic with no port buffer.
-  - Hold in shift mode at FF misses by 2.7 ps on two endpoints, from the AXI4-Lite registers into scan inputs.
-  - Hold across the hierarchy in flat timing misses by 9.3 ps at FF in function and by 9.9 ps in shift.
-  - No whole run of the array has recorded its figures yet.
+- ``signoff/pending`` lists one item at commit 800de95: the control column's utilization at placement is 58.9%
+  against 62 +/- 2, since the outline frozen at RTL freeze counted buffers against crosstalk that the flow no longer
+  adds. It changes nothing at the array's edge.
 - The array's DRC deck takes most of an hour and runs only in the whole sign-off run of ``make signoff``.

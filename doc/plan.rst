@@ -124,6 +124,23 @@ Skew inside a tile                     60 ps
 Skew over the block                    120 ps
 =====================================  ==========
 
+As built (commit 800de95; flow's final clock report, and the own check ``clock_tree`` with the tiles' trees read
+flat):
+
+=====================================  ===============  ===============
+Figure                                 SS               FF
+=====================================  ===============  ===============
+Insertion, core registers, flat        527.4 ps         346.5 ps
+Insertion, clk_axi registers, flat     500.0 ps         316.1 ps
+Mean arrival, column registers         489.3 ps         320.9 ps
+Mean arrival, tiles' registers         485.5 ps         318.4 ps
+Skew inside a tile                     29.5 ps          20.6 ps
+Skew over the block, flat              54.5 ps          40.2 ps
+=====================================  ===============  ===============
+
+The grid as built: M8 and M9 straps 1.8 um wide at a 6 um pitch over the whole die, M5 straps over the SRAMs, and
+the tiles' M6 straps joined from M7; the feed points stand on the M9 straps under 16 um pads on a 50 um grid.
+
 Hold between tiles. A tile's inputs come from a neighbor's registered outputs, and the tile judges their hold from
 a minimum input delay at its own mean arrival. The tile constraints give every input a hold budget of 10 ps (a
 minimum input delay of -10 ps) for what the array adds on top of the tile's own analysis:
@@ -179,7 +196,8 @@ Target utilization               70%                            62% of the colum
 Core                             71.28 x 71.28 um               407.16 x 333.72 um (column 74.52 um wide, the
                                                                 tiles at a pitch of 81.216 x 81.408 um)
 Die                              73.44 x 73.44 um, 5,393 um²    409.32 x 335.88 um, 137,482 um²
-Utilization reached              73.6% after routing            61.7% at placement by the floorplan check
+Utilization reached              74.6% routed, by sign-off      58.9% at placement, 64.9% after routing, by the
+                                                                floorplan check (61.7% at placement at freeze)
 ===============================  =============================  ==============================================
 
 The array's core height is that of the tile array, 3 x 81.408 + 73.44 = 317.66 um, plus a channel of 8 um above

@@ -307,6 +307,106 @@ quote the reports behind the rows.
      - n/a
      - n/r
      - Hold across the hierarchy misses (TNS -191 ps in function) and is listed in pending (198ba16).
+   * - 36ae9a6
+     - tile
+     - flow to GDS, whole sign-off
+     - +9.4
+     - 0
+     - +7.2
+     - 0
+     - deck passed
+     - 5,393 die
+     - Hold budget of 10 ps at the inputs and shift-mode hold in the ECO. Every check passes but record (power 11.352 against the recorded 11.084 mW). Hold buffers 3.34%.
+   * - not recorded
+     - array
+     - clock tree, global route failed
+     - -1,245.8
+     - -131.8
+     - -10.7
+     - congested (global route stopped)
+     - n/a
+     - 137,482 die
+     - First run without crosstalk buffers: 463 ports lost their buffers, legalizing after the tree moved 4,748 cells up to 247 um. Port buffers go to placement.
+   * - not recorded
+     - array
+     - clock tree
+     - +7.2
+     - 0
+     - +9.2
+     - n/a
+     - n/a
+     - 137,482 die
+     - The same flow with the crosstalk repair back on, for comparison: 11,243 rebuffer cells at placement against 5,116 without.
+   * - not recorded
+     - array
+     - clock tree
+     - -852.0
+     - -78.2
+     - -1.5
+     - n/a
+     - n/a
+     - 137,482 die
+     - Port buffers kept from placement on but still added after the tree: 463 added there, the same spread. Adding them at placement follows.
+   * - 36ae9a6
+     - array
+     - flow to GDS
+     - +17.2
+     - 0
+     - +9.5 (shift +10.0)
+     - 0
+     - 0 router
+     - 137,482 die
+     - Tiles' registers balanced to the column (three centre stages), shift-mode hold in the ECO, port buffers kept, no crosstalk buffers. 52,332 cells, hold buffers 5.55%.
+   * - 36ae9a6
+     - array, flat
+     - own check ``flat_timing``
+     - +10.6
+     - 0
+     - +7.0 (shift +7.2)
+     - n/a
+     - n/a
+     - n/r
+     - Hold across the hierarchy passes at FF in both modes; flat_timing leaves the pending list.
+   * - 36ae9a6
+     - array
+     - sign-off, all but DRC and mutants
+     - +24.4
+     - n/r
+     - +1.4 (shift, FF)
+     - n/a
+     - not run
+     - 137,482 die
+     - slack and electrical pass (their pending rows go); power and ir stopped on the workload's name, fixed in ea3fb63.
+   * - ea3fb63
+     - array
+     - sign-off ``power``, ``ir``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 137,482 die
+     - 253.4 mW on the workload run; drop 1.386% VDD, 1.977% VSS (at most 2%).
+   * - ea3fb63
+     - both
+     - CI on a fresh clone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 12 passed, 1 failed in 22 minutes: floorplan_array (column at 58.9% at placement, and chains read as cut through clock inverters). The trace is mended and the utilization listed (e243a5d); equiv_array a listed miss.
+   * - 2eebc94
+     - array
+     - equivalence of the routed netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Equivalent in 12 s from the first clock edge, registers related through synthesis' stages; the planted fault is found.
 
 Notes on the table:
 

@@ -20,13 +20,13 @@ From the array's ECO log (flow of commit 36ae9a6)::
     ECO repaired, shift_fast: setup 1851.7 ps, hold 10.0 ps
 
 =====================================  ===============  ===============
-Sign-off, array, worst slack           77e49ce          36ae9a6
+Sign-off, array, worst slack           77e49ce          800de95
 =====================================  ===============  ===============
-Function setup, SS                     +29.4 ps         +30.9 ps
-Function hold, FF                      +4.0 ps          +17.0 ps
+Function setup, SS                     +29.4 ps         +24.4 ps
+Function hold, FF                      +4.0 ps          +1.4 ps
 Shift hold, FF                         -2.7 ps          +1.4 ps
 =====================================  ===============  ===============
 
-The figures of 36ae9a6 come from ``signoff run signoff/isect_array.toml --only`` with every check but ``drc`` and
-``mutants``. Sign-off reads the shift mode's worst hold, from ``u_ray_store.u_ray_low.read_data[113]`` into
-``u_dispatcher.g_staging[3].staged[113]``, 8.6 ps below the flow's last figure; the margin is thin but met.
+The figures of 800de95 come from the recorded whole sign-off run (``make record``), on the layout that the flow of
+commit 36ae9a6 builds. Both modes' worst hold at FF is 1.4 ps, on paths that the two modes share, about 8.6 ps below
+the flow's last figure; the margin is thin but met.
