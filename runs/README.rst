@@ -407,6 +407,36 @@ quote the reports behind the rows.
      - n/a
      - n/a
      - Equivalent in 12 s from the first clock edge, registers related through synthesis' stages; the planted fault is found.
+   * - 800de95
+     - tile
+     - whole sign-off, recorded (``make record``)
+     - +9.4
+     - 0
+     - +7.2
+     - 0
+     - deck passed
+     - 5,393 die
+     - SIGNOFF PASS, 26 checks; figures written to runs/signoff.csv (2e1dde3). Release runs refuse --record, so the record comes first.
+   * - 800de95
+     - array
+     - whole sign-off, recorded (``make record``)
+     - +24.4
+     - 0
+     - +1.4 (shift +1.4)
+     - 0
+     - deck passed
+     - 137,482 die
+     - SIGNOFF PASS, 28 checks, DRC deck included, in 50 minutes. IR drop 1.39% VDD and 1.98% VSS, power 253.4 mW.
+   * - 2e1dde3
+     - both
+     - release 1.0, ``make signoff`` on a clean clone
+     - +9.4 tile, +24.4 array
+     - 0
+     - +7.2 tile, +1.4 array
+     - 0
+     - deck passed
+     - 5,393 and 137,482 die
+     - SIGNOFF PASS at both levels under --release (27 and 29 checks), own checks and hand-off views pass; 15 passed, floorplan_array a listed miss; 56 minutes.
 
 Notes on the table:
 

@@ -1,0 +1,67 @@
+Record and release 1.0
+======================
+
+Sign-off compares a release's figures with ``runs/signoff.csv`` and writes no record itself, so the figures were
+recorded first, in whole runs of their own on a clean clone of commit 800de95 (``make record``, 12 cores), and
+committed in 2e1dde3. Release 1.0 is then one ``make signoff`` on a clean clone of 2e1dde3, run as a new user
+(empty ``HOME``), with ``signoff run --release`` at both levels.
+
+Recorded runs
+-------------
+
+Tile, 26 checks passed, about 12 minutes::
+
+    PASS  slack        setup/func/SS 0.009394 ns, chain_in_valid to u_chain.data_q[26]$_DFFE_PP_/D
+                       hold/func/FF 0.007156 ns
+    PASS  clocks       port_skew/func/SS/clk_core 0.020539 ns (at most 0.04165); slew 31.984 ps at TT (at most 60)
+    PASS  ir           drop/VDD 0.42629 % (at most 1); drop/VSS 0.38629 %
+    PASS  drc          ran 258 rules
+    PASS  mutants      28 of 30 caught; control 19 of 20
+    PASS  coverage     lines 396 of 396, branches 188 of 188
+    SIGNOFF PASS isect_tile: 26 passed
+
+Array, 28 checks passed, DRC deck included, 50 minutes::
+
+    PASS  slack        setup/func/SS 0.024422 ns, u_dispatcher.u_ray_setup.u_sum_xyz.subtract_q to leading_zeros_q[2]
+                       output_setup/func/SS 0.030867 ns, aresetn to axi_bvalid
+                       hold/func/FF and hold/shift/FF 0.001398 ns
+    PASS  clocks       port_skew/func/SS/clk_core 0.021303 ns (at most 0.04165); clk_axi 0.00081788 ns
+    PASS  electrical   port_buffers and every limit
+    PASS  power        253.4 mW on the run test=workload,seed=1, mode func, corner TT
+    PASS  ir           drop/VDD 1.3863 % (at most 2); drop/VSS 1.977 %, 13.8 mV at u_ray_store.u_label.u_macro
+    PASS  drc          ran 258 rules on 279 of the die's 1,394 windows
+    PASS  mutants      28 of 30 caught; control 17 of 20
+    PASS  coverage     lines 1004 of 1004
+    SIGNOFF PASS isect_array: 28 passed
+
+Sign-off's ``clock_skew`` figure of the array reads 184.7 ps. It counts the clock divider's early tap, which review
+row R11 asks for and the configuration lists under ``[[timing.offset]]``; the port registers stay within 21.3 ps of
+the mean and the own check ``clock_tree`` reads 54.5 ps over the registers and SRAM pins.
+
+Release run
+-----------
+
+``make signoff`` on a clean clone of commit 2e1dde3, empty ``HOME``, 3,348 s in all::
+
+    PASS  place_tile     53 s     PASS  so_tile_early   59 s     PASS  route_tile     61 s
+    PASS  equiv_tile     10 s     PASS  so_tile        382 s     PASS  place_array   102 s
+    PASS  so_array_early 211 s    FAIL  floorplan_array  3 s     PASS  route_array   116 s
+    PASS  equiv_array    43 s     PASS  so_array      2119 s     PASS  checks         89 s
+    PASS  handoff        69 s
+    SIGNOFF PASS isect_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS isect_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    listed miss: floorplan_array, the control column's utilization at placement (58.9% against 62 +/- 2)
+    15 passed, 0 failed
+
+The release runs add the ``record`` check, which found every main figure within 2% of the record at both levels
+(14 and 21 items). The own checks of the same run: flat timing passes in both modes at SS and FF (function hold
++7.0 ps and shift hold +7.2 ps at FF, setup +10.6 ps at SS), clock insertion 527.4 ps and skew 54.5 ps at SS,
+3,948 tile-to-tile connections none over their channel plus 2 um, hold buffers 3.63% and SLVT 17.4% of the whole
+block, all 288 chains shifted, and no control output unknown after reset. ``make handoff`` wrote every view of
+both levels.
+
+The floorplan check's utilization item fails as listed in ``signoff/pending``; the rest of that check passes.
+
+Not run or not judged: the DRC deck runs on a sample of windows (36 of 64 at the tile, 279 of 1,394 at the array;
+``--seed`` draws others), and markers in the rules that stock blocks break too are not judged. The kit has no LVS
+deck and no GDS of the SRAMs, which stay empty cells.

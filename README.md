@@ -1,76 +1,74 @@
 # Colemanite-RTU intersection array
 
 `isect_array` is the sphere and disk intersection array of a GPU ray-tracing unit, for one shader cluster, on ASAP7
-at 1.2 GHz. Traversal hands over a ray and a leaf pointer; the array fetches the leaf from the L1 into one of four leaf
-buffers, streams the ray and the leaf's eight primitives east along a row of four tiles, and returns the closest hit
-on a 96-bit port. One tile, `isect_tile`, is hardened once and placed sixteen times in four rows of four; the control
+at 1.2 GHz. Traversal hands over a ray and a leaf pointer; the array fetches the leaf from the L1 into one of four
+leaf buffers, streams the ray and the leaf's eight primitives east along a row of four tiles, and returns the
+closest hit. One tile, `isect_tile`, is hardened once and placed sixteen times in four rows of four; the control
 column at the west holds the request intake, the ray store, the leaf directory and buffers, the dispatchers, the hit
 return and the AXI4-Lite registers, with seven SRAM macros.
 
-![Routed array: the control column with its SRAMs at the west, sixteen tiles, and the clock trunk in the channels](doc/images/isect_array_route.png)
+<img src="doc/images/isect_array_route.png" alt="Routed array: the control column with its SRAMs at the west, sixteen tiles, the clock trunk in the channels" width="420">
 
-The specification is in `doc/`: the plan (`doc/plan.rst`, with the arithmetic, the tile schedule, the control
-column, clocking, floorplan, outlines and budgets), the interface document (`doc/interface.rst`, every port,
-register and handshake), the design review (`doc/design_review.rst`) and the test plans. Runs that decided something
-are recorded in `runs/`, and `runs/signoff.csv` holds the figures of the last recorded sign-off run.
-
-## Status
-
-Both levels go from RTL to GDS with `make final LEVEL=...`. The tile is signed off (`SIGNOFF PASS isect_tile`). The
-array reaches GDS and its sign-off has open items, each listed with its figure in `signoff/pending`.
-
-RTL freeze is declared at commit 77e49ce: the runs since call for no RTL change. The outlines derived from it are in
-the plan ("Outlines at RTL freeze"): the tile's die is 73.44 x 73.44 um (5,393 um²) and the array's 409.32 x
-335.88 um (137,482 um²). After freeze an RTL change needs a reason from a report, a review or a failing test.
+The specification is in `doc/`: the plan (`doc/plan.rst`), the interface document (`doc/interface.rst`), the
+integration notes (`doc/integration.rst`), the design review and the test plans. `runs/README.rst` is the table of
+runs, with a record of each run that decided something beside it, and `runs/signoff.csv` holds the figures of the
+recorded sign-off runs.
 
 ## Targets and results
 
-Figures from the runs named. The tile's and the array's layouts are built by the flow of commit 77e49ce; "flow"
-figures are the layout tool's own, the others sign-off's.
+Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each level on the flow of
+commit 800de95 (`make record`, figures in `runs/signoff.csv`), and "release run" is the release's `make signoff` (see
+"Release" below); both read the same layouts, which the flow rebuilds exactly from a clean checkout.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Row pair interval at LANES = 1 | 24 cycles | 24.00 | array bench `+test=workload`, commit 6d76a91 |
-| Request to hit, leaf resident, no contention | 120 cycles | 111 | array bench `+test=latency`, commit 6d76a91 |
+| Row pair interval at LANES = 1 | 24 cycles | 24.00 | array bench `+test=workload`, record run |
+| Request to hit, leaf resident, no contention | 120 cycles | 111 | array bench `+test=latency`, record run |
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | `runs/lanes_choice.rst` |
-| Cells, whole block (16 tiles and the top) | about 330,000 | 421,287 placed, fill and taps included | own check `cells`, commit 77e49ce |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | whole run in CI of commit 77e49ce; first whole run on the flow of commit 676927f |
-| Tile setup / hold (SS / FF) | 0 | +12.4 ps / +7.1 ps | same run |
-| Tile IR drop | 1% | 0.41% | same run |
-| Tile utilization | 70% | 70.7% placed, 73.6% routed | flow, commit 676927f |
-| Tile clock skew / insertion | 60 ps / 650 ps | 37.7 ps / 186.5 ps at SS | flow, commit 676927f |
-| Array setup WNS at placement, SS | -42 ps | +23.1 ps | `make place LEVEL=isect_array`, commit 0662944 (`runs/array_placement.rst`) |
-| Array column utilization | 62% | 61.7% | floorplan check, same run |
-| Array setup / hold, routed (SS / FF) | 0 | +29.4 ps / +4.0 ps in function; shift hold -2.7 ps (listed) | sign-off `slack` in CI of commit 77e49ce |
-| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 507 ps / 493 ps at SS | flow, commit 77e49ce |
-| Array sign-off | SIGNOFF PASS | PARTIAL: 25 checks pass, slack and electrical open (listed), DRC deck not run in CI | CI of commit 77e49ce |
-| Array skew over the block | 120 ps | 42.6 ps (flow), 70.6 ps (own check with the tiles' trees) | same layout |
-| Array IR drop | 2% | 1.39% VDD, 1.99% VSS | sign-off `ir` in CI of commit 77e49ce |
-| Hold buffers | 7% of cell area | 2.91% tile, 5.24% top, 3.23% whole | own check `cells` |
-| SLVT | 28% of cells | 19.5% tile, 17.9% top, 19.3% whole | own check `cells` |
-| Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 at the top | floorplan check and own check `scan_shift` |
-| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over | own check `tile_wires` |
-| Flat timing, hold at FF | 0 | -9.3 ps (listed) | own check `flat_timing`, commit 77e49ce |
-| Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 19 / 27 and 16 | sign-off `mutants`, benches of commit 6d76a91 |
-| Coverage, lines and branches | 90% | 100% at both levels | sign-off `coverage`, same benches |
+| Standard cells, whole block (16 tiles and the column), no fill, tap or tie cells | about 330,000 | 349,781 synthesized, 388,496 placed, 421,820 routed | synthesis and the flow's databases, commit 800de95 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | record run and release run |
+| Tile setup / hold (SS / FF) | 0 | +9.4 ps / +7.2 ps | record run |
+| Tile IR drop | 1% | 0.43% VDD, 0.39% VSS | record run |
+| Tile utilization | 70% | 70.9% placed, 74.6% routed | flow and record run |
+| Tile clock skew / insertion | 60 ps / 650 ps | 27.4 ps / 184.7 ps at SS | record run / flow |
+| Tile power, `spheres` run | -- | 11.35 mW | record run |
+| Array setup WNS at placement, SS | -42 ps | +14.5 ps, TNS 0 | flow, commit 800de95 |
+| Array column utilization at placement | 62% | 58.9% (listed in `signoff/pending`), 64.9% routed | floorplan check, commit 800de95 |
+| Array sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks, DRC deck included | record run and release run |
+| Array setup / hold (SS / FF) | 0 | +24.4 ps / +1.4 ps (function and shift) | record run |
+| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 527.4 ps / 500.0 ps at SS | own check `clock_tree`, release run |
+| Array skew over the block, tile trees flat | 120 ps | 54.5 ps at SS, 40.2 ps at FF | own check `clock_tree`, release run |
+| Array IR drop | 2% | 1.39% VDD, 1.98% VSS | record run |
+| Array power, `workload` run | -- | 253.4 mW | record run |
+| Flat timing across the hierarchy, both modes | 0 | setup +10.6 ps at SS, hold +7.0 ps (function) and +7.2 ps (shift) at FF | own check `flat_timing`, release run |
+| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 8.00 um over 7.78) | own check `tile_wires`, release run |
+| Hold buffers | 7% of cell area | 3.34% tile, 5.54% column, 3.63% whole | own check `cells`, release run |
+| SLVT | 28% of cells | 17.7% tile, 14.9% column, 17.4% whole | own check `cells`, release run |
+| Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted | floorplan check and own check `scan_shift` |
+| Equivalence of the last netlists | proven | both levels equivalent to their RTL | equivalence check, release run |
+| Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 19 / 28 and 17 | sign-off `mutants`, record run |
+| Coverage, lines and branches | 90% | 100% at both levels | sign-off `coverage`, record run |
 
-## What is closed and what is open
+## Closed and open
 
-- Closed: specification, model, RTL at full size (frozen), both benches with mutants and coverage above their bars,
-  constraints by mode and level, both levels from synthesis to GDS, the tile's whole sign-off, the array's clock
-  tree, grid, routing and drop within their limits, and the project's own checks.
-- Open, each in `signoff/pending` with its figure: the array's shift-mode hold at FF (-2.7 ps on two endpoints), one
-  port without a buffer (`req_valid`), hold across the hierarchy in flat timing (-9.3 ps), the array's
-  equivalence check, which ends without an answer in the equivalence checker (sign-off's own `equiv` check judges
-  the array), and the array's recorded figures. CI runs the array's sign-off without its DRC deck, which takes most
-  of an hour; `make signoff` runs it whole.
+- Closed: both levels from RTL to GDS, each with SIGNOFF PASS in a whole recorded run; hold across the hierarchy (the tiles' registers
+  are clocked with the column's, and each tile input has a hold budget derived in the plan); hold in scan shift
+  (the ECO repairs both modes); a buffer on every port through every stage; no buffers against crosstalk; the
+  array's equivalence, proven from the first clock edge; the benches' survivors (run or argument for each, review
+  row D5 covered); the hand-off views (`make handoff`) and the integration notes. Run records in `runs/`.
+- Open: the control column's utilization at placement, 58.9% against 62 +/- 2, listed in `signoff/pending`: the
+  outline frozen at RTL freeze counted a placement growth that held the crosstalk buffers, which are gone, and the
+  outline stays as frozen.
+- Not checked: the SRAMs have no GDS in the kit and are empty cells in the merged GDS; their timing is typical only
+  (doubled derate), so the array's timing and power figures are estimates. Details in `doc/integration.rst`.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is
 signed off), OpenROAD-flow-scripts with OpenROAD, KLayout, Verilator, Python 3 with pytest, and the synthesis,
-layout, simulation and equivalence tools named in `tools/README.rst`, which says which tool runs each step.
+layout, simulation and equivalence tools named in `tools/README.rst`, which gives their versions and the step
+that each runs.
 
 ## Tests
 
@@ -78,14 +76,39 @@ layout, simulation and equivalence tools named in `tools/README.rst`, which says
 make ci
 ```
 
-runs the model's tests and the binary32 unit tests, then for each level synthesis, placement, `signoff run --early`
-on the placed layout and the floorplan check (`scripts/check_floorplan.py`), routing to GDS with the final views,
-the equivalence check of the last netlist, and a sign-off run (whole at the tile; every check but DRC at the array),
-and last the project's own checks (`make checks`: flat timing, clock insertion and skew, tile-to-tile wires, hold
-buffers and SLVT, scan shift and reset outputs). A step that fails counts unless `signoff/pending` lists it.
-`.ci/run` installs what it needs and calls it; it takes about an hour and a half on 8 cores.
+runs the model's tests and the binary32 unit tests; sign-off's lock, design, bench, coverage and mutants checks at
+both levels, in the background from the start; and for each level synthesis, placement, `signoff run --early` on
+the placed layout, the floorplan check (`scripts/check_floorplan.py`), routing to GDS and the equivalence check of
+the last netlist. A step that fails counts unless `signoff/pending` lists it. `.ci/run` installs what it needs and
+calls it. A CI run on a fresh clone with an empty HOME took 22 minutes on 15 cores (commit ea3fb63).
+
+```
+make signoff
+```
+
+runs the same flow with a whole sign-off run of each level under the release bars (`--release --record`, which
+writes `runs/signoff.csv`), then the project's own checks (`make checks`: flat timing across the hierarchy, clock
+insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every chain, four-state reset
+outputs) and the hand-off views (`make handoff`). The release run below took 56 minutes on 15 cores, 35 of them in the array's sign-off run.
 
 Other targets: `make synth|place|cts|grt|route|eco|final|picture|views LEVEL=...` (`LEVEL` is `isect_tile` or
-`isect_array`), `make equiv` and `make equiv-fault`, `make checks` and `make check-faults` (each check on a planted
-fault), and `make signoff`, the steps of CI with the array's whole sign-off. `build/` may be a link to a cache
-folder; every result is rebuilt from committed files.
+`isect_array`), `make equiv` and `make equiv-fault`, `make checks` and `make check-faults` (each own check on a
+planted fault), and `make handoff`. `build/` may be a link to a cache folder; every result is rebuilt from
+committed files.
+
+## Release
+
+Release 1.0 is commit 2e1dde3, signed off by one `make signoff` on a clean clone, run as a new user with an empty
+HOME, with `signoff run --release` at both levels against the figures recorded from commit 800de95
+(`runs/release.rst`):
+
+```
+SIGNOFF PASS isect_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS isect_array: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+listed miss: floorplan_array (the column's utilization at placement, 58.9% against 62 +/- 2)
+15 passed, 0 failed
+```
+
+The own checks and the hand-off views passed in the same run; later commits change documents only. Both levels
+are signed off; the one open item is the
+floorplan target above, which no sign-off check judges.
