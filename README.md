@@ -52,11 +52,12 @@ commit 800de95 (`make record`, figures in `runs/signoff.csv`), and "release run"
 
 ## Closed and open
 
-- Closed: both levels from RTL to GDS, each with SIGNOFF PASS in a whole recorded run; hold across the hierarchy (the tiles' registers
-  are clocked with the column's, and each tile input has a hold budget derived in the plan); hold in scan shift
-  (the ECO repairs both modes); a buffer on every port through every stage; no buffers against crosstalk; the
-  array's equivalence, proven from the first clock edge; the benches' survivors (run or argument for each, review
-  row D5 covered); the hand-off views (`make handoff`) and the integration notes. Run records in `runs/`.
+- Closed: both levels from RTL to GDS, each with SIGNOFF PASS in a whole recorded run and in the release run; hold
+  across the hierarchy (the tiles' registers are clocked with the column's, and each tile input has a hold budget
+  derived in the plan); hold in scan shift (the ECO repairs both modes); a buffer on every port through every
+  stage; no buffers against crosstalk; the array's equivalence, proven from the first clock edge; the benches'
+  survivors (run or argument for each, review row D5 covered); the hand-off views (`make handoff`) and the
+  integration notes. Run records in `runs/`.
 - Open: the control column's utilization at placement, 58.9% against 62 +/- 2, listed in `signoff/pending`: the
   outline frozen at RTL freeze counted a placement growth that held the crosstalk buffers, which are gone, and the
   outline stays as frozen.
@@ -86,10 +87,12 @@ calls it. A CI run on a fresh clone with an empty HOME took 22 minutes on 15 cor
 make signoff
 ```
 
-runs the same flow with a whole sign-off run of each level under the release bars (`--release --record`, which
-writes `runs/signoff.csv`), then the project's own checks (`make checks`: flat timing across the hierarchy, clock
-insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every chain, four-state reset
-outputs) and the hand-off views (`make handoff`). The release run below took 56 minutes on 15 cores, 35 of them in the array's sign-off run.
+runs the same flow with a whole sign-off run of each level under the release bars (`--release`, which compares the
+figures with `runs/signoff.csv`), then the project's own checks (`make checks`: flat timing across the hierarchy,
+clock insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every chain, four-state
+reset outputs) and the hand-off views (`make handoff`). The release run below took 56 minutes on 15 cores, 35 of
+them in the array's sign-off run. After a change that moves the figures, `make record` writes them first, in runs
+of their own, since sign-off records nothing in a release run.
 
 Other targets: `make synth|place|cts|grt|route|eco|final|picture|views LEVEL=...` (`LEVEL` is `isect_tile` or
 `isect_array`), `make equiv` and `make equiv-fault`, `make checks` and `make check-faults` (each own check on a
@@ -110,5 +113,4 @@ listed miss: floorplan_array (the column's utilization at placement, 58.9% again
 ```
 
 The own checks and the hand-off views passed in the same run; later commits change documents only. Both levels
-are signed off; the one open item is the
-floorplan target above, which no sign-off check judges.
+are signed off; the one open item is the floorplan target above, which no sign-off check judges.
