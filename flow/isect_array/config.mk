@@ -12,6 +12,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(TILE_FAST_LIB)
 # FLOORPLAN
 # The die follows from the column's utilization and the tile array, in the floorplan hook.
 export TOP_UTILIZATION = 62
+# Release 1.1 sizes the column from its standard-cell area after placement in release 1.0 (port buffers, repair
+# and scan flops, no crosstalk buffers), as the floorplan check measured it on the eight-thread placement of commit
+# 2e1dde3. The growth share below sized the outline at RTL freeze and serves only where no area is given.
+export COLUMN_PLACED_AREA = 7932.1
 export COLUMN_GROWTH_PCT = 8
 export CHANNEL_MAX = 8
 export CORE_MARGIN = 1.08

@@ -39,12 +39,20 @@ foreach name {fakeram_256x128 fakeram_256x128 fakeram7_256x32} {
 lassign [master_size fakeram7_64x256] buffer_width buffer_height
 set keep_out [expr { $keep_out + 4 * ($buffer_width + 2 * $halo) * ($buffer_height + 2 * $halo) }]
 
-# Placement adds port buffers, timing-driven buffers and the repair's sizing: 7.7% of the scan netlist's column
-# area in the placement of commit ba0ffa3, where timing was met, and 9% in earlier ones that missed it.
-set place_growth [expr { ($cell_area + $scan_growth) * $::env(COLUMN_GROWTH_PCT) / 100.0 }]
+# Placement adds port buffers, timing-driven buffers and the repair's sizing. Where COLUMN_PLACED_AREA gives the
+# column's standard-cell area as a placement measured it, the column is sized from that and rounded to the nearest
+# step of the core; else the growth is estimated as a share of the scan netlist's column area (the outline at RTL
+# freeze: 7.7% in the placement of commit ba0ffa3, where timing was met, and 9% in earlier ones that missed it).
 set utilization [expr { $::env(TOP_UTILIZATION) / 100.0 }]
-set needed_area [expr { ($cell_area + $scan_growth + $place_growth) / $utilization + $keep_out }]
-set column_width [snap_up [expr { $needed_area / $core_height }] $::grid_x]
+if { [info exists ::env(COLUMN_PLACED_AREA)] && $::env(COLUMN_PLACED_AREA) ne "" } {
+  set place_growth [expr { $::env(COLUMN_PLACED_AREA) - $cell_area - $scan_growth }]
+  set needed_area [expr { $::env(COLUMN_PLACED_AREA) / $utilization + $keep_out }]
+  set column_width [expr { round($needed_area / $core_height / $::core_grid) * $::core_grid }]
+} else {
+  set place_growth [expr { ($cell_area + $scan_growth) * $::env(COLUMN_GROWTH_PCT) / 100.0 }]
+  set needed_area [expr { ($cell_area + $scan_growth + $place_growth) / $utilization + $keep_out }]
+  set column_width [snap_up [expr { $needed_area / $core_height }] $::grid_x]
+}
 
 # The ray store, the leaf buffers and a strip of logic on each side of the leaf buffers set a least width.
 lassign [master_size fakeram_256x128] store_width store_height
