@@ -6,8 +6,16 @@ source $::env(FLOW_COMMON)/util.tcl
 add_shift_mode $::env(RESULTS_DIR)/5_1_grt.sdc
 
 # ROUTED WIRES
-# ASAP7 has one set of extraction rules, so both corners read the same extraction.
+# ASAP7 has one set of extraction rules, so both corners read the same extraction. A level with
+# ROUTED_EXTRACTION = open reads the open extractor's, as sign-off does, from the layout written as DEF.
 proc read_routed_parasitics { name } {
+  if { [env_var_equals ROUTED_EXTRACTION open] } {
+    source $::env(FLOW_COMMON)/open_rc.tcl
+    write_def $::env(RESULTS_DIR)/$name.def
+    read_open_parasitics $::env(RESULTS_DIR)/$name.def $::env(RESULTS_DIR)/$name.spef
+    file delete $::env(RESULTS_DIR)/$name.def
+    return
+  }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef

@@ -27,7 +27,8 @@ LEVEL_CTS_INPUTS = $(ARRAY_DIR)/geometry.tcl $(ARRAY_DIR)/clock_tree.tcl $(ARRAY
 	$(ARRAY_PROJECT_DIR)/tools/layout_options.tcl \
 	$(ARRAY_DIR)/report_clock.tcl
 LEVEL_GRT_INPUTS = $(ARRAY_DIR)/report_grt.tcl $(ARRAY_DIR)/report_clock.tcl
-LEVEL_FINAL_INPUTS = $(ARRAY_DIR)/report_final.tcl $(ARRAY_DIR)/report_clock.tcl $(ARRAY_DIR)/final_rc.tcl $(TILE_GDS)
+LEVEL_ECO_INPUTS = $(ARRAY_PROJECT_DIR)/flow/common/open_rc.tcl $(ARRAY_PROJECT_DIR)/flow/common/extract_def.tcl
+LEVEL_FINAL_INPUTS = $(ARRAY_PROJECT_DIR)/flow/common/open_rc.tcl $(ARRAY_PROJECT_DIR)/flow/common/extract_def.tcl $(ARRAY_DIR)/report_final.tcl $(ARRAY_DIR)/report_clock.tcl $(ARRAY_DIR)/final_rc.tcl $(TILE_GDS)
 
 # PICTURE
 # The top's grid covers the whole die, so the picture leaves out the supply nets and shows cell density instead.

@@ -23,8 +23,8 @@ export CONSTRAINTS_SDC := $(SDC_FILE)
 export POST_CTS_TCL = $(LEVEL_DIR)/post_cts.tcl
 export PORT_BUFFER = BUFx4f_ASAP7_75t_SL
 export REPEATER_DISTANCE = 60
-# Sign-off's own extraction read hold at the column's input ports 7 ps worse than the flow's, so the margin is
-# wider than the tile's.
+# The ECO and the final report read the routed wires as sign-off does (ROUTED_EXTRACTION below), so this margin
+# is one that sign-off sees. It stays at the 10 ps of release 1.0, which the flow's own extraction ate up there.
 export HOLD_SLACK_MARGIN = 10
 export SKIP_LAST_GASP = 0
 
@@ -37,6 +37,12 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/report_grt.tcl
 # ROUTE
 # Timing is repaired once more on the extracted wires, and the changed nets are routed again.
 export ECO_REPAIR = 1
+# The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
+# the same layout, rules and via resistances, which put the flow's hold 8.6 ps above sign-off's at release 1.0
+# (runs/hold_extraction.rst). The ECO and the final report therefore take the routed wires from the open extractor,
+# the machine's OpenROAD, run on the layout written as DEF.
+export ROUTED_EXTRACTION = open
+export EXTRACT_EXE = openroad
 # Hold is repaired in the shift mode too, since the flow's own constraints time function alone.
 export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/isect_array.shift.sdc
 
