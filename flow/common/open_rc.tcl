@@ -1,10 +1,11 @@
-# ROUTED PARASITICS FROM THE OPEN EXTRACTOR
-# Where a level sets ROUTED_EXTRACTION = open, its ECO and final report time the routed layout on the SPEF of
-# extract_def.tcl, run by EXTRACT_EXE on the layout written as DEF, rather than on the router's own extraction.
+# OPEN EXTRACTION
+# The router's own extraction reads more wire capacitance than sign-off's, so a level with ROUTED_EXTRACTION =
+# open is timed on OpenROAD's extraction of the layout written as DEF (runs/hold_extraction.rst). The extractor
+# starts with -no_init, so that no start-up file in HOME changes it.
 proc read_open_parasitics { def spef } {
   set log [file rootname $spef].extract.log
   file delete -force $spef
-  if { [catch { exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACT_EXE) -exit \
+  if { [catch { exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef $::env(EXTRACT_EXE) -no_init -exit \
       $::env(FLOW_COMMON)/extract_def.tcl > $log 2>@1 } result] } {
     utl::error FLW 840 "The extraction of $def failed ($result); see $log."
   }
