@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
-cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. Every finding below changed the plan or the
+cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -157,3 +158,47 @@ of that test stands in the README's table of results.
        ``core_reset``, ``axi_reset``, ``reset_edges`` and ``reset_min`` start from random two-state values, and
        between them each of the four ports is high at the first edge; the gate-level check adds three random
        starts and all ones on each netlist. Leaving scan shift is not run (Array testbench, "Power-up").
+   * - E1
+     - Only the timing checks of sign-off had run on the narrower die, and the array's VSS drop stood at 1.98%
+       against its 2% share at release 1.0; the flow's own drop analysis of the new layout read 2.01% and 2.04%.
+     - high
+     - The whole sign-off run, drop included, decides before the release, and a drop over its share stays listed.
+     - Sign-off ``ir`` in the record run and the release run of release 1.1 (README, "Release").
+   * - E2
+     - The figures behind the change came from a four-thread local build, while CI, the record and the release
+       place at eight threads.
+     - medium
+     - None needed in the flow: the local build's final DEF is byte-identical with the eight-thread build of the
+       record run on a clean clone. The run record says so.
+     - Record run of release 1.1 (``runs/hold_extraction.rst``).
+   * - E3
+     - The hook's growth estimate is used only when ``COLUMN_PLACED_AREA`` is unset, which no configuration does.
+     - low
+     - Kept: a new netlist has no placement to measure, and its first outline comes from that estimate, as at RTL
+       freeze.
+     - Not tested; the outline at RTL freeze in the plan's section "Outlines" shows its result.
+   * - E4
+     - The hook sizes the column's placeable area as width by height less the SRAMs' keep-outs (12,807.5 um²),
+       the floorplan check from the rows as the tap step cuts them (12,747 um²), and the placement summary and the
+       check report 61.8% and 62.1%. Rounded to an even count of 1.08 um steps, the array's snap to the 0.432 um
+       grid would also make the column 0.216 um narrower than sized.
+     - low
+     - Not changed: both figures lie within 62 +/- 2, the check's figure is the one judged, and release 1.1's
+       column is an odd count of steps (67). The plan gives both figures.
+     - Floorplan check in CI (62.1% at placement).
+   * - E5
+     - The extractor started without ``-no_init``, so a start-up file in ``HOME`` could change the extraction that
+       is meant to equal sign-off's.
+     - medium
+     - The extractor starts with ``-no_init``.
+     - CI and the release run with an empty ``HOME``; the ECO's log names the extractor's SPEF.
+   * - E6
+     - The layout scripts cited a run record that the change's commits did not hold.
+     - low
+     - The record is committed with its row in the table of runs.
+     - ``runs/hold_extraction.rst``.
+   * - E7
+     - The two new extraction scripts opened with header summaries.
+     - low
+     - Headers removed; the one unusual step has its reason beside it.
+     - Not tested (style).

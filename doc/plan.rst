@@ -169,7 +169,7 @@ M6 straps.
 Array. Sixteen tiles stand in four rows of four, all R0, with channels of at most 10 um between them, so that every
 tile-to-tile net is at most its channel plus 2 um. No top-level signal routes over a tile; clock, reset and scan run
 in the horizontal channels. The channels and the margins round the array are placement blockages open only to clock,
-repeater and tie cells. The control column, about 80 um wide, stands at the west: the ray-store macros along the west
+repeater and tie cells. The control column, 72.36 um wide, stands at the west: the ray-store macros along the west
 edge beside the request pins, with their pins facing east; each row's leaf buffer beside that row with its pins
 facing the row's first tile and its dispatcher between them; ``cfg_regs`` and the AXI4-Lite ports at the north end.
 The top routes on M1 to M7; M8 and M9 carry power only and are fed at points on the M9 straps that stand for the
@@ -177,32 +177,43 @@ cluster's grid.
 
 The top's utilization is the standard-cell area in the control column over the column's placeable area (the column
 less its SRAMs and their halos), 62%; the cells in channels are reported beside it. The die outlines of both levels
-are derived from these utilizations at RTL freeze.
+were derived from these utilizations at RTL freeze, and the array's again for release 1.1.
 
-Outlines at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~~
+Outlines
+~~~~~~~~
 
-The floorplan hooks size both dies from the synthesized netlist, so the outlines below follow from the frozen RTL
-(commit 77e49ce) and the two utilizations. Placement adds port buffers, timing buffers and sizing, which the sizing
-counts beforehand. Sides are whole steps of 1.08 um, and each die has a margin of 1.08 um round its core.
+The floorplan hooks size both dies, and sides are whole steps of 1.08 um with a margin of 1.08 um round each core.
+At RTL freeze (commit 77e49ce) the sizing took the synthesized netlist and added the scan flops' growth and an
+estimate of what placement adds (port buffers, timing buffers and sizing). That estimate, 8% at the array, still
+held the buffers against crosstalk that the flow later stopped adding, so the column came out at 58.9% at
+placement. For release 1.1 we sized the array's column from the standard-cell area that release 1.0's placement
+put into it, as the floorplan check measures it. The tile keeps its outline.
 
-===============================  =============================  ==============================================
-Figure                           Tile                           Array
-===============================  =============================  ==============================================
-Synthesized cell area            3,038.6 um²                    6,637.5 um² in the column
-Scan flops' growth               392.0 um²                      1,004.1 um²
-Placement growth                 154.4 um² (4.5%)               611.3 um² (8%)
-Target utilization               70%                            62% of the column's placeable area
-Core                             71.28 x 71.28 um               407.16 x 333.72 um (column 74.52 um wide, the
-                                                                tiles at a pitch of 81.216 x 81.408 um)
-Die                              73.44 x 73.44 um, 5,393 um²    409.32 x 335.88 um, 137,482 um²
-Utilization reached              74.6% routed, by sign-off      58.9% at placement, 64.9% after routing, by the
-                                                                floorplan check (61.7% at placement at freeze)
-===============================  =============================  ==============================================
+===============================  ======================  =============================  =============================
+Figure                           Tile                    Array at RTL freeze            Array, release 1.1
+===============================  ======================  =============================  =============================
+Column cell area sized for       3,585.0 um² (tile)      8,252.9 um², estimated         7,932.1 um², placed in 1.0
+  of which synthesized           3,038.6 um²             6,637.5 um²                    6,642.7 um²
+  of which scan flops' growth    392.0 um²               1,004.1 um²                    1,004.1 um²
+  of which placement growth      154.4 um² (4.5%)        611.3 um² (8%)                 285.3 um² (3.7%)
+Target utilization               70%                     62% of the column              62% of the column
+Column width                     --                      74.52 um                       72.36 um
+Core                             71.28 x 71.28 um        407.16 x 333.72 um             405.00 x 333.72 um
+Die                              73.44 x 73.44 um        409.32 x 335.88 um             407.16 x 335.88 um
+Die area                         5,393 um²               137,482 um²                    136,757 um²
+Utilization at placement         70.9%, by sign-off      58.9% (61.7% at freeze)        62.1%
+Utilization after routing        74.6%, by sign-off      64.9%                          68.6%
+===============================  ======================  =============================  =============================
+
+Array figures at placement and after routing are the floorplan check's, on the layouts of release 1.0 and of
+commit 692d501. The tiles stand at a pitch of 81.216 x 81.408 um in both outlines, and the tile array moved 2.16 um
+west with the column's edge.
 
 The array's core height is that of the tile array, 3 x 81.408 + 73.44 = 317.66 um, plus a channel of 8 um above
-and below. Its width is the column, two channels and the tile array (3 x 81.216 + 73.44 = 317.09 um). The column's
-width is its cells at 62% plus the SRAMs and their 2 um halos (11,340.5 um²) over the core height.
+and below. Its width is the column, two channels and the tile array (3 x 81.216 + 73.44 = 317.09 um). For release
+1.1 the column's width is the placed cell area at 62% plus the SRAMs and their 2 um halos (11,340.5 um²) over the
+core height, (7,932.1 / 0.62 + 11,340.5) / 333.72 = 72.32 um, rounded to 72.36 um. Its placeable area is 12,747 um²
+by the check.
 
 Power and drop
 --------------
