@@ -1,7 +1,7 @@
 Intersection array: integration
 ===============================
 
-The intersection array ``isect_array`` is a hardened block of 409.32 x 335.88 um that stands once in each shader
+The intersection array ``isect_array`` is a hardened block of 407.16 x 335.88 um that stands once in each shader
 cluster, 32 on the chip. Its control column, with the seven SRAMs, fills the west of the block and sixteen copies
 of the hardened tile ``isect_tile`` stand in four rows of four to the east. Every port, register and handshake is
 specified in the interface document. This note gives what the cluster's floorplan, clock tree, grid, constraints
@@ -34,7 +34,8 @@ File                                     Content
 Physical cells are the tap, fill and decap cells, which hold no logic and connect to the supplies only. Tie cells
 drive constants and stand in both netlists. ASAP7 has one set of extraction rules, so the one SPEF serves all three
 corners, which differ in their cell libraries only (SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V
-and 0 C).
+and 0 C). The array's SPEF comes from OpenROAD's extraction, the one that sign-off runs, and the tile's from the
+router's.
 
 The tile's folder holds the same views. Flat timing of the cluster reads the tile's netlist and SPEF under each of
 the sixteen instances, ``u_tile_r0c0`` to ``u_tile_r3c3`` (row 0 is the north row and column 0 the west one), as
@@ -48,7 +49,7 @@ command's SDC procedures any longer.
 Outline, layers and keep-outs
 -----------------------------
 
-The outline is 409.32 x 335.88 um (137,482 um²), and every position below holds for the block placed R0. The
+The outline is 407.16 x 335.88 um (136,757 um²), and every position below holds for the block placed R0. The
 block's cells keep a margin of 1.08 um inside the outline.
 
 =====================  =========================================================================================
@@ -64,9 +65,9 @@ The abstract closes every layer from M1 to M9 over the whole outline, so the clu
 array and reaches each pin from outside the edge. Each pin is a shape on the outline, 0.024 um wide on M4 and M5
 and 0.032 um on M6, reaching 0.07 to 0.084 um into the block. There are no pins on the east edge.
 
-The supply pins are 68 vertical M9 straps of each rail, 1.8 um wide on a 6 um pitch and the full height of the
-block. The first VSS strap is centred at x = 2.08 um and the first VDD strap at 5.08 um, so the rails alternate
-every 3 um. The cluster's grid lands on them at the feed points of the section "Power".
+The supply pins are vertical M9 straps, 68 of VSS and 67 of VDD, 1.8 um wide on a 6 um pitch and the full height
+of the block. The first VSS strap is centred at x = 2.08 um and the first VDD strap at 5.08 um, so the rails
+alternate every 3 um. The cluster's grid lands on them at the feed points of the section "Power".
 
 Pins
 ----
@@ -84,19 +85,19 @@ Request and L1        571    west    M4, M6  1.308 to 276.540    ``req_data``, `
 Hit return            97     west    M4, M6  277.068 to 330.540  ``hit_ready``, ``hit_data``
 Gated handshakes      4      west    M4, M6  331.308 to 334.288  ``req_ready``, ``hit_valid``,
                                                                  ``l1_req_valid``, ``l1_rsp_ready``
-Core reset, phase     2      north   M5      1.404 to 2.124      ``rst_n``, ``clk_div_phase``
-AXI4-Lite             107    north   M5      2.796 to 75.276     ``aresetn``, ``axi_*``
-Clock                 1      north   M5      404.364             ``clk``
-Column scan, modes    66     south   M5      1.644 to 75.036     ``scan_in`` and ``scan_out`` 256 to 287,
+Core reset, phase     2      north   M5      1.404 to 2.076      ``rst_n``, ``clk_div_phase``
+AXI4-Lite             107    north   M5      2.748 to 73.116     ``aresetn``, ``axi_*``
+Clock                 1      north   M5      402.204             ``clk``
+Column scan, modes    66     south   M5      1.644 to 72.876     ``scan_in`` and ``scan_out`` 256 to 287,
                                                                  ``scan_en``, ``test_mode``
-Tile scan             512    south   M5      83.676 to 400.188   ``scan_in`` and ``scan_out`` 0 to 255
+Tile scan             512    south   M5      81.516 to 398.028   ``scan_in`` and ``scan_out`` 0 to 255
 ====================  =====  ======  ======  ==================  =========================================
 
 The request and the L1 response share the band along the ray store, with their valids and readies in its middle
 (y = 138.444 to 139.404 um). The readies and valids that the core reset gates stand at the north end of the west
 edge, next to ``rst_n`` at the northwest corner. Each tile's scan pins stand below its own column of tiles, every
-``scan_in`` beside its ``scan_out``, over 73 um from x = 83.676 um for column 0, 164.892 for column 1, 246.108 for
-column 2 and 327.324 for column 3.
+``scan_in`` beside its ``scan_out``, over 73 um from x = 81.516 um for column 0, 162.732 for column 1, 243.948 for
+column 2 and 325.164 for column 3.
 
 Clock
 -----
@@ -106,33 +107,33 @@ carries ``clk_core`` (833 ps) in function and ``clk_shift`` (10 ns) in scan shif
 that pin along the channels to the tiles' clock pins and to the column, so the cluster balances the array's clock
 pin as one sink with the insertion of the timing view.
 
-==========================================  ========  ========  ======  ===========================
+==========================================  ========  ========  ======  ========================================
 Insertion delay from ``clk``                SS        FF        Limit   Run
-==========================================  ========  ========  ======  ===========================
-Core registers and SRAM clock pins          518.2 ps  342.1 ps  650 ps  flow's final clock report
-``clk_axi`` registers                       494.5 ps  312.9 ps  765 ps  flow's final clock report
-Tile registers (pin and tile tree)          488.1 ps  320.7 ps  650 ps  flow's final clock report
-Latest core register, tile trees flat       527.4 ps  346.5 ps  650 ps  own check ``clock_tree``
-Latest ``clk_axi`` register, flat           500.0 ps  316.1 ps  765 ps  own check ``clock_tree``
-Skew over the block                         47.7 ps   40.1 ps   120 ps  flow's final clock report
-Skew over the block, tile trees flat        54.5 ps   40.2 ps   120 ps  own check ``clock_tree``
-==========================================  ========  ========  ======  ===========================
+==========================================  ========  ========  ======  ========================================
+Core registers and SRAM clock pins          503.7 ps  338.5 ps  650 ps  flow's final report, commit 692d501
+``clk_axi`` registers                       509.6 ps  324.8 ps  765 ps  flow's final report, commit 692d501
+Tile registers (pin and tile tree)          490.5 ps  323.3 ps  650 ps  flow's final report, commit 692d501
+Latest core register, tile trees flat       511.0 ps  342.9 ps  650 ps  own check ``clock_tree``, commit 692d501
+Latest ``clk_axi`` register, flat           515.0 ps  328.1 ps  765 ps  own check ``clock_tree``, commit 692d501
+Skew over the block                         41.9 ps   37.1 ps   120 ps  flow's final report, commit 692d501
+Skew over the block, tile trees flat        39.5 ps   37.3 ps   120 ps  own check ``clock_tree``, commit 692d501
+==========================================  ========  ========  ======  ========================================
 
-All figures are from the routed array of commit 800de95, the flow's report
+All figures are from the routed array of commit 692d501, the flow's report
 (``build/isect_array/orfs/reports/asap7/isect_array/base/6_final_clock.txt``) and the own check's logs
 (``build/checks/final/clock_slow.log`` and ``clock_fast.log``). The timing views give the clock pin's tree delay to
-the registers, at the smallest input slew, as 317.1 to 516.5 ps at SS, 251.6 to 401.6 ps at TT and 215.6 to
-341.3 ps at FF (estimates, see the section "Open items and estimates"). The hold checks of the slow view ask the
-array's inputs to hold their data up to 0.43 ns after the edge at the ``clk`` pin, which the cluster meets by
-clocking that pin early by the insertion.
+the registers, at the smallest input slew, as 327.4 to 506.9 ps at SS, 260.6 to 394.4 ps at TT and 223.9 to
+338.9 ps at FF (estimates, see the section "Open items and estimates"). The hold checks of the slow view, at the
+smallest slews, ask the array's inputs to hold their data up to 0.47 ns after the edge at the ``clk`` pin, which
+the cluster meets by clocking that pin early by the insertion.
 
 ``clk_axi`` is ``clk`` divided by two inside the array, and the cluster's 600 MHz clock is the AXI4-Lite master's.
 ``clk_div_phase`` is 1 in the core cycle before each rising edge of the cluster's 600 MHz clock, so that ``clk_axi``
 rises at the same core edges as that clock, as the interface document's section "Clocks" defines. The divider has
 no reset and follows ``clk_div_phase`` from the first core edge, and neither reset stops ``clk_axi``. The divider
-takes an early tap of the array's tree (about 160 ps ahead of the core registers at SS), so that ``clk_axi`` reaches
-its registers with the core's, and it samples ``clk_div_phase`` that much earlier. The timing views count that
-tap into the setup time of ``clk_div_phase``.
+takes an early tap of the array's tree (146 ps ahead of the core registers' mean arrival at SS), so that
+``clk_axi`` reaches its registers with the core's, and it samples ``clk_div_phase`` that much earlier. The timing
+views count that tap into the setup time of ``clk_div_phase``.
 
 The timing views have only ``clk`` as a clock, so the arcs of the AXI4-Lite ports are related to it. The array's
 AXI4-Lite registers launch and sample only at the core edges where ``clk_axi`` rises, so the cluster's constraints
@@ -201,7 +202,7 @@ Control column              32      256 to 287            430 to 431         ``i
 The records list each chain's flops in shift order, from its ``scan_in`` to its ``scan_out``, and a tile's chain c
 is the array's chain 16t + c. A load takes 431 shift cycles, 4.31 us. ASAP7's scan flop has only an inverting
 output, so a chain inverts where its path inverts an odd number of times. The own check ``scan_shift`` traces every
-chain in the routed netlists and writes the parity into its bench. At commit 800de95 chain 15 of each tile and 14
+chain in the routed netlists and writes the parity into its bench. At commit 692d501 chain 15 of each tile and 14
 of the column's 32 chains invert. In function ``scan_in`` is a static input, and its setup paths are false.
 
 Power
@@ -219,6 +220,9 @@ VDD        x = 25 to 375, y = 25 to 325       7 x 8                  56      147
 VSS        x = 50 to 400, y = 50 to 300       6 x 8                  48      132
 =========  =================================  =====================  ======  ======
 
+The east column of VSS pads (x = 400 um) reaches 0.84 um past the east edge of the narrower outline of release
+1.1. Its feed points stand on the straps inside the edge, and the pads are the cluster's.
+
 The sustained workload is the bench run ``test=workload,seed=1`` for the array and ``test=spheres,seed=5`` for a
 tile, whose pairs stream at the full rate in every column. Sign-off's power figure at TT and 0.7 V gives the
 current, which flows in on VDD and out on VSS alike.
@@ -226,20 +230,20 @@ current, which flows in on VDD and out on VSS alike.
 ==========================================  ==============  ==============  ========================================
 Figure                                      Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Power, sustained workload                   11.35 mW        253.4 mW        sign-off ``power``, commit 800de95
-Current on each rail                        16.2 mA         362.0 mA        same, at 0.7 V
-Average current a pad, VDD / VSS            --              6.5 / 7.5 mA    same
+Power, sustained workload                   11.35 mW        252.8 mW        ``power``, record run of release 1.1
+Current on each rail                        16.2 mA         361.1 mA        same, at 0.7 V
+Average current a pad, VDD / VSS            --              6.4 / 7.5 mA    same
 Drop limit                                  1%              2%              plan, "Power and drop"
-Drop, VDD / VSS                             0.43 / 0.39%    1.39 / 1.98%    sign-off ``ir``, commit 800de95
+Drop, VDD / VSS                             0.43 / 0.39%    1.46 / 1.98%    ``ir``, record run of release 1.1
 ==========================================  ==============  ==============  ========================================
 
 The array's figure takes in every tile at the tile's own sign-off figure, the SRAMs at their Liberty power and the
 4 or 5 mW each that the plan assumes, and the column's own cells. In the array's run above these came to 181.6 mW,
-54.7 mW and 17.1 mW.
+54.7 mW and 16.5 mW.
 
 The shares add up to 3% per rail. The tile's 1% is measured from its own M6 supply pins, and the array's 2% from
 the feed points to every cell and tile pin, with each feed point held at exactly 0.7 V and 0 V. The cluster's grid
-must therefore hold the feed points at the nominal supply while it carries 362 mA per rail into them, and whatever
+must therefore hold the feed points at the nominal supply while it carries 361 mA per rail into them, and whatever
 it loses before them comes on top of the array's 3%. The analysis is static, and no transient current was
 computed.
 
@@ -255,7 +259,4 @@ Open items and estimates
 - The timing views cover function mode only. Shift is timed from the shift constraints with the netlist and SPEF.
 - The timing views leave out path exceptions that use ``-through`` or ``-to``, so the arcs to ``scan_out`` stand in
   them although function mode declares those setup paths false. The cluster's constraints must do the same.
-- ``signoff/pending`` lists one item at commit 800de95: the control column's utilization at placement is 58.9%
-  against 62 +/- 2, since the outline frozen at RTL freeze counted buffers against crosstalk that the flow no longer
-  adds. It changes nothing at the array's edge.
 - The array's DRC deck takes most of an hour and runs only in the whole sign-off run of ``make signoff``.
