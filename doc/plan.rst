@@ -124,18 +124,18 @@ Skew inside a tile                     60 ps
 Skew over the block                    120 ps
 =====================================  ==========
 
-As built (commit 800de95; flow's final clock report, and the own check ``clock_tree`` with the tiles' trees read
-flat):
+As built (commit 692d501, release 1.1; flow's final clock report, and the own check ``clock_tree`` with the tiles'
+trees read flat):
 
 =====================================  ===============  ===============
 Figure                                 SS               FF
 =====================================  ===============  ===============
-Insertion, core registers, flat        527.4 ps         346.5 ps
-Insertion, clk_axi registers, flat     500.0 ps         316.1 ps
-Mean arrival, column registers         489.3 ps         320.9 ps
-Mean arrival, tiles' registers         485.5 ps         318.4 ps
+Insertion, core registers, flat        511.0 ps         342.9 ps
+Insertion, clk_axi registers, flat     515.0 ps         328.1 ps
+Mean arrival, column registers         483.5 ps         319.9 ps
+Mean arrival, tiles' registers         488.0 ps         321.7 ps
 Skew inside a tile                     29.5 ps          20.6 ps
-Skew over the block, flat              54.5 ps          40.2 ps
+Skew over the block, flat              39.5 ps          37.3 ps
 =====================================  ===============  ===============
 
 The grid as built: M8 and M9 straps 1.8 um wide at a 6 um pitch over the whole die, M5 straps over the SRAMs, and
@@ -145,13 +145,17 @@ Hold between tiles. A tile's inputs come from a neighbor's registered outputs, a
 a minimum input delay at its own mean arrival. The tile constraints give every input a hold budget of 10 ps (a
 minimum input delay of -10 ps) for what the array adds on top of the tile's own analysis:
 
-- the skew between tile clock pins, 0.9 ps at FF and 1.1 ps at SS on the routed array;
+- the skew between tile clock pins, 2.9 ps at FF and 4.3 ps at SS on the routed array of release 1.1 (0.9 and
+  1.1 ps at release 1.0);
 - the derates on the branches of the array's tree that two tiles do not share, 10% of the unshared delay. Tiles in a
   row part at the row buffer (33 ps at FF below it), tiles in a column at the centre stages (78 ps at FF), which
   gives 3.3 and 7.8 ps.
 
-The budget covers the larger case, a neighbor in the next row, with some room. Hops between neighbors in a row
-hold with 80.7 ps at FF in flat timing, since a hop leaves a register some 70 ps after its clock edge.
+At release 1.0 the budget covered the larger case, a neighbor in the next row, with some room. On release 1.1's
+tree that case adds up to 10.7 ps at FF, 0.7 ps over the budget, and we left the tile's constraints as released.
+Flat timing, which times these hops with the derates and the real pin skew, shows the budget is not what holds
+them: no hop between tiles is among the 20 worst hold paths into or out of a tile at FF, the last of which hold
+with 44.6 and 49.7 ps, since a hop leaves a register some 70 ps after its clock edge.
 
 In scan shift (``test_mode`` = 1) the clock is ``clk_shift`` at 100 MHz on the same port, and the AXI4-Lite domain
 is muxed onto it. Scan chains stay within a partition and hold at most 500 flops each: about 14 to 16 in a tile and
