@@ -82,16 +82,17 @@ of that test stands in the README's table of results.
      - medium
      - The top's utilization is taken over the control column's placeable area; channels and margins are blockages
        open to clock, repeater and tie cells only.
-     - Floorplan check at placement in CI; it reads 58.9% since the crosstalk buffers went (listed in
-       ``signoff/pending``, run record "Buffers against crosstalk at placement").
+     - Floorplan check at placement in CI: 62.1% on release 1.1's outline (58.9% on the outline frozen at RTL
+       freeze once the crosstalk buffers went, run record "Buffers against crosstalk at placement").
    * - R11
      - ``clk_div`` on a branch matched to the core sinks puts the AXI4-Lite registers 120 to 175 ps behind the core
        registers.
      - medium
      - ``clk_div`` takes an early tap of its own.
-     - Own check ``clock_tree`` at SS and FF (clk_axi registers at 500.0 ps against 527.4 ps for the latest core
-       register at SS) and own check ``flat_timing`` in both modes at SS and FF (hold +7.0 ps at FF), in the
-       release run; sign-off ``clocks`` (clk_axi port registers within 0.8 ps of their mean).
+     - Own check ``clock_tree`` at SS and FF (clk_axi registers at 515.0 ps against 511.0 ps for the latest core
+       register at SS) and own check ``flat_timing`` in both modes at SS and FF (hold +7.2 ps at FF), in the
+       release 1.1 run; sign-off ``clocks`` (clk_axi port registers within 1.0 ps of their mean at SS, record run of
+       release 1.1).
    * - C1
      - "Invalidate all leaves" during a fill: a slot left filling becomes resident with old data, and a slot made
        stale loses track of the beats still due.

@@ -437,6 +437,66 @@ quote the reports behind the rows.
      - deck passed
      - 5,393 and 137,482 die
      - SIGNOFF PASS at both levels under --release (27 and 29 checks), own checks and hand-off views pass; 15 passed, floorplan_array a listed miss; 56 minutes.
+   * - 2e1dde3
+     - array
+     - hold endpoint compared in both timers on both SPEF files
+     - n/a
+     - n/a
+     - +1.4 (sign-off), +11.4 (flow)
+     - n/a
+     - n/a
+     - 137,482 die
+     - The router's extraction, not the timer, puts the flow's hold 8.6 ps above sign-off's; the open extractor equals sign-off's SPEF (runs/hold_extraction.rst).
+   * - 59bbbc5
+     - array
+     - placement on the re-derived outline
+     - -2.6
+     - -0.003
+     - +0.7
+     - n/a
+     - n/a
+     - 136,757 die
+     - Floorplan check 62.1% of 12,747 um² placeable (11 of 11 items). Outline kept.
+   * - 692d501
+     - array
+     - routed, ECO on the open extraction
+     - +2.3 (flow), +14.5 (sign-off)
+     - 0
+     - +9.6 (flow and sign-off, shift +9.6)
+     - 180 edges of 1 track at global route
+     - router 0
+     - 136,757 die
+     - Sign-off --only timing passes; flow and sign-off hold agree. Hold buffers 6.15%. Sign-off setup before the ECO +9.1 ps.
+   * - 692d501
+     - array
+     - tile rebuilt from a copy with the change
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,393 die
+     - Tile DEF, LEF, views and SPEF byte-identical; GDS differs in date fields only.
+   * - 692d501
+     - both
+     - whole sign-off, recorded (``make record`` on a clean clone beside the locked limits)
+     - +9.4 tile, +14.5 array
+     - 0
+     - +7.2 tile, +9.6 array (shift +9.6)
+     - 0
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS, 27 and 29 checks, lock check passing, in 41 minutes after 7 minutes of flows. Array IR drop 1.46% VDD and 1.98% VSS, power 252.8 mW; figures written to runs/signoff.csv (3643424).
+   * - 3643424
+     - both
+     - release 1.1, ``make signoff`` on a clean clone beside the locked limits
+     - +9.4 tile, +14.5 array
+     - 0
+     - +7.2 tile, +9.6 array
+     - 0
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS at both levels under --release (28 and 30 checks, lock and record passing), floorplan check, own checks and hand-off views pass; 16 passed, 0 failed; 51 minutes.
 
 Notes on the table:
 

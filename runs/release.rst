@@ -1,5 +1,56 @@
-Record and release 1.0
-======================
+Records and releases
+====================
+
+Sign-off compares a release's figures with ``runs/signoff.csv`` and writes no record itself, so each release's
+figures are recorded first, in whole runs of their own on a clean clone (``make record``, 12 cores), and the
+release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
+``HOME``), with ``signoff run --release`` at both levels.
+
+Release 1.1
+-----------
+
+The record ran on a clean clone of commit 692d501 beside the locked limits, so the lock check applied, and its
+figures went into commit 3643424. Tile, 27 checks passed, and array, 29 checks passed, DRC deck included, in
+41 minutes after 7 minutes of flows. The array's main items::
+
+    PASS  slack        setup/func/SS 0.01447 ns, u_sum_xy.subtract_q to u_sum_xy.leading_zeros_q[3]
+                       output_setup/func/SS 0.017542 ns, aresetn to axi_arready
+                       hold/func/FF and hold/shift/FF 0.009635 ns
+    PASS  clocks       port_skew/func/SS/clk_core 0.015115 ns (at most 0.04165); clk_axi 0.0010019 ns
+    PASS  power        252.8 mW on the run test=workload,seed=1, mode func, corner TT
+    PASS  ir           drop/VDD 1.4597 % (at most 2); drop/VSS 1.9754 %, 13.8 mV at u_ray_store.u_label.u_macro
+    PASS  goals        die_area_um2 1.3676e+05 (at most 1.3748e+05)
+    PASS  mutants      28 of 30 caught; control 17 of 20
+    PASS  coverage     lines 1004 of 1004, branches 416 of 416
+    SIGNOFF PASS isect_array: 29 passed
+
+The tile's figures equal release 1.0's (setup +9.4 ps at SS, hold +7.2 ps at FF, drop 0.43% and 0.39%, 11.35 mW).
+
+``make signoff`` on a clean clone of commit 3643424 beside the locked limits, empty ``HOME``, 3,082 s in all::
+
+    PASS  place_tile     44 s     PASS  so_tile_early   56 s     PASS  floorplan_tile   1 s
+    PASS  route_tile     61 s     PASS  equiv_tile      10 s     PASS  so_tile        351 s
+    PASS  place_array    80 s     PASS  so_array_early 202 s     PASS  floorplan_array  4 s
+    PASS  route_array   190 s     PASS  equiv_array     37 s     PASS  so_array      1877 s
+    PASS  checks         77 s     PASS  handoff         64 s
+    SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    16 passed, 0 failed
+
+The lock check passed at both levels, and the ``record`` check found the figures as recorded (14 and 21 items).
+The array's final DEF is byte-identical with the record run's. The own checks of the same run: flat timing passes
+in both modes at SS and FF (hold +7.2 ps at FF in function and shift, setup +2.3 ps at SS), clock insertion
+511.0 ps and skew 39.5 ps at SS, 3,948 tile-to-tile connections none over their channel plus 2 um, hold buffers
+6.14% of the column's cell area and 3.71% of the whole block, SLVT 16.7% of the whole block, all 288 chains
+shifted, and no control output unknown after reset. ``make handoff`` wrote every view of both levels.
+
+Sign-off's ``clock_skew`` figure of the array reads 163.2 ps; as at release 1.0 it counts the clock divider's early
+tap (review row R11).
+
+Not run or not judged: as at release 1.0 below.
+
+Release 1.0
+-----------
 
 Sign-off compares a release's figures with ``runs/signoff.csv`` and writes no record itself, so the figures were
 recorded first, in whole runs of their own on a clean clone of commit 800de95 (``make record``, 12 cores), and
@@ -7,7 +58,7 @@ committed in 2e1dde3. Release 1.0 is then one ``make signoff`` on a clean clone 
 (empty ``HOME``), with ``signoff run --release`` at both levels.
 
 Recorded runs
--------------
+~~~~~~~~~~~~~
 
 Tile, 26 checks passed, about 12 minutes::
 
@@ -39,7 +90,7 @@ row R11 asks for and the configuration lists under ``[[timing.offset]]``; the po
 the mean and the own check ``clock_tree`` reads 54.5 ps over the registers and SRAM pins.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``make signoff`` on a clean clone of commit 2e1dde3, empty ``HOME``, 3,348 s in all::
 
