@@ -88,7 +88,7 @@ runs the model's tests and the binary32 unit tests; sign-off's lock, design, ben
 both levels, in the background from the start; and for each level synthesis, placement, `signoff run --early` on
 the placed layout, the floorplan check (`scripts/check_floorplan.py`), routing to GDS and the equivalence check of
 the last netlist. A step that fails counts unless `signoff/pending` lists it. `.ci/run` installs what it needs and
-calls it. A CI run on a fresh clone with an empty HOME took 22 minutes on 15 cores (commit ea3fb63).
+calls it. A CI run on a fresh clone with an empty HOME took 15 minutes on 15 cores (commit f827cf3).
 
 ```
 make signoff
