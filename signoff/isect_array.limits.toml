@@ -83,4 +83,4 @@ max = 120
 
 [[goal]]
 figure = "die_area_um2"
-max = 137482.5                 # 409.32 x 335.88 um outline from 62% column utilization at RTL freeze
+max = 136757.0                 # 407.16 x 335.88 um outline from 62% utilization of the placed column, release 1.1
