@@ -12,3 +12,11 @@ stitch_scan_chains [ord::get_db_block] $::env(SCAN_CHAINS) $::env(SCAN_CHAIN_LIM
 source $::env(FLOW_COMMON)/util.tcl
 add_port_buffers $::env(PORT_BUFFER) test_mode
 keep_port_buffers
+
+# SPARE CELLS
+# Only the control column's cells share out its clusters. The channels hold port buffers and the cells at the
+# tiles' edges.
+source [file join [file dirname [info script]] geometry.tcl]
+source $::env(FLOW_COMMON)/spares.tcl
+set ::spare_x_max [dict get [array_geometry] column_x1]
+insert_spares [ord::get_db_block]

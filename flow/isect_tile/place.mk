@@ -4,3 +4,9 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/scan_stitch.tcl
 export SCAN_OUT_BUFFER = BUFx2_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/repair_place.tcl
+
+# SPARE CELLS
+# A 5 x 5 grid of clusters over the core, about 1% of the cell area.
+include $(FLOW_COMMON)/spares.mk
+export SPARE_PATTERN = grid
+export SPARE_GRID = 5

@@ -26,3 +26,7 @@ for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
   [$buffer findITerm Y] connect $port_net
 }
 global_connect
+
+# SPARE CELLS
+source $::env(FLOW_COMMON)/spares.tcl
+insert_spares $block
