@@ -11,11 +11,12 @@ estimate_parasitics -placement
 # clock path shared with that register, so it pays the derates on the whole tree. Registers that miss setup from
 # an input on the new tree are clocked later by a buffer of their own ahead of their clock pins, one for each leaf
 # net. The repair then weighs setup and hold on the moved registers together: moving them after the hold repair
-# left hold buffers on the inputs' setup paths.
+# left hold buffers on the inputs' setup paths. PORT_CLOCK_SLACK takes registers that meet setup by less than that
+# margin too, since routing costs the input paths a few ps against the tree's estimate.
 if { [info exists ::env(PORT_CLOCK_BUFFER)] } {
   set late_registers [dict create]
   foreach path [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max 0] {
+    -slack_max [expr { [info exists ::env(PORT_CLOCK_SLACK)] ? $::env(PORT_CLOCK_SLACK) : 0 }]] {
     set register [[get_property $path endpoint] instance]
     set clock_pin [get_pins -of_objects $register -filter "direction == input && is_clock == 1"]
     dict set late_registers [get_full_name [get_nets -of_objects $clock_pin]] [get_full_name $clock_pin] 1

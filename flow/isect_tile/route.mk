@@ -18,6 +18,9 @@ export HOLD_SLACK_MARGIN = 6
 # Registers that miss setup from an input are clocked 20 to 25 ps later through one more buffer. Sign-off holds
 # port registers within 5% of the period (42 ps) of the mean arrival.
 export PORT_CLOCK_BUFFER = BUFx4f_ASAP7_75t_SL
+# Routing costs the input paths up to 12 ps against the tree's estimate (release 1.1 lost 4 ps, and two trial
+# placements with spares lost 3 and 12), so registers within 20 ps of setup from an input are clocked later too.
+export PORT_CLOCK_SLACK = 20
 
 # The tree costs the port paths some 30 ps against placement. Repair after the tree and at global route may
 # therefore close near misses with larger cells and a few registers moved between leaves of the tree.
