@@ -220,6 +220,7 @@ define ci_level
 	@$(CI_STEP) place_$(2) $(CI_MAKE) synth place picture LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_SIGNOFF) so_$(2)_early signoff/$(1).toml --early build/$(1)/$(1).place.def -j $(CI_CORES) --out $(CI_DIR)/so_$(2)_early
 	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
+	@$(CI_STEP) spare_fault_$(2) $(CI_MAKE) spare-fault LEVEL=$(1)
 	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1)
 	$(if $(SIGNOFF_WHOLE),@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/$(1)/signoff)
@@ -240,6 +241,27 @@ ci:
 	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_tile)
 	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_array)
 	@flow/common/ci.sh tally $(CI_DIR)
+
+# SPARE FAULT
+# The floorplan check must fail on the placed layout with one spare cluster taken out: the one nearest the logic
+# cell that stands farthest from any cluster, which the check names on the intact layout.
+SPARE_FAULT_DIR = $(BUILD)/spare_fault
+SPARE_FAULT_CHECK = openroad -python scripts/check_floorplan.py $(1) $(CI_FLOORPLAN_ARGS_$(LEVEL))
+
+.PHONY: spare-fault
+spare-fault:
+	@mkdir -p $(SPARE_FAULT_DIR)
+	@$(call SPARE_FAULT_CHECK,$(BUILD)/$(LEVEL).place.def) > $(SPARE_FAULT_DIR)/intact.log 2>&1; \
+	cluster=$$(sed -n 's/^PASS  spare clusters .* from the centre of c\([0-9]*\) .*/\1/p' $(SPARE_FAULT_DIR)/intact.log); \
+	test -n "$$cluster" || { echo "FAIL  spare fault $(LEVEL): the spare item did not pass on the intact placement"; \
+		exit 1; }; \
+	python3 scripts/corrupt.py drop-cluster $(BUILD)/$(LEVEL).place.def $(SPARE_FAULT_DIR)/dropped.def --cluster $$cluster \
+		|| exit 1; \
+	if $(call SPARE_FAULT_CHECK,$(SPARE_FAULT_DIR)/dropped.def) > $(SPARE_FAULT_DIR)/dropped.log 2>&1; then \
+		echo "FAIL  spare fault $(LEVEL): the check passed without cluster c$$cluster"; exit 1; fi; \
+	line=$$(grep -m 1 "^FAIL  spare clusters" $(SPARE_FAULT_DIR)/dropped.log) || \
+		{ echo "FAIL  spare fault $(LEVEL): the check failed, but not on its spare item"; exit 1; }; \
+	echo "PASS  spare fault $(LEVEL): without c$$cluster the check fails: $$(echo "$$line" | cut -c 36-160)"
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, a whole sign-off run of each under the release bars, which takes in its

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import os
 import re
 import sys
@@ -17,6 +18,9 @@ PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)")
 HOLD_NAME = re.compile(r"hold\d+$")
 HOLD_MASTER = re.compile(r"HB\d")
 SLVT = re.compile(r"_ASAP7_75t_SL$")
+# Spare cells wait, unconnected, for an ECO, so they are counted apart and left out of both percentages. None may
+# be SLVT, which would count against the SLVT share once an ECO uses it.
+SPARE_NAME = re.compile(r"spare_")
 
 
 class CannotEvaluate(Exception):
@@ -74,7 +78,8 @@ def read_components(path):
 
 
 def tally(components, sizes):
-    counts = {"cells": 0, "area": 0.0, "hold": 0, "hold_area": 0.0, "slvt": 0, "tiles": 0}
+    counts = {"cells": 0, "area": 0.0, "hold": 0, "hold_area": 0.0, "slvt": 0, "tiles": 0,
+              "spares": 0, "spare_area": 0.0, "kinds": collections.Counter()}
     unknown = set()
     for name, master in components:
         if master == TILE:
@@ -84,6 +89,11 @@ def tally(components, sizes):
             continue
         if master not in sizes:
             unknown.add(master)
+            continue
+        if SPARE_NAME.match(name):
+            counts["spares"] += 1
+            counts["spare_area"] += sizes[master]
+            counts["kinds"][master] += 1
             continue
         counts["cells"] += 1
         counts["area"] += sizes[master]
@@ -104,10 +114,21 @@ def items(label, counts):
     slvt_pct = 100.0 * counts["slvt"] / counts["cells"]
     return [
         (hold_pct < HOLD_AREA_PCT, f"{label}: hold buffers {hold_pct:.2f}% of the cell area, {counts['hold']} cells "
-                                   f"(under {HOLD_AREA_PCT:g}%)"),
+                                   f"(under {HOLD_AREA_PCT:g}%); spares in neither count"),
         (slvt_pct <= SLVT_CELLS_PCT, f"{label}: SLVT {slvt_pct:.2f}% of {counts['cells']} cells "
-                                     f"(at most {SLVT_CELLS_PCT:g}%)"),
+                                     f"(at most {SLVT_CELLS_PCT:g}%); spares in neither count"),
     ]
+
+
+def spare_item(label, counts):
+    kinds = counts["kinds"]
+    others = sorted(master for master in kinds if SLVT.search(master))
+    listed = ", ".join(f"{count} {master}" for master, count in sorted(kinds.items())) or "none"
+    text = f"{label}: {counts['spares']} spares of {counts['spare_area']:.2f} um2 apart from the counts, " \
+           f"{len(kinds)} kinds: {listed}"
+    if others:
+        text += f"; SLVT: {', '.join(others)}"
+    return not others, text
 
 
 def main():
@@ -127,16 +148,18 @@ def main():
             if design != level:
                 raise CannotEvaluate(f"{path} holds {design}, not {level}")
             levels[level] = tally(components, sizes)
-            print(f"{level}: {levels[level]['cells']} cells from {path}")
+            print(f"{level}: {levels[level]['cells']} cells and {levels[level]['spares']} spares from {path}")
         if levels[ARRAY]["tiles"] != TILE_COUNT:
             raise CannotEvaluate(f"the array places {levels[ARRAY]['tiles']} tiles, not {TILE_COUNT}")
     except CannotEvaluate as reason:
         print(f"FAIL  cells: cannot evaluate: {reason}")
         sys.exit(1)
 
-    block = {key: levels[ARRAY][key] + TILE_COUNT * levels[TILE][key] for key in levels[TILE]}
+    block = {key: levels[ARRAY][key] + TILE_COUNT * levels[TILE][key] for key in levels[TILE] if key != "kinds"}
+    block["kinds"] = levels[ARRAY]["kinds"] + collections.Counter(
+        {master: TILE_COUNT * count for master, count in levels[TILE]["kinds"].items()})
     for label, counts in ((TILE, levels[TILE]), (ARRAY + " alone", levels[ARRAY]), ("whole block", block)):
-        for ok, text in items(label, counts):
+        for ok, text in items(label, counts) + [spare_item(label, counts)]:
             results.append(ok)
             print(f"{'PASS' if ok else 'FAIL'}  {text}")
     failed = results.count(False)

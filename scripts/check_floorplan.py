@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -20,6 +21,10 @@ GRID_COLUMNS = 4
 CORNER_REACH_UM = 10.0
 TOP_LAYER = {TILE: "M6", ARRAY: "M7"}
 MAX_CHAIN_FLOPS = 500
+# Farthest a logic cell may stand from the centre of its nearest spare cluster. The tile's 5 x 5 grid puts every
+# cell within 10.1 um of one, and a grid that lacks an interior cluster leaves cells some 14 um from the next. The
+# column's clusters stand beside their units, which leaves its corners about 20 um from the nearest.
+SPARE_REACH_UM = {TILE: 12.0, ARRAY: 22.0}
 
 # Ports by edge, first match wins; "NE" is the northeast corner.
 PIN_SIDES = {
@@ -43,11 +48,14 @@ SETTINGS = {
             ("SCAN_CHAIN_LIMIT", "500", "<=")],
 }
 
-# The divider's flop clocks the AXI4-Lite domain, so it is the one flop that stays out of the chains.
-UNCHAINED_FLOPS = {ARRAY: ["u_clk_div.u_divider"]}
+# Flops that stay out of the chains by design, by name. The divider's flop clocks the AXI4-Lite domain, and the
+# spare flops have their clock tied off until an ECO uses them.
+UNCHAINED_FLOPS = {TILE: ["spare_*"], ARRAY: ["u_clk_div.u_divider", "spare_*"]}
 
 SRAM_PREFIX = "fakeram"
 PHYSICAL_ONLY = ("CORE_SPACER", "CORE_WELLTAP")
+TIE_CELLS = ("CORE_TIEHIGH", "CORE_TIELOW")
+SPARE_NAME = re.compile(r"spare_c(\d{2,})_(\d+|tie)")
 
 
 class CannotEvaluate(Exception):
@@ -191,17 +199,29 @@ def tiles_by_place(block):
 
 
 # ITEMS
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+def plain_name(inst):
+    return inst.getName().replace("\\", "")
+
+
 def utilization_tile(geometry, block):
-    area = sum(cell_area(inst) for inst in counted_cells(block))
+    cells = counted_cells(block)
+    area = sum(cell_area(inst) for inst in cells)
+    spares = sum(cell_area(inst) for inst in cells if is_spare(inst))
     core = geometry.core.dx() * geometry.core.dy()
     value = 100.0 * area / core
     target = UTILIZATION_PCT[TILE]
     ok = abs(value - target) <= UTILIZATION_BAND_PCT
-    return ok, f"{value:.1f}% ({geometry.um(geometry.um(area)):.0f} um2 of cells over a core of " \
+    return ok, f"{value:.1f}% ({geometry.um(geometry.um(area)):.0f} um2 of cells, " \
+               f"{geometry.um(geometry.um(spares)):.1f} um2 of spares among them, over a core of " \
                f"{geometry.um(geometry.um(core)):.0f} um2; target {target:g} +/- {UTILIZATION_BAND_PCT:g})"
 
 
-def utilization_array(geometry, block):
+def control_column(geometry, block):
+    """The column's box (x low, y low, x high, y high): the core west of the tiles, less the channel before them."""
     tiles = tiles_by_place(block)
     if not tiles:
         raise CannotEvaluate("no tiles, so the control column has no east edge")
@@ -210,7 +230,11 @@ def utilization_array(geometry, block):
     east_of_first = min(inst.getBBox().xMin() for inst in tiles.values() if inst.getBBox().xMin() > west_edge)
     first = next(iter(tiles.values())).getBBox()
     channel = east_of_first - west_edge - (first.xMax() - first.xMin())
-    column = (geometry.core.xMin(), geometry.core.yMin(), west_edge - channel, geometry.core.yMax())
+    return geometry.core.xMin(), geometry.core.yMin(), west_edge - channel, geometry.core.yMax()
+
+
+def utilization_array(geometry, block):
+    column = control_column(geometry, block)
 
     # Placeable area: rows in the column less the SRAMs, their halos and every placement blockage.
     obstacles = []
@@ -236,12 +260,14 @@ def utilization_array(geometry, block):
         raise CannotEvaluate("the control column has no placeable rows")
 
     in_column = 0
+    spares = 0
     in_channels = 0
     channel_cells = 0
     for inst in counted_cells(block):
         x, y = center(inst.getBBox())
         if inside(column, x, y) and not any(inside(obstacle, x, y) for obstacle in obstacles):
             in_column += cell_area(inst)
+            spares += cell_area(inst) if is_spare(inst) else 0
         else:
             in_channels += cell_area(inst)
             channel_cells += 1
@@ -249,7 +275,8 @@ def utilization_array(geometry, block):
     target = UTILIZATION_PCT[ARRAY]
     ok = abs(value - target) <= UTILIZATION_BAND_PCT
     return ok, f"{value:.1f}% of the column's placeable {geometry.um(geometry.um(placeable)):.0f} um2 " \
-               f"(target {target:g} +/- {UTILIZATION_BAND_PCT:g}); beside it {channel_cells} cells of " \
+               f"(target {target:g} +/- {UTILIZATION_BAND_PCT:g}), {geometry.um(geometry.um(spares)):.1f} um2 of " \
+               f"spares counted as cells; beside it {channel_cells} cells of " \
                f"{geometry.um(geometry.um(in_channels)):.1f} um2 in channels and margins"
 
 
@@ -409,6 +436,76 @@ def routing_layers(geometry, block, level):
     return not faults, f"{len(faults)} above {TOP_LAYER[level]}: " + "; ".join(faults[:5]) if faults else figure
 
 
+def spare_clusters(geometry, block, level):
+    cells = counted_cells(block)
+    clusters = {}
+    strays = []
+    logic = []
+    for inst in cells:
+        if is_spare(inst):
+            match = SPARE_NAME.fullmatch(inst.getName())
+            if match:
+                clusters.setdefault(match[1], []).append(inst)
+            else:
+                strays.append(inst.getName())
+        elif inst.getMaster().getType() not in TIE_CELLS:
+            logic.append(inst)
+    if not clusters:
+        return False, "no spare cells: no instance is named spare_c<NN>_<i> or spare_c<NN>_tie"
+
+    # Centre of a cluster: the mean of its cells' centres as placed.
+    centres = {}
+    for cluster, members in clusters.items():
+        points = [center(inst.getBBox()) for inst in members]
+        centres[cluster] = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+
+    def nearest(inst):
+        x, y = center(inst.getBBox())
+        return min((math.hypot(x - cx, y - cy), cluster) for cluster, (cx, cy) in centres.items())
+
+    # At the array only the control column is held to the bound. The cells in the channels are reported apart.
+    outside = []
+    if level == ARRAY:
+        east = control_column(geometry, block)[2]
+        outside = [inst for inst in logic if center(inst.getBBox())[0] >= east]
+        logic = [inst for inst in logic if center(inst.getBBox())[0] < east]
+    if not logic:
+        raise CannotEvaluate("no logic cells to measure against the clusters")
+    reaches = {inst.getName(): nearest(inst) for inst in logic + outside}
+    cell = max(logic, key=lambda inst: reaches[inst.getName()])
+    distance, cluster = reaches[cell.getName()]
+
+    faults = []
+    largest = max(len(members) for members in clusters.values())
+    short = sorted(cluster for cluster, members in clusters.items() if len(members) < largest)
+    if short:
+        faults.append(f"{len(short)} clusters with fewer than {largest} cells, such as c{short[0]} with "
+                      f"{len(clusters[short[0]])}")
+    if strays:
+        faults.append(f"{len(strays)} spare cells outside the naming, such as {sorted(strays)[0]}")
+    reach = geometry.um(distance)
+    bound = SPARE_REACH_UM[level]
+    if reach > bound:
+        faults.append(f"a logic cell {reach:.2f} um from the nearest cluster, over {bound:g} um")
+
+    spare_cells = sum(len(members) for members in clusters.values())
+    spare_area = sum(cell_area(inst) for members in clusters.values() for inst in members)
+    total_area = sum(cell_area(inst) for inst in cells)
+    x, y = center(cell.getBBox())
+    figure = f"{len(clusters)} clusters, {spare_cells} spare cells of {geometry.um(geometry.um(spare_area)):.1f} um2 " \
+             f"({100.0 * spare_area / total_area:.2f}% of the standard-cell area); farthest logic cell " \
+             f"{reach:.2f} um from the centre of c{cluster} (at most {bound:g}): {plain_name(cell)} at " \
+             f"({geometry.um(x):.2f}, {geometry.um(y):.2f})"
+    notes = []
+    if outside:
+        far_cell = max(outside, key=lambda inst: reaches[inst.getName()])
+        far, far_cluster = reaches[far_cell.getName()]
+        notes.append(f"{len(outside)} logic cells east of the control column are not held to the bound; the "
+                     f"farthest, {plain_name(far_cell)}, stands {geometry.um(far):.2f} um from c{far_cluster}")
+    text = f"{len(faults)} faults: " + "; ".join(faults) + "; " + figure if faults else figure
+    return not faults, text, notes
+
+
 def is_flop(inst):
     return re.match(r"(SDF|DFF)", inst.getMaster().getName()) is not None
 
@@ -474,6 +571,10 @@ def trace_chains(block, chain_ports):
     return chains
 
 
+def unchained_by_design(name, level):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in UNCHAINED_FLOPS[level])
+
+
 def scan_chains(geometry, block, level):
     ports = sorted(int(match[1]) for bterm in block.getBTerms()
                    if (match := re.fullmatch(r"scan_in\[(\d+)\]", bterm.getName())))
@@ -497,12 +598,16 @@ def scan_chains(geometry, block, level):
         if flops:
             lengths.append(len(flops))
         on_chain.update(inst.getName() for inst in flops)
-    unchained = [inst.getName() for inst in block.getInsts()
-                 if is_flop(inst) and inst.getName() not in on_chain and inst.getName() not in UNCHAINED_FLOPS.get(level, [])]
-    plain = [inst.getName() for inst in block.getInsts() if is_flop(inst) and not inst.getMaster().getName().startswith("SDF")
-             and inst.getName() not in UNCHAINED_FLOPS.get(level, [])]
+    flops = [inst for inst in block.getInsts() if is_flop(inst)]
+    apart = {inst.getName() for inst in flops if unchained_by_design(inst.getName(), level)}
+    unchained = [inst.getName() for inst in flops if inst.getName() not in on_chain and inst.getName() not in apart]
+    plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("SDF")
+             and inst.getName() not in apart]
     if unchained:
         faults.append(f"{len(unchained)} flops on no chain, such as {', '.join(sorted(unchained)[:3])}")
+    chained_spares = sorted(name for name in on_chain if name.startswith("spare_"))
+    if chained_spares:
+        faults.append(f"{len(chained_spares)} spare flops on a chain, such as {chained_spares[0]}")
     if plain:
         faults.append(f"{len(plain)} flops without scan, such as {', '.join(sorted(plain)[:3])}")
     longest = max(lengths, default=0)
@@ -512,6 +617,10 @@ def scan_chains(geometry, block, level):
              f"{len(on_chain)} flops all on a chain"
     if tile_chains:
         figure += f", {tile_chains} chains through tiles"
+    off_chain = sorted(apart - on_chain)
+    if off_chain:
+        spares = sum(1 for name in off_chain if name.startswith("spare_"))
+        figure += f"; {len(off_chain)} off the chains by design, {spares} of them spares"
     return not faults, f"{len(faults)} faults: " + "; ".join(faults[:4]) if faults else figure
 
 
@@ -560,14 +669,18 @@ def main():
     results = []
 
     def run(name, item, *arguments):
+        notes = []
         try:
-            ok, figure = item(*arguments)
+            ok, figure, *rest = item(*arguments)
+            notes = rest[0] if rest else []
         except CannotEvaluate as reason:
             ok, figure = False, f"cannot evaluate: {reason}"
         except Exception as error:  # Every item that cannot run fails.
             ok, figure = False, f"cannot evaluate: {type(error).__name__}: {error}"
         results.append(ok)
         print(f"{'PASS' if ok else 'FAIL'}  {name:<28} {figure}", flush=True)
+        for note in notes:
+            print(f"note  {name:<28} {note}", flush=True)
 
     try:
         block = read_design(args.def_file, args.lef)
@@ -593,6 +706,7 @@ def main():
         run("channels", channels, geometry, block)
         run("pin sides", pin_sides, geometry, block, level)
         run("macro orientation", macro_orientation, geometry, block)
+    run("spare clusters", spare_clusters, geometry, block, level)
     run("routing layers", routing_layers, geometry, block, level)
     run("scan chains", scan_chains, geometry, block, level)
     for name, wanted, relation in SETTINGS[level]:

@@ -97,6 +97,81 @@ def move_tile(args):
     print(f"corrupt: {args.instance} moved {args.north_um:g} um north")
 
 
+# MISSING SPARE CLUSTER
+SPARE_NAME = re.compile(r"spare_c(\d{2,})_(?:\d+|tie)$")
+
+
+def drop_cluster(args):
+    """Takes one spare cluster out of a DEF: its cells, their pins on nets and places in groups, and empty nets."""
+    lines = read(args.input).splitlines(keepends=True)
+    clusters = {}
+    for line in lines:
+        match = re.match(r"\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)", line)
+        if match and (spare := SPARE_NAME.match(match[1])):
+            clusters.setdefault(spare[1], []).append((int(match[2]), int(match[3])))
+    if not clusters:
+        raise SystemExit("corrupt: no placed spare cluster")
+    centres = {name: (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+               for name, points in clusters.items()}
+
+    # By default the cluster deepest inside the others, which is an interior one of a grid.
+    low_x, high_x = min(x for x, y in centres.values()), max(x for x, y in centres.values())
+    low_y, high_y = min(y for x, y in centres.values()), max(y for x, y in centres.values())
+    depth = {name: min(x - low_x, high_x - x, y - low_y, high_y - y) for name, (x, y) in centres.items()}
+    cluster = args.cluster or max(sorted(depth), key=depth.get)
+    if cluster not in clusters:
+        raise SystemExit(f"corrupt: no spare cluster c{cluster}")
+    prefix = f"spare_c{cluster}_"
+
+    def ours(name):
+        return name.startswith(prefix) and SPARE_NAME.match(name) is not None
+
+    pin = re.compile(r"\(\s*(\S+)\s+\S+\s*\)\s?")
+    out = []
+    section = None
+    statement = []
+    cells = pins = nets = 0
+    for line in lines:
+        words = line.split()
+        if words[:1] in (["COMPONENTS"], ["NETS"], ["SPECIALNETS"], ["GROUPS"]):
+            section = words[0]
+            out.append(line)
+            continue
+        if words[:1] == ["END"]:
+            section = None
+        if section is None:
+            out.append(line)
+            continue
+        statement.append(line)
+        if not line.rstrip().endswith(";"):
+            continue
+        body = "".join(statement)
+        statement = []
+        name = body.split()[1] if body.lstrip().startswith("-") else None
+        if section == "COMPONENTS" and name is not None and ours(name):
+            cells += 1
+            continue
+        if section in ("NETS", "SPECIALNETS"):
+            kept = pin.sub(lambda match: "" if ours(match[1]) else match[0], body)
+            if kept != body:
+                pins += len(pin.findall(body)) - len(pin.findall(kept))
+                head = kept.split("+", 1)[0]
+                if section == "NETS" and "(" not in head:
+                    nets += 1
+                    continue
+            body = kept
+        if section == "GROUPS":
+            body = re.sub(r"[ \t]+(\S+)", lambda match: "" if ours(match[1]) else match[0], body)
+            body = re.sub(r"^[ \t]*\n", "", body, flags=re.M)
+        out.append(body)
+    text = "".join(out)
+    for header, taken in (("COMPONENTS", cells), ("NETS", nets)):
+        text = re.sub(rf"^{header} (\d+) ;", lambda match: f"{header} {int(match[1]) - taken} ;", text, count=1,
+                      flags=re.M)
+    write(args.output, text)
+    print(f"corrupt: cluster c{cluster} taken out of {args.input}: {cells} cells, {pins} net pins, {nets} nets")
+
+
 # HEAVY NETS
 def heavy_nets(args):
     """Scales the capacitance of the SPEF nets whose names match a pattern."""
@@ -166,6 +241,12 @@ def main():
     command.add_argument("output")
     command.add_argument("--factor", type=float, default=50.0)
     command.set_defaults(run=heavy_nets)
+
+    command = commands.add_parser("drop-cluster")
+    command.add_argument("input")
+    command.add_argument("output")
+    command.add_argument("--cluster", help="the cluster's number NN (default the one deepest inside the others)")
+    command.set_defaults(run=drop_cluster)
 
     args = parser.parse_args()
     args.run(args)

@@ -265,6 +265,13 @@ def main():
                            if left != right), min(len(flops), len(expected[port])))
             faults.append(f"scan_in[{port}] passes {len(flops)} flops, the record {len(expected[port])}; "
                           f"first difference at flop {differ}")
+    # Spare flops have their clock and scan input tied off, and no chain may pass them.
+    spares = [name for name, (cell, pins) in module.instances.items()
+              if name.startswith("spare_") and cell.startswith("SDF")]
+    chained = [flop for flops, inversions, end in traced.values() for flop in flops
+               if flop.rsplit("/", 1)[-1].startswith("spare_")]
+    if chained:
+        faults.append(f"{len(chained)} spare flops on a chain, such as {chained[0]}")
     for fault in faults[:10]:
         print(f"FAIL  scan chains {args.level}: {fault}")
 
@@ -274,7 +281,7 @@ def main():
     odd = sum(1 for port in traced if traced[port][1] % 2)
     print(f"{'FAIL' if faults else 'PASS'}  scan chains {args.level}: {len(traced)} chains of {min(lengths)} to "
           f"{max(lengths)} flops traced in {args.netlist}, {odd} of them inverting, {len(faults)} faults against "
-          f"the record")
+          f"the record; {len(set(spares) - set(chained))} spare flops of the level off the chains")
     sys.exit(1 if faults else 0)
 
 
