@@ -153,12 +153,14 @@ $(BUILD)/$(LEVEL).gds: $(RESULTS)/6_final.odb
 # PICTURE
 # The placed layout by default; PICTURE_STAGE=final draws the routed one.
 PICTURE_STAGE ?= place
+# Spare cells are highlighted.
+PICTURE_HIGHLIGHT ?= spare_*
 PICTURE_FILE = $(BUILD)/$(LEVEL)$(if $(filter final,$(PICTURE_STAGE)),_final).png
 picture: $(PICTURE_FILE)
 
 $(PICTURE_FILE): $(BUILD)/$(LEVEL).$(PICTURE_STAGE).def flow/common/picture.tcl
 	rm -f $@
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(MACRO_LEF_FILES)" PICTURE_HIDE="$(PICTURE_HIDE)" PICTURE_SHOW="$(PICTURE_SHOW)" DEF_FILE=$< IMAGE_FILE=$@ $(VIEW_EXE) -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(MACRO_LEF_FILES)" PICTURE_HIDE="$(PICTURE_HIDE)" PICTURE_SHOW="$(PICTURE_SHOW)" PICTURE_HIGHLIGHT="$(PICTURE_HIGHLIGHT)" DEF_FILE=$< IMAGE_FILE=$@ $(VIEW_EXE) -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
 	test -s $@
 
 # VIEWS

@@ -14,6 +14,10 @@ set draw {
   foreach control [expr { [info exists ::env(PICTURE_SHOW)] ? $::env(PICTURE_SHOW) : {} }] {
     gui::set_display_controls $control visible true
   }
+  # Spare cells stand out in the first highlight colour.
+  if { [info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne "" } {
+    select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+  }
   save_image -width 800 $::env(IMAGE_FILE)
 }
 gui::show $draw false
