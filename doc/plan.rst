@@ -232,3 +232,76 @@ Vt and hold
 
 Cells are LVT by default and SLVT on at most 28% of the cells; RVT is free. Hold buffers stay under 7% of the cell
 area, at each level and over the whole block.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fault found after tape-out can be mended by changing
+metal and vias alone. Spares make up about 1% of each level's standard-cell area and stand in clusters, each of the
+same 14 cells on 5.83 um of row (1.575 um²):
+
+==================  =====  ===========================================================================
+Cell                Count  Use in a fix
+==================  =====  ===========================================================================
+INVx2               2      inversion, and the complement of a register's QN
+BUFx2               1      a repeater, or a delay on a short hold path
+NAND2x1, NOR2x1     2, 2   any small function, decodes and enables
+AOI21x1, OAI21x1    1, 1   a mux or an and-or term in one stage, as most of the netlist's AO and OA cells
+AOI22x1             1      a two-input mux
+XOR2x2              1      parity, compares and counter bits
+AND2x2              1      the netlist's most frequent two-input gate, for a gate added in front of a flop
+SDFHx1 (RVT)        1      a register bit
+TIELOx1             1      holds every input of the cluster
+==================  =====  ===========================================================================
+
+The kinds follow the last netlists, in which inverters, buffers, the AO and OA families, AND and XOR are the most
+frequent logic, mapped onto the simple cells that a fix most often needs. The platform bars the weak xp cells, so
+the spares are x1 drives and up. The logic spares are LVT, like most of the design. The flop is the design's scan
+flop in RVT, the flavor to which power recovery swaps an idle flop.
+
+Each cluster's tie cell holds every input of its cells, the flop's clock, D, scan enable and scan input too, and
+every output is left open. The flop is thus no sink of the clock tree and draws no clock power, and it stays
+outside the scan chains. A fix that uses it moves its clock pin onto the nearest leaf net of its domain's tree and
+its D onto the new logic. It then stays out of the chains with its scan enable tied low, so its bit is not shifted,
+which the fix's record lists as lost coverage. A fix that must keep full coverage can stitch the flop into the chain
+that passes nearest, between two of that chain's flops, and must then renew the chain record.
+
+Placement. The spares go in after global placement, at designed places, and are legalized with the rest. The tile
+has a regular 5 x 5 grid of clusters over its core, each at the centre of its 14.256 um square, which puts every
+cell within 10.08 um of a cluster's centre. In the control column each unit gets clusters in proportion to its cells,
+1% of the level's standard-cell area in all. A cell belongs to the unit whose registers or SRAMs it reaches through
+the fewest nets. A unit's clusters stand at the centres of a k-means split of its cells as placed, each moved onto
+the nearest of the unit's own cells, so that it lands on a row that holds the unit's logic:
+
+==========================  =========  ========
+Unit                        Cells      Clusters
+==========================  =========  ========
+Ray store and ray lists     6,568      8
+Request intake              2,130      3
+Leaf directory and buffers  11,049     14
+Dispatchers                 12,145     16
+Hit return                  6,668      9
+``cfg_regs``                1,560      2
+==========================  =========  ========
+
+Cell counts are those at global placement. Fifteen cells that reach no unit (reset pipeline, divider) get no
+clusters of their own. The cells east of the column (port buffers, the inverters and tie cells at the tiles' edges,
+the clock trunk) are not served. A fix there would use the column's nearest cluster or the tile's own.
+
+Logic spares, the tie cells and their nets are dont_touch, so that repair neither uses nor removes them. The flop is
+left free, since the tree builder must be free to read every flop. The floorplan check measures the farthest distance
+from a logic cell to the centre of its nearest cluster and bounds it at 12 um in the tile and 22 um in the column:
+
+===============================  ====================  ====================
+Figure                           Tile                  Control column
+===============================  ====================  ====================
+Clusters                         25                    52
+Spare cells                      350                   728
+Area, share of the cells         39.4 um², 1.08%       81.9 um², 0.97%
+Farthest logic cell              10.28 um              20.38 um
+Bound                            12 um                 22 um
+===============================  ====================  ====================
+
+The figures are the floorplan check's on the placements of release 1.2. The column's farthest cell stands at its
+northeast corner, served by a hit-return cluster. A placement with the cluster nearest that cell taken out fails the
+check (CI step ``spare_fault``), at 15.68 um in the tile and 28.33 um in the column.
