@@ -225,6 +225,7 @@ define ci_level
 	@$(CI_STEP) spare_fault_$(2) $(CI_MAKE) spare-fault LEVEL=$(1)
 	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1)
+	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) views_$(2) $(CI_MAKE) handoff-views LEVEL=$(1))
 	$(if $(SIGNOFF_WHOLE),@$(CI_SIGNOFF) so_$(2) signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(SIGNOFF_CORES) --out build/$(1)/signoff)
 
 endef
@@ -268,6 +269,7 @@ spare-fault:
 # SIGN-OFF
 # Every level from a clean checkout to GDS, a whole sign-off run of each under the release bars, which takes in its
 # bench and mutants and compares the figures with runs/signoff.csv, the project's own checks and the hand-off views.
+# Each run compares the committed views with those built from its layout, so the level's views are built first.
 # A release run writes no record: after a change that moves the figures, record them first in a run of their own
 # (make record), and commit the file.
 SIGNOFF_RUN_ARGS ?= --release
@@ -278,8 +280,8 @@ signoff:
 	$(MAKE) --no-print-directory ci SIGNOFF_WHOLE=1
 
 record:
-	$(foreach level,isect_tile isect_array,signoff run signoff/$(level).toml --record -j $(SIGNOFF_CORES) \
-		--out build/$(level)/signoff &&) true
+	$(foreach level,isect_tile isect_array,$(MAKE) --no-print-directory handoff-views LEVEL=$(level) && \
+		signoff run signoff/$(level).toml --record -j $(SIGNOFF_CORES) --out build/$(level)/signoff &&) true
 
 # CHECKS
 # The project's own checks beside sign-off, run on the routed databases of both levels. While a level is not

@@ -81,3 +81,33 @@ reason = "scan data, which only shift mode uses; in function scan_en is 0 and no
 [[timing.offset]]
 name = ["u_clk_div.u_divider"]
 reason = "review row R11: the divider takes its own early tap of the tree, so that clk_axi reaches its registers with the core's; it samples clk_div_phase that much earlier"
+
+# HAND-OFF VIEWS
+# The committed views that an integrator reads first, against those that the hand-off writes from this layout.
+[[rebuilt]]
+committed = "views/isect_array/isect_array.lef"
+built = "build/handoff/isect_array/isect_array.lef"
+
+[[rebuilt]]
+committed = "views/isect_array/isect_array_slow.lib"
+built = "build/handoff/isect_array/isect_array_slow.lib"
+
+[[rebuilt]]
+committed = "views/isect_array/isect_array_typical.lib"
+built = "build/handoff/isect_array/isect_array_typical.lib"
+
+[[rebuilt]]
+committed = "views/isect_array/isect_array_fast.lib"
+built = "build/handoff/isect_array/isect_array_fast.lib"
+
+[[rebuilt]]
+committed = "views/isect_array/isect_array.pins.txt"
+built = "build/handoff/isect_array/isect_array.pins.txt"
+
+[[rebuilt]]
+committed = "views/isect_array/isect_array.func.sdc"
+built = "build/handoff/isect_array/isect_array.func.sdc"
+
+[[rebuilt]]
+committed = "views/isect_array/isect_array.shift.sdc"
+built = "build/handoff/isect_array/isect_array.shift.sdc"

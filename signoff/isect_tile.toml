@@ -36,3 +36,33 @@ reason = "scan flops replace the plain ones after the floorplan, and the chains 
 # The spheres run streams pairs at the full rate in every column, so it gives the sustained activity.
 [power]
 workload = "test=spheres,seed=5"
+
+# HAND-OFF VIEWS
+# The committed views that an integrator reads first, against those that the hand-off writes from this layout.
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile.lef"
+built = "build/handoff/isect_tile/isect_tile.lef"
+
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile_slow.lib"
+built = "build/handoff/isect_tile/isect_tile_slow.lib"
+
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile_typical.lib"
+built = "build/handoff/isect_tile/isect_tile_typical.lib"
+
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile_fast.lib"
+built = "build/handoff/isect_tile/isect_tile_fast.lib"
+
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile.pins.txt"
+built = "build/handoff/isect_tile/isect_tile.pins.txt"
+
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile.func.sdc"
+built = "build/handoff/isect_tile/isect_tile.func.sdc"
+
+[[rebuilt]]
+committed = "views/isect_tile/isect_tile.shift.sdc"
+built = "build/handoff/isect_tile/isect_tile.shift.sdc"

@@ -1,4 +1,4 @@
-.PHONY: handoff handoff-inputs handoff-level
+.PHONY: handoff handoff-inputs handoff-level handoff-views handoff-committed views-commit views-copy
 
 # Each level runs in a make of its own, so that the array's run reads its level.mk and names its macros' views.
 HANDOFF_LEVELS = isect_tile isect_array
@@ -7,7 +7,14 @@ handoff:
 	@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-inputs LEVEL=$(level) && \
 		$(MAKE) --no-print-directory handoff-level LEVEL=$(level) || exit 1;)
 
-HANDOFF_DIR = build/handoff/$(LEVEL)
+# The committed kinds of one level alone, which its sign-off run compares with views/LEVEL.
+handoff-views:
+	@$(MAKE) --no-print-directory handoff-inputs LEVEL=$(LEVEL) && \
+		$(MAKE) --no-print-directory handoff-committed LEVEL=$(LEVEL)
+
+# HANDOFF_ROOT puts a second build elsewhere, to compare it with the first.
+HANDOFF_ROOT ?= build/handoff
+HANDOFF_DIR = $(HANDOFF_ROOT)/$(LEVEL)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_NAME = $(HANDOFF_DIR)/$(LEVEL)
 HANDOFF_CORNERS = slow typical fast
@@ -56,6 +63,11 @@ HANDOFF_PNR = $(PNR_EXE) -threads $(HANDOFF_THREADS) -exit
 handoff_log = $(HANDOFF_WORK)/$(notdir $(1)).log
 handoff_failed = { tail -20 $(call handoff_log,$(1)); exit 1; }
 
+# The writer's first line names the tool and its version. It is dropped from the abstract, the timing views and the
+# constraints, so that the committed views name no tool and a new version that writes the same view leaves them as
+# they are.
+HANDOFF_BANNER = 1{/^[\#/*]* generated-by: /d}
+
 # LAYOUT
 $(HANDOFF_NAME).gds: $(HANDOFF_GDS)
 	mkdir -p $(HANDOFF_DIR)
@@ -64,13 +76,18 @@ $(HANDOFF_NAME).gds: $(HANDOFF_GDS)
 HANDOFF_VIEW_RUN = ODB_FILE=$(HANDOFF_ODB) VIEW_STAGE=final SDC_FILE=$(SDC) RC_FILE=$(ASAP7_DIR)/setRC.tcl \
 	SPEF_FILE=$(HANDOFF_SPEF) $(HANDOFF_PNR) flow/common/write_views.tcl
 
-$(HANDOFF_NAME).lef: $(HANDOFF_ODB) flow/common/write_views.tcl
+$(HANDOFF_NAME).lef: $(HANDOFF_ODB) flow/common/write_views.tcl flow/common/handoff.mk
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Abstract: $@"
-	@VIEW_KIND=lef VIEW_FILE=$@ $(HANDOFF_VIEW_RUN) > $(call handoff_log,$@) 2>&1 || $(call handoff_failed,$@)
+	@VIEW_KIND=lef VIEW_FILE=$(HANDOFF_WORK)/$(notdir $@) $(HANDOFF_VIEW_RUN) > $(call handoff_log,$@) 2>&1 || \
+		$(call handoff_failed,$@)
+	@sed '$(HANDOFF_BANNER)' $(HANDOFF_WORK)/$(notdir $@) > $@
+	@rm $(HANDOFF_WORK)/$(notdir $@)
 
+# The list's first line names the abstract it was read from. It is written inside the hand-off folder and names
+# the file alone, so that a list built in another folder is the same.
 $(HANDOFF_NAME).pins.txt: $(HANDOFF_NAME).lef flow/common/handoff_pins.py
-	@python3 flow/common/handoff_pins.py $< $@
+	@cd $(HANDOFF_DIR) && python3 $(abspath flow/common/handoff_pins.py) $(notdir $<) $(notdir $@)
 
 # TIMING VIEWS
 # One corner a tool run, each from the function constraints, which leave out the driving cell under
@@ -78,12 +95,14 @@ $(HANDOFF_NAME).pins.txt: $(HANDOFF_NAME).lef flow/common/handoff_pins.py
 HANDOFF_LIB_COMMENT_isect_array = Estimate: the SRAMs have a typical view only, read at every corner with a \
 	doubled derate.
 
-$(HANDOFF_NAME)_%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(SDC) flow/common/write_views.tcl $(call HANDOFF_MACRO_LIBS,%)
+$(HANDOFF_NAME)_%.lib: $(HANDOFF_ODB) $(HANDOFF_SPEF) $(SDC) flow/common/write_views.tcl flow/common/handoff.mk \
+		$(call HANDOFF_MACRO_LIBS,%)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Timing view: $@"
 	@VIEW_KIND=lib VIEW_FILE=$(HANDOFF_WORK)/$(notdir $@) LIB_FILES="$(call handoff_libs,$*)" $(HANDOFF_VIEW_RUN) \
 		> $(call handoff_log,$@) 2>&1 || $(call handoff_failed,$@)
-	@sed 's|^  comment : "";|  comment : "$(HANDOFF_LIB_COMMENT_$(LEVEL))";|' $(HANDOFF_WORK)/$(notdir $@) > $@
+	@sed -e '$(HANDOFF_BANNER)' -e 's|^  comment : "";|  comment : "$(HANDOFF_LIB_COMMENT_$(LEVEL))";|' \
+		$(HANDOFF_WORK)/$(notdir $@) > $@
 	@grep -q '^  comment : "$(HANDOFF_LIB_COMMENT_$(LEVEL))";' $@ || \
 		{ echo "FAIL  hand-off $(LEVEL): $@ has no library comment to mark"; rm -f $@; exit 1; }
 	@rm $(HANDOFF_WORK)/$(notdir $@)
@@ -110,11 +129,14 @@ $(HANDOFF_NAME).scan_chains.txt: $(HANDOFF_SCAN)
 HANDOFF_SDC_LIBS = $(foreach corner,$(HANDOFF_CORNERS),LIB_FILES_$(corner)="$(call handoff_libs,$(corner))")
 
 $(HANDOFF_NAME).%.sdc: constraints/$(LEVEL).%.sdc $(HANDOFF_ODB) $(HANDOFF_SPEF) flow/common/handoff_sdc.tcl \
-		$(HANDOFF_ALL_MACRO_LIBS)
+		flow/common/handoff.mk $(HANDOFF_ALL_MACRO_LIBS)
 	@mkdir -p $(HANDOFF_WORK)
 	@echo "Constraints: $@"
-	@ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=$< RESOLVED_SDC_FILE=$@ $(HANDOFF_SDC_LIBS) \
-		$(HANDOFF_PNR) flow/common/handoff_sdc.tcl > $(call handoff_log,$@) 2>&1 || $(call handoff_failed,$@)
+	@ODB_FILE=$(HANDOFF_ODB) SPEF_FILE=$(HANDOFF_SPEF) SDC_FILE=$< RESOLVED_SDC_FILE=$(HANDOFF_WORK)/$(notdir $@) \
+		$(HANDOFF_SDC_LIBS) $(HANDOFF_PNR) flow/common/handoff_sdc.tcl > $(call handoff_log,$@) 2>&1 || \
+		$(call handoff_failed,$@)
+	@sed '$(HANDOFF_BANNER)' $(HANDOFF_WORK)/$(notdir $@) > $@
+	@rm $(HANDOFF_WORK)/$(notdir $@)
 
 # FLAT TIMING
 # The array's own check times both levels flat. Its reports are copied only while they are newer than both
@@ -152,3 +174,22 @@ $(HANDOFF_DIR)/NOTES.txt: $(HANDOFF_VIEWS) flow/common/handoff_notes.py
 		$(foreach source,$(HANDOFF_SOURCES),--source $(source))
 
 handoff-level: $(HANDOFF_DIR)/NOTES.txt
+
+# COMMITTED VIEWS
+# The views that an integrator reads first are committed in views/LEVEL, and each level's sign-off run checks that
+# they are rebuilt from its layout. views-commit renews them from the layouts in build/.
+HANDOFF_COMMITTED = $(HANDOFF_NAME).lef $(HANDOFF_NAME).pins.txt \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_NAME)_$(corner).lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_NAME).$(mode).sdc)
+COMMITTED_VIEW_DIR = views/$(LEVEL)
+
+handoff-committed: $(HANDOFF_COMMITTED)
+
+views-commit:
+	@$(foreach level,$(HANDOFF_LEVELS),$(MAKE) --no-print-directory handoff-views LEVEL=$(level) && \
+		$(MAKE) --no-print-directory views-copy LEVEL=$(level) || exit 1;)
+
+views-copy:
+	@mkdir -p $(COMMITTED_VIEW_DIR)
+	@cp $(HANDOFF_COMMITTED) $(COMMITTED_VIEW_DIR)/
+	@echo "Committed views $(LEVEL): $(notdir $(HANDOFF_COMMITTED)) in $(COMMITTED_VIEW_DIR)"
