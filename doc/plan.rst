@@ -246,7 +246,7 @@ Cell                Count  Use in a fix
 INVx2               2      inversion, and the complement of a register's QN
 BUFx2               1      a repeater, or a delay on a short hold path
 NAND2x1, NOR2x1     2, 2   any small function, decodes and enables
-AOI21x1, OAI21x1    1, 1   a mux or an and-or term in one stage, as most of the netlist's AO and OA cells
+AOI21x1, OAI21x1    1, 1   an and-or or or-and term in one stage, with an inverter an AO21 or OA21
 AOI22x1             1      a two-input mux
 XOR2x2              1      parity, compares and counter bits
 AND2x2              1      the netlist's most frequent two-input gate, for a gate added in front of a flop
@@ -255,12 +255,13 @@ TIELOx1             1      holds every input of the cluster
 ==================  =====  ===========================================================================
 
 The kinds follow the last netlists, in which inverters, buffers, the AO and OA families, AND and XOR are the most
-frequent logic, mapped onto the simple cells that a fix most often needs. The platform bars the weak xp cells, so
+frequent logic. The wide AO32 and OA332 cells that synthesis uses most do not fit one spare, so a fix builds such a
+term from two or three of the simple cells, which the ECO stage maps for it. The platform bars the weak xp cells, so
 the spares are x1 drives and up. The logic spares are LVT, like most of the design. The flop is the design's scan
 flop in RVT, the flavor to which power recovery swaps an idle flop.
 
 Each cluster's tie cell holds every input of its cells, the flop's clock, D, scan enable and scan input too, and
-every output is left open. The flop is thus no sink of the clock tree and draws no clock power, and it stays
+every output is left open. A fix that needs a constant 1 takes it from a spare inverter on the tie net. The flop is thus no sink of the clock tree and draws no clock power, and it stays
 outside the scan chains. A fix that uses it moves its clock pin onto the nearest leaf net of its domain's tree and
 its D onto the new logic. It then stays out of the chains with its scan enable tied low, so its bit is not shifted,
 which the fix's record lists as lost coverage. A fix that must keep full coverage can stitch the flop into the chain
@@ -276,17 +277,22 @@ the nearest of the unit's own cells, so that it lands on a row that holds the un
 ==========================  =========  ========
 Unit                        Cells      Clusters
 ==========================  =========  ========
-Ray store and ray lists     6,568      8
-Request intake              2,130      3
-Leaf directory and buffers  11,049     14
-Dispatchers                 12,145     16
-Hit return                  6,668      9
-``cfg_regs``                1,560      2
+Ray store and ray lists     6,493      8
+Request intake              2,262      3
+Leaf directory and buffers  10,776     14
+Dispatchers                 12,203     16
+Hit return                  6,852      9
+``cfg_regs``                1,609      2
 ==========================  =========  ========
 
-Cell counts are those at global placement. Fifteen cells that reach no unit (reset pipeline, divider) get no
-clusters of their own. The cells east of the column (port buffers, the inverters and tie cells at the tiles' edges,
-the clock trunk) are not served. A fix there would use the column's nearest cluster or the tile's own.
+Cell counts are those at global placement, where the hook sized the spares at 1.00% of 8,170 um² of cells. 26
+cells that reach no unit (reset pipeline, divider) get no clusters of their own.
+
+The cells east of the column are not served. At the routed array 1,855 logic cells stand in the channels between
+tiles (port and repair buffers, the inverters and tie cells at the tiles' edges, the clock trunk), a median 170 um
+and at most 335 um from the nearest cluster, and a route back to the column must follow the 8 um channels. The
+tiles' own spares lie inside the hardened tile and cannot serve the top. A fix in the channels is therefore made in
+the column logic that drives those cells, or it is not metal-only.
 
 Logic spares, the tie cells and their nets are dont_touch, so that repair neither uses nor removes them. The flop is
 left free, since the tree builder must be free to read every flop. The floorplan check measures the farthest distance
@@ -302,6 +308,7 @@ Farthest logic cell              10.28 um              20.38 um
 Bound                            12 um                 22 um
 ===============================  ====================  ====================
 
-The figures are the floorplan check's on the placements of release 1.2. The column's farthest cell stands at its
+The figures are the floorplan check's on the placements of release 1.2, whose shares are of the placed
+standard-cell area, spares included. The column's farthest cell stands at its
 northeast corner, served by a hit-return cluster. A placement with the cluster nearest that cell taken out fails the
 check (CI step ``spare_fault``), at 15.68 um in the tile and 28.33 um in the column.
