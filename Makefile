@@ -246,8 +246,9 @@ ci:
 	@flow/common/ci.sh tally $(CI_DIR)
 
 # SPARE FAULT
-# The floorplan check must fail on the placed layout with one spare cluster taken out: the one nearest the logic
-# cell that stands farthest from any cluster, which the check names on the intact layout.
+# The floorplan check must fail on the placed layout with one spare cluster taken out, on its distance bound as
+# well as its count: the cluster taken out is the one nearest the logic cell that stands farthest from any cluster,
+# which the check names on the intact layout.
 SPARE_FAULT_DIR = $(BUILD)/spare_fault
 SPARE_FAULT_CHECK = openroad -python scripts/check_floorplan.py $(1) $(CI_FLOORPLAN_ARGS_$(LEVEL))
 
@@ -262,8 +263,8 @@ spare-fault:
 		|| exit 1; \
 	if $(call SPARE_FAULT_CHECK,$(SPARE_FAULT_DIR)/dropped.def) > $(SPARE_FAULT_DIR)/dropped.log 2>&1; then \
 		echo "FAIL  spare fault $(LEVEL): the check passed without cluster c$$cluster"; exit 1; fi; \
-	line=$$(grep -m 1 "^FAIL  spare clusters" $(SPARE_FAULT_DIR)/dropped.log) || \
-		{ echo "FAIL  spare fault $(LEVEL): the check failed, but not on its spare item"; exit 1; }; \
+	line=$$(grep -m 1 "^FAIL  spare clusters.* from the nearest cluster, over " $(SPARE_FAULT_DIR)/dropped.log) || \
+		{ echo "FAIL  spare fault $(LEVEL): the check failed, but not on the distance bound"; exit 1; }; \
 	echo "PASS  spare fault $(LEVEL): without c$$cluster the check fails: $$(echo "$$line" | cut -c 36-160)"
 
 # SIGN-OFF

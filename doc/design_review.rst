@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -203,3 +203,44 @@ of that test stands in the README's table of results.
      - low
      - Headers removed; the one unusual step has its reason beside it.
      - Not tested (style).
+   * - F1
+     - With 25 of the column's 52 spare clusters taken out, the floorplan check still passed: only the farthest
+       distance from a logic cell was bounded, and 38 of the 52 clusters can each go without moving it (the column's
+       clusters overlap where units share rows).
+     - high
+     - The check holds the number of clusters to the plan (25 in the tile, 52 in the column) besides the distance
+       bound, so that any cluster taken out fails it.
+     - Floorplan check in CI; CI step ``spare_fault`` (the cluster serving the farthest cell taken out).
+   * - F2
+     - The check passed with every cluster's flop, or every tie cell, taken out, since it compared the clusters only
+       with each other.
+     - medium
+     - Every cluster must hold the planned mix and its tie cell, every spare input must be on its own cluster's
+       tie net and every other output open.
+     - Floorplan check in CI, seen to fail on a copy with one flop taken out and one input moved.
+   * - F3
+     - Nothing checked the spares after placement, so a spare lost, resized or rewired in repair, the tree, routing
+       or an ECO would pass.
+     - medium
+     - The own check ``cells`` holds the final layouts of both levels to the same count and mix, and each tie net
+       to its cluster's inputs.
+     - Own check ``cells`` in the release run, seen to fail on a resized spare.
+   * - F4
+     - 1,855 logic cells in the channels stand a median 170 um from a cluster, and the plan said a fix there could
+       use the tile's own spares, which lie inside the hardened tile.
+     - medium
+     - The plan states these cells as not served, with their distances, and that a fix there is made in the
+       column logic that drives them or is not metal-only.
+     - Floorplan check's note on the cells east of the column.
+   * - F5
+     - The plan's table of cells per unit came from an earlier placement, and the spare share was given on two
+       bases (1.10% at insertion, 1.08% placed).
+     - low
+     - The table is release 1.2's, and the plan names the basis of each share.
+     - Not tested (documents).
+   * - F6
+     - The plan said AOI21 and OAI21 stand in for most of the netlist's AO and OA cells, but the most frequent ones
+       (AO32, OA332) need two or three spares.
+     - low
+     - Reason reworded.
+     - Not tested (documents).

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import fnmatch
 import math
 import os
@@ -7,6 +8,9 @@ import subprocess
 import sys
 
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import check_cells  # noqa: E402
 
 TILE = "isect_tile"
 ARRAY = "isect_array"
@@ -25,6 +29,7 @@ MAX_CHAIN_FLOPS = 500
 # cell within 10.1 um of one, and a grid that lacks an interior cluster leaves cells some 14 um from the next. The
 # column's clusters stand beside their units, which leaves its corners about 20 um from the nearest.
 SPARE_REACH_UM = {TILE: 12.0, ARRAY: 22.0}
+SPARE_CLUSTERS = {TILE: 25, ARRAY: 52}  # as the plan places them
 
 # Ports by edge, first match wins; "NE" is the northeast corner.
 PIN_SIDES = {
@@ -436,7 +441,41 @@ def routing_layers(geometry, block, level):
     return not faults, f"{len(faults)} above {TOP_LAYER[level]}: " + "; ".join(faults[:5]) if faults else figure
 
 
-def spare_clusters(geometry, block, level):
+def spare_mix(path):
+    try:
+        return check_cells.read_spare_mix(path)
+    except check_cells.CannotEvaluate as reason:
+        raise CannotEvaluate(str(reason)) from None
+
+
+def spare_tie_off(clusters):
+    """Pins off the tie-off, and the counts checked: inputs and the tie's output on the tie net, other outputs open."""
+    loose = []
+    counts = {"inputs": 0, "ties": 0, "open": 0}
+    for cluster, members in sorted(clusters.items()):
+        tie_net = f"spare_c{cluster}_tie_lo"
+        for inst in members:
+            is_tie = inst.getName() == f"spare_c{cluster}_tie"
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if iterm.getIoType() == "INPUT":
+                    wanted, kind = tie_net, "inputs"
+                elif is_tie and iterm.getIoType() == "OUTPUT":
+                    wanted, kind = tie_net, "ties"
+                else:
+                    wanted, kind = None, "open"
+                counts[kind] += 1
+                net = iterm.getNet()
+                found = net.getName() if net is not None else None
+                if found != wanted:
+                    loose.append(f"{inst.getName()} {iterm.getMTerm().getName()} on {found or 'no net'}, "
+                                 f"not {wanted or 'open'}")
+    return loose, counts
+
+
+def spare_clusters(geometry, block, level, spares_mk):
+    mix, tie = spare_mix(spares_mk)
     cells = counted_cells(block)
     clusters = {}
     strays = []
@@ -476,11 +515,29 @@ def spare_clusters(geometry, block, level):
     distance, cluster = reaches[cell.getName()]
 
     faults = []
-    largest = max(len(members) for members in clusters.values())
-    short = sorted(cluster for cluster, members in clusters.items() if len(members) < largest)
-    if short:
-        faults.append(f"{len(short)} clusters with fewer than {largest} cells, such as c{short[0]} with "
-                      f"{len(clusters[short[0]])}")
+    planned = SPARE_CLUSTERS[level]
+    if len(clusters) != planned:
+        faults.append(f"{len(clusters)} clusters, not the {planned} planned")
+
+    # Each cluster holds the mix and one tie cell.
+    off_mix = []
+    for number, members in sorted(clusters.items()):
+        tie_name = f"spare_c{number}_tie"
+        ties = [inst.getMaster().getName() for inst in members if inst.getName() == tie_name]
+        found = collections.Counter(inst.getMaster().getName() for inst in members if inst.getName() != tie_name)
+        differences = [f"lacks {count} {master}" for master, count in (mix - found).items()]
+        differences += [f"has {count} {master} beyond the mix" for master, count in (found - mix).items()]
+        if not ties:
+            differences.append(f"has no {tie_name}")
+        elif ties[0] != tie:
+            differences.append(f"has a {ties[0]} as its tie cell, not a {tie}")
+        if differences:
+            off_mix.append(f"c{number} " + " and ".join(differences))
+    if off_mix:
+        faults.append(f"{len(off_mix)} clusters off the mix, such as {off_mix[0]}")
+    loose, tied = spare_tie_off(clusters)
+    if loose:
+        faults.append(f"{len(loose)} spare pins off the tie-off, such as {loose[0]}")
     if strays:
         faults.append(f"{len(strays)} spare cells outside the naming, such as {sorted(strays)[0]}")
     reach = geometry.um(distance)
@@ -492,11 +549,14 @@ def spare_clusters(geometry, block, level):
     spare_area = sum(cell_area(inst) for members in clusters.values() for inst in members)
     total_area = sum(cell_area(inst) for inst in cells)
     x, y = center(cell.getBBox())
-    figure = f"{len(clusters)} clusters, {spare_cells} spare cells of {geometry.um(geometry.um(spare_area)):.1f} um2 " \
+    figure = f"{len(clusters)} clusters ({planned} planned), {spare_cells} spare cells of " \
+             f"{geometry.um(geometry.um(spare_area)):.1f} um2 " \
              f"({100.0 * spare_area / total_area:.2f}% of the standard-cell area); farthest logic cell " \
              f"{reach:.2f} um from the centre of c{cluster} (at most {bound:g}): {plain_name(cell)} at " \
              f"({geometry.um(x):.2f}, {geometry.um(y):.2f})"
-    notes = []
+    notes = [f"each cluster held to {check_cells.mix_text(mix)} and a {tie} ({check_cells.shown_path(spares_mk)}); "
+             f"{tied['inputs']} signal inputs and {tied['ties']} tie outputs on their cluster's tie net, "
+             f"{tied['open']} other outputs open"]
     if outside:
         far_cell = max(outside, key=lambda inst: reaches[inst.getName()])
         far, far_cluster = reaches[far_cell.getName()]
@@ -664,6 +724,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="a macro's LEF beyond the kit's (the tile's abstract)")
     parser.add_argument("--config", help="the level's flow settings (default flow/LEVEL/config.mk)")
+    parser.add_argument("--spares", default=check_cells.SPARES_MK,
+                        help="the flow's spare settings (default flow/common/spares.mk)")
     args = parser.parse_args()
 
     results = []
@@ -706,7 +768,7 @@ def main():
         run("channels", channels, geometry, block)
         run("pin sides", pin_sides, geometry, block, level)
         run("macro orientation", macro_orientation, geometry, block)
-    run("spare clusters", spare_clusters, geometry, block, level)
+    run("spare clusters", spare_clusters, geometry, block, level, args.spares)
     run("routing layers", routing_layers, geometry, block, level)
     run("scan chains", scan_chains, geometry, block, level)
     for name, wanted, relation in SETTINGS[level]:
