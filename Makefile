@@ -487,3 +487,7 @@ equiv-fault:
 # HAND-OFF
 # The views that chip integration reads, for each level from its routed database.
 include flow/common/handoff.mk
+
+# METAL-ONLY ECO
+# A changed RTL mapped onto the spare cells of a routed level, and the trial of release 1.2 in a scratch copy.
+include flow/common/metal_eco.mk
