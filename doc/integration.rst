@@ -247,6 +247,47 @@ must therefore hold the feed points at the nominal supply while it carries 361 m
 it loses before them comes on top of the array's 3%. The analysis is static, and no transient current was
 computed.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+Both levels carry spare cells in their base layers for fixes made in metal alone: 25 clusters in each tile on a
+5 x 5 grid and 52 in the control column beside its units, 6,328 cells and 712 um² over the whole block. A cluster
+holds two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an XOR2x2, an AND2x2, one scan
+flop (SDFHx1, RVT) and the TIELOx1 that holds all their inputs. Every output is open. The plan's section "Spare
+cells" gives the pattern and the farthest distance from a logic cell to a cluster (10.28 um in the tile, 20.38 um
+in the column, at placement).
+
+A fix is made from the changed RTL by the flow's metal-only ECO stage (``make metal-eco LEVEL=... ECO_NETLIST=...
+ECO_DIR=...``). The changed design is synthesized as usual. The stage simulates the routed netlist and the new one
+from the same random values at every register, input port and macro output, and takes as targets the register
+inputs, clock-gate enables, macro inputs and output ports that differ. Where a target's change is a product of up
+to three routed nets (the new function is the old one cleared, set or inverted by it), the patch stands at the
+target's pin; otherwise it is the new netlist's cone down to nets that equal routed ones. Synthesis maps the patch
+onto the spare kinds, and each gate takes the nearest free spare of its kind within 40 um of the pins it joins.
+The patched netlist is simulated again and must equal the new one everywhere. The stage then moves the spares'
+inputs off their tie nets, joins the new nets, routes again only the nets whose pins changed, and writes the
+database, DEF, SPEF (from the extractor that sign-off runs) and GDS. It stops with a message that names the kind,
+the target and the nearest such spare when no spare within reach serves, and it also stops on a change that needs
+a new register or macro or a constant 1.
+
+A fix may change:
+
+- wires and vias on every routing layer (M1 to M7 at the array, M1 to M6 in a tile), including those of
+  neighbouring nets that the router moves;
+- which net each pin of a spare is on, and which net each pin of a changed register, macro or port is on.
+
+It must not add, remove, move or resize a cell, touch fill or taps, or change a pin, the outline or the supply
+grid. The fixed layout is judged by sign-off against the released one with the base layers, pins and outline held
+(``[frozen]``), together with its equivalence to the changed RTL, routing, timing and DRC. The stage does not yet
+map new registers onto the spare flops; such a fix clocks a spare flop from the nearest leaf net of its domain by
+hand, and the flop stays out of the scan chains, so its bit is not shifted. Once a tile is fixed its timing views
+change with its wires, and the array is timed again with them.
+
+Release 1.2 was tried once so, in a scratch copy that was not released: the ID register's revision character from
+"ISA1" to "ISA2". The stage used four spares in two clusters beside ``cfg_regs``, routed ten nets again and left
+M6 and M7 unchanged, and sign-off passed the patched copy with its base layers, pins and outline frozen
+(``runs/eco_trial.rst``).
+
 Open items and estimates
 ------------------------
 

@@ -210,7 +210,8 @@ Utilization after routing        74.6%, by sign-off      64.9%                  
 ===============================  ======================  =============================  =============================
 
 Array figures at placement and after routing are the floorplan check's, on the layouts of release 1.0 and of
-commit 692d501. The tiles stand at a pitch of 81.216 x 81.408 um in both outlines, and the tile array moved 2.16 um
+commit 692d501. Release 1.2 keeps both outlines. With its spare cells the tile stands at 71.5% at placement and
+74.9% after routing, and the column at 62.7% and 69.0%, by the floorplan check on the layouts of commit c5ef384. The tiles stand at a pitch of 81.216 x 81.408 um in both outlines, and the tile array moved 2.16 um
 west with the column's edge.
 
 The array's core height is that of the tile array, 3 x 81.408 + 73.44 = 317.66 um, plus a channel of 8 um above

@@ -497,6 +497,85 @@ quote the reports behind the rows.
      - deck passed
      - 5,393 and 136,757 die
      - SIGNOFF PASS at both levels under --release (28 and 30 checks, lock and record passing), floorplan check, own checks and hand-off views pass; 16 passed, 0 failed; 51 minutes.
+   * - not recorded
+     - tile
+     - routed, spares on the 5 x 5 grid (flop LVT, free), no margin on late port registers
+     - -1.5 (flow)
+     - -0.002
+     - +6.9
+     - n/r
+     - router 0
+     - 5,393 die
+     - Input path chain_in_valid to u_chain.data_q[22] lost 3 ps after the tree and missed. Power recovery had
+       swapped every spare flop to RVT. Led to PORT_CLOCK_SLACK and an RVT spare flop (af234b0).
+   * - not recorded
+     - tile
+     - routed, spare flops dont_touch, PORT_CLOCK_SLACK = 10
+     - -1.4 (flow)
+     - -0.005
+     - +7.0
+     - n/r
+     - router 0
+     - 5,393 die
+     - The tree builder took dont_touch flops, but the placement moved and the same input paths missed by 1.4 ps
+       (routing cost them 12 ps against the tree). Flops left free; margin raised to 20 ps.
+   * - af234b0
+     - tile
+     - routed, spares, RVT spare flop, PORT_CLOCK_SLACK = 20
+     - +10.3 (flow), +17.2 (sign-off)
+     - 0
+     - +7.1 (flow), +7.0 (sign-off)
+     - 5 edges of 1 track at global route
+     - router 0
+     - 5,393 die
+     - 25 clusters, 350 spares (1.10% at insertion); 37 port registers clocked later. Floorplan check 71.5% at
+       placement, farthest logic cell 10.28 um from a cluster. Sign-off --only timing and logic checks pass.
+   * - not recorded
+     - array
+     - placement, spares outside the column's region group
+     - +22.3
+     - 0
+     - +2.6
+     - n/a
+     - n/a
+     - 136,757 die
+     - Legalization put all 728 spares into the channel east of the column, since the column's inclusive region
+       takes only its group's members. Spares join the group (f667c59).
+   * - f667c59
+     - array
+     - placement with spares in the column
+     - -52.1
+     - -0.443
+     - +0.4
+     - n/a
+     - n/a
+     - 136,757 die
+     - 52 clusters, 728 spares, column 62.7% with spares by the floorplan check, farthest logic cell 20.38 um.
+       Worst paths in ray setup's squaring and alignment (u_square_z.product_q from sum_q), where 16 dispatcher
+       clusters stand; release 1.1 read -2.6 ps here. Routed to see the tree's effect, as in 1.1.
+   * - f667c59
+     - array
+     - routed, ECO on the open extraction
+     - +0.9 (flow), +1.6 (sign-off)
+     - 0
+     - +7.1 (flow), +6.8 (sign-off, shift +8.2)
+     - 83 edges of 1 track at global route
+     - router 0
+     - 136,757 die
+     - Global route -9.2 ps; the tree and the ECO recovered it. Worst setup u_square_x.y to u_sum_xy.aligned_q.
+       Flat timing +0.9 ps setup at SS, +7.1 ps hold at FF. Equivalence proven at both levels. Layout kept.
+   * - c5ef384
+     - both
+     - whole sign-off, recorded (``make record`` on a clean clone beside the locked limits)
+     - +17.2 tile, +1.6 array
+     - 0
+     - +7.0 tile, +6.8 array (shift +8.2)
+     - 0
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS, 28 and 30 checks, lock and rebuilt checks passing, in 45 minutes after 390 s of flows, which
+       rebuilt the working layouts byte for byte. Array IR drop 1.45% VDD and 1.98% VSS, power 253.0 mW; figures
+       written to runs/signoff.csv (021fa17).
 
 Notes on the table:
 

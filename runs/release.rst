@@ -6,6 +6,31 @@ figures are recorded first, in whole runs of their own on a clean clone (``make 
 release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
 ``HOME``), with ``signoff run --release`` at both levels.
 
+Release 1.2
+-----------
+
+The record ran on a clean clone of commit c5ef384 beside the locked limits, with the spare cells at both levels and
+the committed hand-off views, and its figures went into commit 021fa17. The flows took 390 s and rebuilt the
+layouts of the working build byte for byte (the final DEFs' checksums agree). Tile, 28 checks passed, and array,
+30 checks passed, DRC deck included, in 45 minutes after the flows. The array's main items::
+
+    PASS  slack        setup/func/SS 0.001598 ns, u_square_x.y[23] to u_sum_xy.aligned_q[15]
+                       output_setup/func/SS 0.020695 ns, aresetn to axi_wready
+                       hold/func/FF 0.006811 ns, req_data[284] to u_req_intake.request[284]; hold/shift/FF 0.008234 ns
+    PASS  clocks       port_skew/func/SS/clk_core 0.019569 ns (at most 0.04165); clk_axi 0.00075 ns
+    PASS  power        253 mW on the run test=workload,seed=1, mode func, corner TT
+    PASS  ir           drop/VDD 1.4464 % (at most 2); drop/VSS 1.9753 %, 13.8 mV at u_ray_store.u_label.u_macro
+    PASS  goals        die_area_um2 1.3676e+05 (at most 1.3676e+05)
+    PASS  rebuilt      7 of 7 items passed (LEF, three Liberty views, pin list, two SDC)
+    PASS  mutants      28 of 30 caught; control 17 of 20
+    PASS  coverage     lines 1004 of 1004, branches 416 of 416
+    SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+
+The tile's items: setup +17.2 ps at SS (chain_in_valid to u_chain.data_q[25]), hold +7.0 ps at FF, drop 0.38% VDD
+and 0.36% VSS, 11.19 mW, mutants 28 of 30 and 19 of 20, rebuilt 7 of 7, SIGNOFF PASS with 28 checks. The array's
+synthesized cell count rose from 37,531 to 37,633, since its synthesis reads the tile's timing view, which the
+tile's new layout changed.
+
 Release 1.1
 -----------
 
