@@ -26,7 +26,7 @@ def read_wiring(path):
         for line in source:
             stripped = line.strip()
             if section is None:
-                if stripped.startswith(("NETS ", "COMPONENTS ")):
+                if stripped.startswith(("NETS ", "COMPONENTS ", "SPECIALNETS ")):
                     section = stripped.split()[0]
                 continue
             if stripped.startswith("END " + section):
@@ -39,6 +39,8 @@ def read_wiring(path):
                 continue
             if stripped.startswith("- "):
                 net = stripped.split()[1]
+                if section == "SPECIALNETS":
+                    net = "special " + net
                 wiring[net] = Counter()
             if net is None:
                 continue
@@ -56,6 +58,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("patched")
     parser.add_argument("--report", help="file for the table")
+    parser.add_argument("--changed", help="the nets whose pins the ECO changed, one a line; no other net may change")
     arguments = parser.parse_args()
     try:
         base, base_components = read_wiring(arguments.base)
@@ -90,6 +93,21 @@ def main():
     lines.append(f"ECO layers: changed {' '.join(sorted(changed_nets)) or 'none'}; unchanged {' '.join(unchanged)}")
     lines.append(f"ECO layers: nets {' '.join(sorted(rerouted))}")
     status = 0
+    if arguments.changed:
+        try:
+            expected = set(open(arguments.changed).read().split())
+        except OSError as error:
+            print(f"FAIL  ECO layers: cannot read {arguments.changed}: {error.strerror}")
+            return 1
+        others = sorted(rerouted - expected)
+        if not expected:
+            lines.append(f"FAIL  ECO layers: {arguments.changed} names no net")
+            status = 1
+        elif others:
+            lines.append(f"FAIL  ECO layers: {len(others)} nets changed whose pins did not, such as {others[0]}")
+            status = 1
+        else:
+            lines.append(f"ECO layers: only the {len(expected)} nets with changed pins have other wiring")
     if moved or added:
         lines.append(f"FAIL  ECO layers: {len(moved)} components differ from the base and {len(added)} are new, "
                      f"such as {(moved + added)[0]}")

@@ -931,7 +931,8 @@ def plan_edits(mapped, outputs, assignment, patch, routed, cells):
         node = outputs[net]
         edits.disconnect.append((instance, pin))
         if node[0] == "const":
-            raise Stop(f"target {point} becomes the constant {node[1]}; tie it by hand")
+            raise Stop(f"target {point} reads the constant {node[1]} on every random pattern; tie it by hand once a "
+                       "formal comparison confirms it")
         edits.connect.append((instance, pin, net_of(node, None)))
     return edits
 
@@ -1130,7 +1131,8 @@ def main():
     for point, instance, pin, net in targets:
         say(f"  target {point}: layout pin {instance}/{pin}, new net {net}")
     if not targets:
-        raise Stop("the new netlist equals the layout at every compare point; there is nothing to patch")
+        raise Stop(f"the new netlist equals the layout at every compare point on {arguments.patterns} random patterns; "
+                   "a difference that these patterns miss needs a formal comparison")
 
     # PATCH
     patch = build_patch(new, new_sim, routed, routed_sim, cells, targets, routed_drivers)
@@ -1187,7 +1189,8 @@ def main():
     differ = [point for point in common if patched_points[point][0] != check_points[point][0]]
     if differ:
         raise Stop(f"the patched layout still differs at {len(differ)} points, such as {differ[0]}")
-    say(f"ECO check: the patched layout equals the new netlist at all {len(common)} points on {width} fresh patterns")
+    say(f"ECO check: the patched layout equals the new netlist at all {len(common)} points on {width} fresh random "
+        "patterns; this is a simulation, and sign-off's equivalence check proves the patch")
 
     changed = set()
     for instance, pin in edits.disconnect:

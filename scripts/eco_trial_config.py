@@ -11,7 +11,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the patched DEF")
     parser.add_argument("--gds", required=True, help="the patched GDS")
     parser.add_argument("--start", required=True, help="the base layout's final DEF")
-    parser.add_argument("--layers", default="", help="the ECO's layer report; its unchanged layers are frozen too")
+    parser.add_argument("--layers", nargs="*", default=[], help="layers whose wires, vias and fill stay as in the base")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
@@ -28,17 +28,10 @@ def main():
         return 1
     section = f'[files]\nsynth = "{arguments.synth}"\ndef = "{arguments.def_file}"\ngds = "{arguments.gds}"\n'
     text = text[:files.start()] + section + text[files.end():]
-    layers = []
-    if arguments.layers:
-        report = open(arguments.layers).read()
-        match = re.search(r"^ECO layers: changed (.*); unchanged(.*)$", report, re.M)
-        if match is None:
-            print(f"ECO config: {arguments.layers} names no changed and unchanged layers")
-            return 1
-        layers = match[2].split()
+    layers = arguments.layers
     text += ("\n# METAL-ONLY ECO\n"
-             "# The patched layout keeps the base's cells, fill, pins and outline, and the wires of the layers that the\n"
-             "# ECO left alone.\n"
+             "# The patched layout keeps the base's cells, fill, pins and outline, and the wires of the layers named\n"
+             "# before the ECO ran.\n"
              f'[frozen]\nstart = "{arguments.start}"\n'
              f'keep = ["base_layers", "pins", "outline"]\n')
     if layers:

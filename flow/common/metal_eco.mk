@@ -42,7 +42,7 @@ metal-eco:
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(LEVEL).final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/$(LEVEL).gds
 	python3 scripts/eco_layers.py $(ECO_BASE)/6_final.def $(ECO_DIR)/$(LEVEL).final.def \
-		--report $(ECO_DIR)/eco_layers.rpt > $(ECO_DIR)/eco_layers.log 2>&1 || { cat $(ECO_DIR)/eco_layers.log; exit 1; }
+		--report $(ECO_DIR)/eco_layers.rpt --changed $(ECO_RESULTS)/6_eco_nets.txt > $(ECO_DIR)/eco_layers.log 2>&1 || { cat $(ECO_DIR)/eco_layers.log; exit 1; }
 	@grep -E "^ECO layers: (changed|[0-9])" $(ECO_DIR)/eco_layers.rpt
 	@echo "ECO stage: $$(( $$(date +%s) - $$(cat $(ECO_DIR)/start.txt) )) s in all, outputs in $(ECO_DIR)"
 
@@ -54,17 +54,24 @@ ECO_TRIAL = build/eco_trial
 ECO_TRIAL_COPY = $(ECO_TRIAL)/project
 ECO_TRIAL_PATCH = eco/isa2/isa2.patch
 ECO_TRIAL_CONFIG = signoff/isect_array_eco.toml
-ECO_TRIAL_CHECKS ?= frozen equiv rtl routing timing drc
+ECO_TRIAL_CHECKS ?= frozen equiv rtl bench gatesim routing timing drc
+# The patch is local to the column's north end and its wires stay below M6, so the upper routing layers and the
+# vias between them are frozen, chosen before the ECO runs.
+ECO_TRIAL_FROZEN_LAYERS = M6 M7 V6
 ECO_TRIAL_STOP_REACH = 2
-ECO_TRIAL_BASE = build/isect_array/orfs/results/asap7/isect_array/base
+ECO_TRIAL_SOURCE = build/isect_array/orfs/results/asap7/isect_array/base
+# The trial works on a copy of the routed array, so that a rebuild of the level meanwhile changes nothing in it.
+ECO_TRIAL_BASE = $(ECO_TRIAL)/base
 # The project Makefile includes this file; a run from these two files alone names both.
 ECO_MAKEFILES ?= Makefile
 ECO_MAKE = $(MAKE) --no-print-directory $(addprefix -f ,$(ECO_MAKEFILES))
 
 .PHONY: eco-trial
 eco-trial:
-	@test -f $(ECO_TRIAL_BASE)/6_final.odb || { echo "ECO trial: no routed array in $(ECO_TRIAL_BASE)"; exit 1; }
+	@test -f $(ECO_TRIAL_SOURCE)/6_final.odb || { echo "ECO trial: no routed array in $(ECO_TRIAL_SOURCE)"; exit 1; }
 	rm -rf $(ECO_TRIAL)
+	mkdir -p $(ECO_TRIAL_BASE)
+	cp $(addprefix $(ECO_TRIAL_SOURCE)/6_final.,odb def sdc) $(ECO_TRIAL_BASE)/
 	mkdir -p $(ECO_TRIAL_COPY)/build
 	git archive HEAD | tar -x -C $(ECO_TRIAL_COPY)
 	cd $(ECO_TRIAL_COPY) && git apply $(abspath $(ECO_TRIAL_PATCH))
@@ -75,7 +82,7 @@ eco-trial:
 	python3 scripts/eco_trial_config.py $(ECO_TRIAL_COPY)/signoff/isect_array.toml \
 		--synth $(abspath $(ECO_TRIAL_COPY))/build/isect_array/synth/synth.v \
 		--def $(abspath $(ECO_TRIAL))/eco/isect_array.final.def --gds $(abspath $(ECO_TRIAL))/eco/isect_array.gds \
-		--start $(abspath $(ECO_TRIAL_BASE))/6_final.def --layers $(ECO_TRIAL)/eco/eco_layers.rpt \
+		--start $(abspath $(ECO_TRIAL_BASE))/6_final.def --layers $(ECO_TRIAL_FROZEN_LAYERS) \
 		--out $(ECO_TRIAL_COPY)/$(ECO_TRIAL_CONFIG)
 	@status=0; rm -f $(ECO_TRIAL)/verdicts.txt; \
 	for check in $(ECO_TRIAL_CHECKS); do \
@@ -92,7 +99,8 @@ eco-trial:
 	    ECO_REACH_UM=$(ECO_TRIAL_STOP_REACH) > $(ECO_TRIAL)/stop.log 2>&1; then \
 	  echo "ECO trial: the stage did not stop at a reach of $(ECO_TRIAL_STOP_REACH) um"; status=1; \
 	else \
-	  grep -h "^ECO stop" $(ECO_TRIAL)/stop/eco_patch.log | tee $(ECO_TRIAL)/stop.txt; \
-	  test -s $(ECO_TRIAL)/stop.txt || { echo "ECO trial: the stage failed without a stop message"; status=1; }; \
+	  grep -h "^ECO stop: no free spare .* lies within $(ECO_TRIAL_STOP_REACH) um" $(ECO_TRIAL)/stop/eco_patch.log | \
+	    tee $(ECO_TRIAL)/stop.txt; \
+	  test -s $(ECO_TRIAL)/stop.txt || { echo "ECO trial: the stage failed, but not for want of a spare"; status=1; }; \
 	fi; \
 	exit $$status

@@ -47,11 +47,11 @@ proc check_cells { block cells_before fill_before stage } {
   if { [llength [$block getInsts]] != [dict size $cells_before] } {
     lappend changed "[expr { [dict size $cells_before] - [llength [$block getInsts]] }] instances fewer"
   }
-  if { [llength $changed] > 0 } {
-    utl::error FLW 872 "The ECO changed [llength $changed] instances $stage, such as [lrange $changed 0 4]."
-  }
   if { $fill_after != $fill_before } {
     utl::error FLW 873 "The ECO changed the fill $stage: $fill_before cells before, $fill_after after."
+  }
+  if { [llength $changed] > 0 } {
+    utl::error FLW 872 "The ECO changed [llength $changed] instances $stage, such as [lrange $changed 0 4]."
   }
   puts "ECO cells: all [dict size $cells_before] instances unchanged $stage, $fill_after fill, tap and decap cells"
 }
@@ -97,6 +97,9 @@ if { [llength $vanished] > 0 } {
   utl::error FLW 870 "The ECO removed the nets [lrange $vanished 0 9]."
 }
 puts "ECO nets: [llength $rerouted] nets with changed pins: [lsort $rerouted]"
+set channel [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
+puts $channel [join [lsort $rerouted] \n]
+close $channel
 global_route -end_incremental
 
 # ROUTE
