@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -244,3 +244,46 @@ of that test stands in the README's table of results.
      - low
      - Reason reworded.
      - Not tested (documents).
+   * - G1
+     - The metal-only stage's own check is random simulation: a new term that no pattern excites (a 32-bit
+       compare with all ones) was dropped from a planted patch, and a change of that kind alone stopped the stage
+       as having nothing to patch.
+     - medium
+     - The stage's messages say that its check is a simulation on random patterns, and the procedure judges every
+       fix by sign-off's equivalence check against the new netlist, which proves it.
+     - The trial's sign-off ``equiv``; the planted case is not in a test.
+   * - G2
+     - Nothing checked that only the nets whose pins changed were routed again: a moved M6 segment of another net,
+       or a moved power stripe, passed.
+     - medium
+     - The stage writes the nets whose pins changed, and its layer comparison fails when any other net, supply
+       nets included, has other wiring.
+     - Layer comparison of the trial; seen to fail on a list that leaves out one changed net.
+   * - G3
+     - The trial froze exactly the layers that the stage's own report called unchanged, so the ``[frozen]``
+       layers item could not fail.
+     - medium
+     - The trial freezes M6, M7 and V6, chosen before the stage runs.
+     - The trial's sign-off ``frozen``.
+   * - G4
+     - The trial never ran the bench, so that the copy's bench reads the new ID was stated, not shown.
+     - low
+     - The trial runs sign-off's ``bench`` on the changed copy and ``gatesim`` on the patched netlist.
+     - The trial's sign-off ``bench`` and ``gatesim``.
+   * - G5
+     - The trial took any stop of the stage as the expected one, a crash on a missing Liberty file included.
+     - low
+     - Only the message for want of a spare within the trial's reach counts.
+     - The trial's stop run.
+   * - G6
+     - The fill check came after the cell check, which fires first on any change of the fill, so its own message
+       could never show.
+     - low
+     - The fill is checked first.
+     - Not tested.
+   * - G7
+     - The trial read the base layout in place, which a rebuild of the level could change under it, and its run
+       record named a stale netlist figure and cluster mix.
+     - low
+     - The trial copies the base first; the record is written from the trial's own outputs.
+     - ``runs/eco_trial.rst``.
