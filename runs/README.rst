@@ -576,6 +576,29 @@ quote the reports behind the rows.
      - SIGNOFF PASS, 28 and 30 checks, lock and rebuilt checks passing, in 45 minutes after 390 s of flows, which
        rebuilt the working layouts byte for byte. Array IR drop 1.45% VDD and 1.98% VSS, power 253.0 mW; figures
        written to runs/signoff.csv (021fa17).
+   * - f31851b
+     - array
+     - metal-only ECO trial, "ISA1" to "ISA2" in a scratch copy (``make eco-trial``)
+     - +1.6 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - n/a
+     - router 0, deck passed
+     - 136,757 die
+     - Two targets, four spares, ten nets routed again, M6 to M9 unchanged, 100 s. Sign-off frozen, equiv, rtl,
+       bench, gatesim, routing, timing and drc pass; the stage stops for want of a spare at a reach of 2 um
+       (``runs/eco_trial.rst``).
+   * - b9ff56f
+     - both
+     - release 1.2, ``make signoff`` on a clean clone beside the locked limits
+     - +17.2 tile, +1.6 array
+     - 0
+     - +7.0 tile, +6.8 array
+     - 0
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS at both levels under --release (29 and 31 checks, lock, rebuilt and record passing), floorplan
+       check and spare fault at both levels, own checks and hand-off views pass; 20 passed, 0 failed; 68 minutes.
 
 Notes on the table:
 

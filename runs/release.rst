@@ -31,6 +31,24 @@ and 0.36% VSS, 11.19 mW, mutants 28 of 30 and 19 of 20, rebuilt 7 of 7, SIGNOFF 
 synthesized cell count rose from 37,531 to 37,633, since its synthesis reads the tile's timing view, which the
 tile's new layout changed.
 
+``make signoff`` on a clean clone of commit b9ff56f beside the locked limits, empty ``HOME``, 4,059 s in all, while
+the ECO trial's sign-off runs shared the machine::
+
+    PASS  model           17 s     PASS  fp_unit           19 s
+    PASS  place_tile      55 s     PASS  so_tile_early     75 s     PASS  floorplan_tile     3 s
+    PASS  spare_fault_tile 6 s     PASS  route_tile        72 s     PASS  equiv_tile        12 s
+    PASS  views_tile      28 s     PASS  so_tile          439 s
+    PASS  place_array    111 s     PASS  so_array_early   222 s     PASS  floorplan_array    5 s
+    PASS  spare_fault_array 13 s   PASS  route_array      255 s     PASS  equiv_array       54 s
+    PASS  views_array     54 s     PASS  so_array        2510 s
+    PASS  checks         104 s     PASS  handoff            4 s
+    SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+    20 passed, 0 failed
+
+The lock, ``rebuilt`` and ``record`` checks passed at both levels, and both final DEFs equal the record run's byte
+for byte. Commits after b9ff56f change documents only.
+
 Release 1.1
 -----------
 
