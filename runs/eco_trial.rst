@@ -88,7 +88,7 @@ bench        PASS     15 of 15 runs on the changed RTL, which expect "ISA2"
 gatesim      PASS     24 of 24: the bench on the new synthesized and on the patched netlist
 routing      PASS     6 of 6 items, 0 opens, shorts or violations; wire 828,888 um, 608,077 vias (base 828,813 and 608,031)
 timing       PASS     8 checks (slack, clocks, electrical, constrained, sdc and others); setup +1.6 ps, hold +6.8 ps, as the base
-drc          PASS     3 of 3 items; the GDS equals the database, the deck ran 258 rules on 279 of 1,394 windows, among them those that hold the four spares
+drc          PASS     3 of 3 items; the GDS equals the database, the deck ran 258 rules on 279 of 1,394 windows
 ===========  =======  ================================================================================
 
 The two patched endpoints, timed by the router on the open-extractor SPEF of the base and of the patched layout
