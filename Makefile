@@ -237,6 +237,7 @@ ci:
 	$(if $(SIGNOFF_WHOLE),,@$(call ci_bench,isect_array) &)
 	$(if $(SIGNOFF_WHOLE),,@$(call ci_bench,isect_tile) &)
 	@$(CI_STEP) model python3 -m pytest -q -p no:cacheprovider model
+	@$(CI_STEP) power_breakdown_test $(CI_MAKE) power-breakdown-test
 	@$(CI_STEP) fp_unit $(CI_MAKE) -f tests/unit/fp/fp.mk fp-unit
 	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) checks $(CI_MAKE) checks)
@@ -244,6 +245,21 @@ ci:
 	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_tile)
 	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_array)
 	@flow/common/ci.sh tally $(CI_DIR)
+
+# POWER BREAKDOWN
+# Sign-off's power of a level by group and by unit (runs/power_breakdown.rst), read from the level's whole sign-off
+# run and its final DEF. The script fails unless its groups add up to sign-off's figure.
+POWER_RUN ?= $(BUILD)/signoff
+POWER_BREAKDOWN_DIR = $(BUILD)/power_breakdown
+
+.PHONY: power-breakdown power-breakdown-test
+power-breakdown:
+	python3 scripts/power_breakdown.py $(POWER_RUN) $(BUILD)/$(LEVEL).final.def --config signoff/$(LEVEL).toml \
+		--out $(POWER_BREAKDOWN_DIR)
+
+# The script on a small run folder, and on six bad inputs that must each fail.
+power-breakdown-test:
+	python3 -m pytest -q -p no:cacheprovider tests/power
 
 # SPARE FAULT
 # The floorplan check must fail on the placed layout with one spare cluster taken out, on its distance bound as

@@ -599,6 +599,18 @@ quote the reports behind the rows.
      - 5,393 and 136,757 die
      - SIGNOFF PASS at both levels under --release (29 and 31 checks, lock, rebuilt and record passing), floorplan
        check and spare fault at both levels, own checks and hand-off views pass; 20 passed, 0 failed; 68 minutes.
+   * - 81c35a8
+     - both
+     - sign-off's power check alone on release 1.2's layouts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Power by group and by unit, the "before" of release 1.3: tile 11.189 mW, 41% of it clock; array 253.049 mW,
+       198.365 mW less its SRAMs, 181.6 of it the tiles at the configuration's 11.352 mW
+       (``runs/power_breakdown.rst``).
 
 Notes on the table:
 
