@@ -3,6 +3,9 @@ module fp_divsqrt
   import isect_pkg::DIVSQRT_LATENCY;
 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        valid,              // an operation enters in this cycle
   input  logic        op_sqrt,            // 1: sqrt(a), 0: a / b
   input  logic [31:0] a,
   input  logic [31:0] b,
@@ -95,6 +98,22 @@ module fp_divsqrt
     end
   end
 
+  // VALID BITS
+  // Rank r loads only in a cycle in which an operation enters it, on stage_valid[r - 1], and the result register
+  // on stage_valid[RANKS].
+  logic [RANKS:1] valid_q;
+  logic [RANKS:0] stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+    end else begin
+      valid_q <= {valid_q[RANKS-1:1], valid};
+    end
+  end
+
+  assign stage_valid = {valid_q, valid};
+
   // RECURRENCE
   logic [28:0] sum_q [1:RANKS];
   logic [28:0] carry_q [1:RANKS];
@@ -154,20 +173,29 @@ module fp_divsqrt
 
     // STAGE REGISTERS
     // Registers hold only the digits and root bits known so far.
+    logic rank_clock;
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (stage_valid[r-1]),
+      .test_enable(scan_en),
+      .gclk       (rank_clock)
+    );
+
     logic mode_reg;
     logic sign_reg;
     logic [1:0] kind_reg;
     logic signed [9:0] exponent_reg;
 
     if (r == 1) begin : g_first_registers
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         mode_reg <= op_sqrt;
         sign_reg <= op_sqrt ? a[31] : a[31] ^ b[31];
         kind_reg <= kind;
         exponent_reg <= exponent;
       end
     end else begin : g_next_registers
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         mode_reg <= mode_q[r-1];
         sign_reg <= sign_q[r-1];
         kind_reg <= kind_q[r-1];
@@ -189,7 +217,7 @@ module fp_divsqrt
       logic [28:4] carry_reg;
       logic positive_reg;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         sum_reg <= sum[LAST][28:3];
         carry_reg <= carry[LAST][28:4];
         positive_reg <= sum[LAST][1];
@@ -201,7 +229,7 @@ module fp_divsqrt
       logic [28:0] sum_reg;
       logic [28:1] carry_reg;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         sum_reg <= sum[LAST];
         carry_reg <= carry[LAST][28:1];
       end
@@ -212,7 +240,7 @@ module fp_divsqrt
       logic [28:1] sum_reg;
       logic [28:1] carry_reg;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         sum_reg <= sum[LAST][28:1];
         carry_reg <= carry[LAST][28:1];
       end
@@ -226,7 +254,7 @@ module fp_divsqrt
       logic [27:3] root_reg;
       logic [26:27-2*LAST] root_minus_reg;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         root_reg <= root[LAST][27:3];
         root_minus_reg <= root_minus[LAST][26:27-2*LAST];
       end
@@ -237,7 +265,7 @@ module fp_divsqrt
       logic [26:2] root_reg;
       logic [26:1] root_minus_reg;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge rank_clock) begin
         root_reg <= root[LAST][26:2];
         root_minus_reg <= root_minus[LAST][26:1];
       end
@@ -253,11 +281,11 @@ module fp_divsqrt
       logic [23:26-2*LAST] neg_reg;
 
       if (PREVIOUS == 1) begin : g_first_digits
-        always_ff @(posedge clk) begin
+        always_ff @(posedge rank_clock) begin
           neg_reg <= neg;
         end
       end else begin : g_more_digits
-        always_ff @(posedge clk) begin
+        always_ff @(posedge rank_clock) begin
           neg_reg <= {neg_q[r-1][23:26-2*PREVIOUS], neg};
         end
       end
@@ -314,7 +342,16 @@ module fp_divsqrt
     endcase
   end
 
-  always_ff @(posedge clk) begin
+  logic result_clock;
+
+  clock_gate u_result_gate (
+    .clk        (clk),
+    .enable     (stage_valid[RANKS]),
+    .test_enable(scan_en),
+    .gclk       (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
     y <= result;
   end
 

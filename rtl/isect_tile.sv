@@ -35,6 +35,7 @@ module isect_tile
   stream_fwd u_stream (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .stream_in_valid (stream_in_valid),
     .stream_in_first (stream_in_first),
     .stream_in_data  (stream_in_data),

@@ -152,6 +152,33 @@ module prim_engine
     end
   end
 
+  // ISSUE
+  // The divider takes an operation in a cycle in which any of its ports is selected. The bit is registered beside
+  // the selects, so that the divider's clock gates are enabled from flops. The multipliers work in every cycle of
+  // a full schedule, and the adders are shared with the ray setup, so neither is gated.
+  // The divider keeps its last result where it had no operation. Such a result is never used: store copies taken
+  // in a slot of the other kind are read only by that kind's slots, and prim_finish takes the sphere or the disk
+  // inputs by kind.
+  logic div_issue_d;
+  logic div_issue_q;
+
+  always_comb begin
+    div_issue_d = 1'b0;
+    for (int i = 0; i < INPUTS; i++) begin
+      if (INPUT_PORT[i] == DIV_PORT || INPUT_PORT[i] == DIV_PORT + 1 || INPUT_PORT[i] == SQRT_PORT) begin
+        div_issue_d = div_issue_d || select_d[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      div_issue_q <= 1'b0;
+    end else begin
+      div_issue_q <= div_issue_d;
+    end
+  end
+
   // RAY REGISTER
   ray_beat_t ray_q;
   logic ray_clock;
@@ -285,6 +312,9 @@ module prim_engine
 
   fp_divsqrt u_div (
     .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .valid  (div_issue_q),
     .op_sqrt(op_sqrt),
     .a      (operand[DIV_PORT]),
     .b      (operand[DIV_PORT + 1]),
@@ -338,13 +368,19 @@ module prim_engine
     );
 
     chain_t result_q [RESULT_COPIES[p]];
+    logic result_clock;
 
-    always_ff @(posedge clk) begin
-      if (phase_q[FINISH_OFFSET[p] % INTERVAL]) begin
-        result_q[0] <= result;
-        for (int j = 1; j < RESULT_COPIES[p]; j++) begin
-          result_q[j] <= result_q[j-1];
-        end
+    clock_gate u_result_gate (
+      .clk        (clk),
+      .enable     (phase_q[FINISH_OFFSET[p] % INTERVAL]),
+      .test_enable(scan_en),
+      .gclk       (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+      result_q[0] <= result;
+      for (int j = 1; j < RESULT_COPIES[p]; j++) begin
+        result_q[j] <= result_q[j-1];
       end
     end
 
@@ -370,10 +406,17 @@ module prim_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase_q[OWN_OFFSET % INTERVAL]) begin
-      own_q <= nearer;
-    end
+  logic own_clock;
+
+  clock_gate u_own_gate (
+    .clk        (clk),
+    .enable     (phase_q[OWN_OFFSET % INTERVAL]),
+    .test_enable(scan_en),
+    .gclk       (own_clock)
+  );
+
+  always_ff @(posedge own_clock) begin
+    own_q <= nearer;
   end
 
   assign own_valid = own_valid_q;

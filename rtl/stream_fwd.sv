@@ -4,6 +4,7 @@ module stream_fwd
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              stream_in_valid,
   input  logic              stream_in_first,
@@ -51,7 +52,18 @@ module stream_fwd
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The data register loads valid beats only. Every reader samples it with a valid beat in it: the engine in the
+  // ray and own cycles, and the east neighbor with stream_out_valid. The last column's output is not read.
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk        (clk),
+    .enable     (stream_in_valid),
+    .test_enable(scan_en),
+    .gclk       (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
     data_q <= forward_data;
   end
 

@@ -13,9 +13,11 @@ PYTHON ?= python3
 fp-unit: $(FP_BENCH) $(FP_VECTORS)/done
 	$(FP_BENCH) +vectors=$(FP_VECTORS)
 
+# The clock gate's cell model latches its enable with a non-blocking assignment, which Verilator flags.
 $(FP_BENCH): $(FP_DIR)/fp_unit.f $(FP_FILES)
 	mkdir -p $(FP_BUILD)
-	$(VERILATOR) --binary --timing -O2 -j 4 -f $(FP_DIR)/fp_unit.f --top-module tb_fp -Mdir $(FP_BUILD)/obj -o tb_fp
+	$(VERILATOR) --binary --timing -O2 -j 4 -Wno-COMBDLY -f $(FP_DIR)/fp_unit.f --top-module tb_fp -Mdir $(FP_BUILD)/obj \
+	  -o tb_fp
 
 $(FP_VECTORS)/done: $(FP_DIR)/gen_vectors.py model/fp32.py
 	$(PYTHON) $(FP_DIR)/gen_vectors.py --out $(FP_VECTORS)

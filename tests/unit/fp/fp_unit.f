@@ -1,4 +1,6 @@
 rtl/isect_pkg.sv
+sim/asap7_cells.sv
+rtl/clock_gate.sv
 rtl/fp_csa.sv
 rtl/fp_mul.sv
 rtl/fp_add.sv

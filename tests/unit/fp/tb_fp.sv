@@ -1,12 +1,24 @@
-// Vector testbench of the binary32 units, one vector a cycle into each unit.
+// Vector testbench of the binary32 units, at up to one vector a cycle into each unit.
 module tb_fp;
   import isect_pkg::*;
 
   localparam int REPORT_LIMIT = 10;
 
   logic clk = 1'b0;
+  logic rst_n = 1'b0;
 
   always #5 clk = ~clk;
+
+  initial begin
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+  end
+
+  // The divider sees idle cycles with random operands between vectors: one in four, and a run of ten in every
+  // hundred, longer than its pipeline.
+  function automatic bit idle_cycle(int count);
+    return count % 4 == 3 || count % 100 >= 90;
+  endfunction
 
   string folder;
 
@@ -29,6 +41,7 @@ module tb_fp;
   logic cmp_lt;
   logic cmp_le;
   logic cmp_unordered;
+  logic div_valid;
   logic div_op_sqrt;
   logic [31:0] div_a;
   logic [31:0] div_b;
@@ -59,6 +72,9 @@ module tb_fp;
 
   fp_divsqrt u_divsqrt (
     .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(1'b0),
+    .valid  (div_valid),
     .op_sqrt(div_op_sqrt),
     .a      (div_a),
     .b      (div_b),
@@ -233,11 +249,14 @@ module tb_fp;
     int line_pipe [DIVSQRT_LATENCY];
     bit valid_pipe [DIVSQRT_LATENCY];
     bit more;
+    int count;
 
-    #1;
+    div_valid = 1'b0;
+    wait (rst_n);
     handle = open_vectors("divsqrt");
     foreach (valid_pipe[i]) valid_pipe[i] = 1'b0;
     more = 1'b1;
+    count = 0;
     while (more || valid_pipe.or() != 0) begin
       @(negedge clk);
       if (valid_pipe[DIVSQRT_LATENCY-1] && div_y !== expect_pipe[DIVSQRT_LATENCY-1]) begin
@@ -251,10 +270,17 @@ module tb_fp;
         valid_pipe[i] = valid_pipe[i-1];
       end
       valid_pipe[0] = 1'b0;
-      if (more) begin
+      div_valid = 1'b0;
+      count++;
+      if (more && idle_cycle(count)) begin
+        div_op_sqrt = 1'($urandom);
+        div_a = $urandom;
+        div_b = $urandom;
+      end else if (more) begin
         fields = $fscanf(handle, "%h %h %h %h\n", op, a, b, expected);
         if (fields == 4) begin
           vectors[3]++;
+          div_valid = 1'b1;
           div_op_sqrt = op[0];
           div_a = a;
           div_b = b;
