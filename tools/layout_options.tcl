@@ -19,3 +19,12 @@ proc layout_route_on_layers { nets layers } {
 proc layout_routable { report_file } {
   return [check_routability -report_file $report_file]
 }
+
+# REACHABLE ENDS
+# laypnr's setup repair works from the worst end and stops once that end gains no more. At the array's placement
+# the worst end it sees is a clock gate's enable, timed against the tree to come, which placement cannot mend, so
+# the repair left the ray setup's ends failing. With 1 it goes on to every end within reach. The setting is kept in
+# the database, so the repairs of the later steps go on too.
+proc layout_close_reachable_ends { on } {
+  set_opt_config -close_reachable $on
+}
