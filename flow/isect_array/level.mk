@@ -22,7 +22,8 @@ MACRO_LEF_FILES = $(SRAM_LEFS) $(TILE_LEF)
 # The project Makefile hashes these besides its own list, so that a change to any of them redoes the stage.
 LEVEL_FLOORPLAN_INPUTS = $(TILE_LEF) $(TILE_SLOW_LIB) $(TILE_FAST_LIB) $(ARRAY_DIR)/level.mk \
 	$(foreach script,geometry macro_place tapcell post_pdn,$(ARRAY_DIR)/$(script).tcl)
-LEVEL_PLACE_INPUTS = $(ARRAY_DIR)/geometry.tcl $(ARRAY_DIR)/report_place.tcl $(ARRAY_DIR)/post_place.tcl
+LEVEL_PLACE_INPUTS = $(ARRAY_DIR)/geometry.tcl $(ARRAY_DIR)/report_place.tcl $(ARRAY_DIR)/post_place.tcl \
+	$(ARRAY_PROJECT_DIR)/tools/layout_options.tcl
 LEVEL_CTS_INPUTS = $(ARRAY_DIR)/geometry.tcl $(ARRAY_DIR)/clock_tree.tcl $(ARRAY_DIR)/post_cts.tcl \
 	$(ARRAY_PROJECT_DIR)/tools/layout_options.tcl \
 	$(ARRAY_DIR)/report_clock.tcl
