@@ -93,6 +93,10 @@ LATE_SETTINGS = $(wildcard $(LEVEL_DIR)/route.mk)
 CTS_INPUTS = $(LATE_SETTINGS) flow/common/clock_wires.tcl flow/common/repair_cts.tcl $(STAGE_REPORTS) $(LEVEL_CTS_INPUTS)
 GRT_INPUTS = $(LATE_SETTINGS) flow/common/report_grt.tcl $(STAGE_REPORTS) $(LEVEL_GRT_INPUTS)
 ROUTE_INPUTS = $(LATE_SETTINGS) $(LEVEL_ROUTE_INPUTS)
+# Both levels read their routed wires from the open extractor in the ECO and the final report. The array lists
+# these scripts in its level.mk among its own inputs.
+LEVEL_ECO_INPUTS ?= flow/common/open_rc.tcl flow/common/extract_def.tcl
+LEVEL_FINAL_INPUTS ?= flow/common/open_rc.tcl flow/common/extract_def.tcl
 ECO_INPUTS = $(LATE_SETTINGS) flow/common/eco.tcl $(STAGE_REPORTS) $(wildcard constraints/$(LEVEL).shift.sdc) $(LEVEL_ECO_INPUTS)
 FINAL_INPUTS = $(LATE_SETTINGS) flow/common/report_final.tcl $(STAGE_REPORTS) $(LEVEL_FINAL_INPUTS)
 

@@ -32,6 +32,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/report_grt.tcl
 # ECO
 # Timing is repaired once more on the extracted wires of the routed tile.
 export ECO_REPAIR = 1
+# The ECO, the final report and so the tile's timing views take the routed wires from the open extractor that
+# sign-off runs at both levels, as the array's do, rather than from the router's own extraction.
+export ROUTED_EXTRACTION = open
+export EXTRACT_EXE = openroad
 # Hold is repaired in the shift mode too, since the flow's own constraints time function alone.
 export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/isect_tile.shift.sdc
 
