@@ -33,16 +33,17 @@ for { set col 0 } { $col < 5 } { incr col } {
 # alone. The M9 straps carry the supply pins. Via arrays between M6 and M7 and between M8 and M9 are given a cut
 # pitch, since the default arrays break the deck's via spacing there.
 # The grid is fed only at the cluster's bumps, 50 um apart for each rail, so most of the drop lies in spreading
-# the current over M8 and M9. Their straps are nearly as wide as the deck allows (2 um), and dense enough that two or
-# three of each rail pass under every 16 um pad.
+# the current over M8 and M9. Their straps are as wide as the deck allows (2 um) at the least spacing it allows
+# between long straps (1 um), and dense enough that two or three of each rail pass under every 16 um pad. The
+# offset places a strap's centre line, so the feed points do not move with the width.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.2 -pitch 6.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -59,7 +60,13 @@ add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 # The SRAMs' supply pins run east to west on M4. Over an SRAM the M5 straps stand three times as dense as in the
 # core grid, since the narrow ray-store label SRAM, at the west edge, was crossed by only one strap of each rail
 # and had the largest drop of the block.
+# VSS has no bump west of x = 44 um, so the west SRAMs' ground current crosses the column on M8. Over an SRAM the
+# M7 straps stand twice as dense as in the core grid and join M8 there, since the label SRAM kept the largest VSS
+# drop of the block with the wider M8 and M9 straps alone.
 define_pdn_grid -name srams -macro -cells {fakeram.*} -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
