@@ -34,7 +34,10 @@ module cfg_regs
   input  logic                  ev_copy_fetch,
   input  logic [ROWS-1:0]       ev_row_pair,
   input  logic                  ev_stray_beat,
-  input  logic                  status_idle
+  input  logic                  status_idle,
+
+  // TEST
+  input  logic                  scan_en
 );
 
   localparam int WORD_W = AXI_ADDR_W - 2;
@@ -73,6 +76,7 @@ module cfg_regs
   logic read_ack;
   logic read_accept;
   logic [31:0] core_read_data;  // core side, loaded once a read
+  logic core_read_clock;
 
   logic enable_axi;             // CTRL.ENABLE
 
@@ -189,36 +193,58 @@ module cfg_regs
   // COUNTERS AND STATUS
   // A stray beat in the cycle of a clear leaves STRAY_BEAT set.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset)
       stray_beat <= 1'b0;
-      for (int i = 0; i < COUNTERS; i++)
-        counters[i] <= '0;
-    end else begin
+    else
       stray_beat <= stray_event || (stray_beat && !(write_start && write_clear_stray));
-      for (int i = 0; i < COUNTERS; i++)
-        counters[i] <= counters[i] + 32'(events[i]);
+  end
+
+  // Each counter is clocked only by its own event or the reset.
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        counter_clock;
+    logic [31:0] count;
+
+    clock_gate u_counter_gate (
+      .clk        (clk),
+      .enable     (core_reset || events[i]),
+      .test_enable(scan_en),
+      .gclk       (counter_clock)
+    );
+
+    always_ff @(posedge counter_clock) begin
+      if (core_reset)
+        count <= '0;
+      else
+        count <= count + 32'd1;
     end
+
+    assign counters[i] = count;
   end
 
   // CORE SIDE READ
   // The snapshot is taken at the edge that also applies a STATUS clear, so it holds the value from before it.
-  always_ff @(posedge clk) begin
-    if (read_start) begin
-      case (read_word)
-        WORD_ID:            core_read_data <= ID_VALUE;
-        WORD_LANES:         core_read_data <= 32'(LANES);
-        WORD_STATUS:        core_read_data <= {30'b0, idle, stray_beat};
-        WORD_RAYS_IN:       core_read_data <= counters[0];
-        WORD_HITS_OUT:      core_read_data <= counters[1];
-        WORD_LEAF_FETCHES:  core_read_data <= counters[2];
-        WORD_COPY_FETCHES:  core_read_data <= counters[3];
-        WORD_ROW_PAIRS:     core_read_data <= counters[4];
-        WORD_ROW_PAIRS + 1: core_read_data <= counters[5];
-        WORD_ROW_PAIRS + 2: core_read_data <= counters[6];
-        WORD_ROW_PAIRS + 3: core_read_data <= counters[7];
-        default:            core_read_data <= '0;
-      endcase
-    end
+  clock_gate u_core_read_gate (
+    .clk        (clk),
+    .enable     (read_start),
+    .test_enable(scan_en),
+    .gclk       (core_read_clock)
+  );
+
+  always_ff @(posedge core_read_clock) begin
+    case (read_word)
+      WORD_ID:            core_read_data <= ID_VALUE;
+      WORD_LANES:         core_read_data <= 32'(LANES);
+      WORD_STATUS:        core_read_data <= {30'b0, idle, stray_beat};
+      WORD_RAYS_IN:       core_read_data <= counters[0];
+      WORD_HITS_OUT:      core_read_data <= counters[1];
+      WORD_LEAF_FETCHES:  core_read_data <= counters[2];
+      WORD_COPY_FETCHES:  core_read_data <= counters[3];
+      WORD_ROW_PAIRS:     core_read_data <= counters[4];
+      WORD_ROW_PAIRS + 1: core_read_data <= counters[5];
+      WORD_ROW_PAIRS + 2: core_read_data <= counters[6];
+      WORD_ROW_PAIRS + 3: core_read_data <= counters[7];
+      default:            core_read_data <= '0;
+    endcase
   end
 
 endmodule

@@ -70,6 +70,7 @@ module dispatcher
 
   logic [ROWS-1:0][255:0]          staged_ray;
   logic [ROWS-1:0]                 staging_clock;
+  logic                            setup_clock;
   logic [31:0]                     ray_constant;
 
   logic [ROWS-1:0]                 reading;
@@ -161,8 +162,17 @@ module dispatcher
   assign label_slot = read_label[TAG_W +: 3];
 
   // RAY SETUP
+  // One gate clocks the whole ray setup, open from the cycle a ray enters until its a is out, so the paths
+  // between its multipliers and adders stay on one branch of the tree.
+  clock_gate u_setup_gate (
+    .clk        (clk),
+    .enable     (|stage_valid[DATA_STAGE +: SETUP_LATENCY]),
+    .test_enable(scan_en),
+    .gclk       (setup_clock)
+  );
+
   ray_setup u_ray_setup (
-    .clk  (clk),
+    .clk  (setup_clock),
     .dir_x(read_ray[127:96]),
     .dir_y(read_ray[159:128]),
     .dir_z(read_ray[191:160]),
@@ -241,14 +251,29 @@ module dispatcher
     end
   end
 
-  // The data register loads in every cycle. Between pairs it repeats the last record, which the leaf buffer's
-  // output register holds, and the tiles ignore it with the valid low.
-  always_ff @(posedge clk)
-    for (int r = 0; r < ROWS; r++)
-      if (stage_valid[BEAT_STAGE] && stage_row[BEAT_STAGE] == 2'(r))
-        stream_data[r] <= {ray_constant, staged_ray[r]};
+  // The data register loads only with a beat, so between pairs it holds the last record with the valid low.
+  for (genvar r = 0; r < ROWS; r++) begin : g_stream
+    logic              ray_beat;
+    logic              stream_clock;
+    logic [BEAT_W-1:0] data;
+
+    assign ray_beat = stage_valid[BEAT_STAGE] && stage_row[BEAT_STAGE] == 2'(r);
+
+    clock_gate u_stream_gate (
+      .clk        (clk),
+      .enable     (ray_beat || record_valid[r][1]),
+      .test_enable(scan_en),
+      .gclk       (stream_clock)
+    );
+
+    always_ff @(posedge stream_clock)
+      if (ray_beat)
+        data <= {ray_constant, staged_ray[r]};
       else
-        stream_data[r] <= {27'b0, 2'd3 - record_beat[r][1][2:1], beat_index(record_beat[r][1]), leaf_data[r]};
+        data <= {27'b0, 2'd3 - record_beat[r][1][2:1], beat_index(record_beat[r][1]), leaf_data[r]};
+
+    assign stream_data[r] = data;
+  end
 
 `ifndef SYNTHESIS
   pair_gets_return_entry: assert property (@(posedge clk) disable iff (reset !== 1'b0)

@@ -86,7 +86,23 @@ module hit_return
       result_valid <= '0;
     else
       result_valid <= chain_valid;
-    result <= chain_data;
+  end
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_result
+    logic   column_clock;
+    chain_t column_result;
+
+    clock_gate u_column_gate (
+      .clk        (clk),
+      .enable     (chain_valid[r]),
+      .test_enable(scan_en),
+      .gclk       (column_clock)
+    );
+
+    always_ff @(posedge column_clock)
+      column_result <= chain_data[r];
+
+    assign result[r] = column_result;
   end
 
   // ENTRIES

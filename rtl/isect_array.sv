@@ -199,7 +199,8 @@ module isect_array
     .ev_copy_fetch  (copy_fetched),
     .ev_row_pair    (row_pair),
     .ev_stray_beat  (stray_beat),
-    .status_idle    (status_idle)
+    .status_idle    (status_idle),
+    .scan_en        (scan_en)
   );
 
   // A ray is held from its request until its hit word leaves.

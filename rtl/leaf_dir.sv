@@ -108,12 +108,14 @@ module leaf_dir
   logic [LEAF_W-1:0]            queued_leaf;
   logic                         queued_copy;
   logic                         queued_load;
+  logic                         queued_clock;
   logic                         request_valid;
   logic                         request_valid_next;
   logic [LEAF_W-1:0]            request_leaf;
   logic                         request_copy;
   logic                         request_sent;
   logic                         request_load;
+  logic                         request_clock;
   logic [3:0]                   outstanding;     // requests sent whose eighth beat has not arrived
 
   // BEATS
@@ -136,6 +138,8 @@ module leaf_dir
   logic [ROWS-1:0][8:0]         waiting_down;
   logic [SLOTS-1:0][8:0]        count_kept;      // after this cycle's release
   logic [SLOTS-1:0][8:0]        count_up;
+  logic                         slot_clock;
+  logic                         lookup_clock;
 
   assign slot_resident = resident;
   assign slot_leaf = tag;
@@ -153,7 +157,14 @@ module leaf_dir
   end
 
   // A lookup that waits keeps the corrected compare, since its tag was written while it waited.
-  always_ff @(posedge clk)
+  clock_gate u_lookup_gate (
+    .clk        (clk),
+    .enable     (lookup_valid || lookup_hold),
+    .test_enable(scan_en),
+    .gclk       (lookup_clock)
+  );
+
+  always_ff @(posedge lookup_clock)
     if (lookup_ready) begin
       lookup_hold_leaf <= lookup_leaf;
       lookup_hold_tag <= lookup_tag;
@@ -254,14 +265,21 @@ module leaf_dir
     assign waiting_up[r] = waiting[r] + 9'(!(pop_valid && pop_row == 2'(r)));
   end
 
-  always_ff @(posedge clk) begin
+  // Slot state moves only with a decision, a release, a splice or an invalidate, or while a stale slot is still
+  // resident, so it is clocked through a gate that any of these opens.
+  clock_gate u_slot_gate (
+    .clk        (clk),
+    .enable     (reset || lookup_hold || release_valid || splice_valid || leaf_invalidate || |(resident & stale)),
+    .test_enable(scan_en),
+    .gclk       (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
     if (reset) begin
       filling <= '0;
       resident <= '0;
       stale <= '0;
       count <= '0;
-      waiting <= '0;
-      allocated_last <= '0;
     end else begin
       for (int s = 0; s < SLOTS; s++) begin
         if (done && chosen[s] && allocate) begin
@@ -281,7 +299,14 @@ module leaf_dir
           end
         end
       end
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      waiting <= '0;
+      allocated_last <= '0;
+    end else begin
       for (int r = 0; r < ROWS; r++)
         if (done && row_pick[r])
           waiting[r] <= waiting_up[r];
@@ -310,12 +335,29 @@ module leaf_dir
   end
 
   // FETCH QUEUE
-  // Slots enter in allocation order, which is also the order of the L1 requests and of their responses.
-  always_ff @(posedge clk)
-    if (done && allocate) begin
-      fetch_slot[fetch_tail[SLOT_W-1:0]] <= chosen_slot;
-      fetch_copy[fetch_tail[SLOT_W-1:0]] <= copy;
-    end
+  // Slots enter in allocation order, which is also the order of the L1 requests and of their responses. An entry's
+  // gate opens with any decision while the tail points at it, which keeps the decision off the gate's enable.
+  for (genvar k = 0; k < SLOTS; k++) begin : g_fetch
+    logic              fetch_clock;
+    logic [SLOT_W-1:0] slot_word;
+    logic              copy_word;
+
+    clock_gate u_fetch_gate (
+      .clk        (clk),
+      .enable     (lookup_hold && fetch_tail[SLOT_W-1:0] == SLOT_W'(k)),
+      .test_enable(scan_en),
+      .gclk       (fetch_clock)
+    );
+
+    always_ff @(posedge fetch_clock)
+      if (done && allocate) begin
+        slot_word <= chosen_slot;
+        copy_word <= copy;
+      end
+
+    assign fetch_slot[k] = slot_word;
+    assign fetch_copy[k] = copy_word;
+  end
 
   // L1 REQUEST
   // The next request is read from the queue into a register of its own, so that the request register, which
@@ -365,15 +407,28 @@ module leaf_dir
       send_copy <= fetch_copy[fetch_send_next[SLOT_W-1:0]];
     end
 
-  always_ff @(posedge clk) begin
-    if (queued_load) begin
-      queued_leaf <= tag[send_slot];
-      queued_copy <= send_copy;
-    end
-    if (request_load) begin
-      request_leaf <= queued_leaf;
-      request_copy <= queued_copy;
-    end
+  clock_gate u_queued_gate (
+    .clk        (clk),
+    .enable     (queued_load),
+    .test_enable(scan_en),
+    .gclk       (queued_clock)
+  );
+
+  clock_gate u_request_gate (
+    .clk        (clk),
+    .enable     (request_load),
+    .test_enable(scan_en),
+    .gclk       (request_clock)
+  );
+
+  always_ff @(posedge queued_clock) begin
+    queued_leaf <= tag[send_slot];
+    queued_copy <= send_copy;
+  end
+
+  always_ff @(posedge request_clock) begin
+    request_leaf <= queued_leaf;
+    request_copy <= queued_copy;
   end
 
   assign l1_req_leaf = request_leaf;
@@ -419,14 +474,8 @@ module leaf_dir
   always_ff @(posedge clk)
     l1_rsp_ready <= ports_opening & ~reset & (capture ? ready_after_capture : ready_after_none);
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      beat_stray <= capture_stray;
-      beat_slot <= capture_slot;
-      beat_index <= capture_beat;
-    end
+  always_ff @(posedge clk)
     splice_slot <= beat_slot;
-  end
 
   clock_gate u_beat_gate (
     .clk        (clk),
@@ -435,8 +484,12 @@ module leaf_dir
     .gclk       (beat_clock)
   );
 
-  always_ff @(posedge beat_clock)
+  always_ff @(posedge beat_clock) begin
+    beat_stray <= capture_stray;
+    beat_slot <= capture_slot;
+    beat_index <= capture_beat;
     beat_data <= l1_rsp_data[RECORD_W-1:0];
+  end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_fill
     assign fill_write[r] = beat_valid & ~beat_stray & (beat_slot[SLOT_W-1 -: 2] == 2'(r)) & ~leaf_read_now[r];

@@ -33,6 +33,9 @@ module req_intake
 );
 
   localparam int QUEUE_DEPTH = 3;
+  localparam int MAP_GROUPS = 16;
+  localparam int MAP_GROUP_W = RAY_ENTRIES / MAP_GROUPS;
+  localparam int MAP_INDEX_W = $clog2(MAP_GROUPS);
 
   typedef struct packed {
     logic [LEAF_W-1:0]  leaf;
@@ -130,18 +133,41 @@ module req_intake
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_map <= '1;
       candidate_valid <= 1'b0;
       reserve_valid <= 1'b0;
     end else begin
-      for (int i = 0; i < RAY_ENTRIES; i++)
-        if (draw && first_entry == ENTRY_W'(i))
-          free_map[i] <= 1'b0;
-        else if (entry_release && entry_released == ENTRY_W'(i))
-          free_map[i] <= 1'b1;
       candidate_valid <= candidate_valid_next;
       reserve_valid <= reserve_valid_next;
     end
+  end
+
+  // The map is clocked in groups. A group's gate opens for a release into it, and all of them open in any cycle
+  // that may draw, since the drawn entry comes out of the search too late for a gate.
+  for (genvar g = 0; g < MAP_GROUPS; g++) begin : g_free_map
+    logic                   map_clock;
+    logic [MAP_GROUP_W-1:0] map_word;
+
+    clock_gate u_map_gate (
+      .clk        (clk),
+      .enable     (reset || !(candidate_valid && reserve_valid)
+                   || (entry_release && entry_released[ENTRY_W-1 -: MAP_INDEX_W] == MAP_INDEX_W'(g))),
+      .test_enable(scan_en),
+      .gclk       (map_clock)
+    );
+
+    always_ff @(posedge map_clock) begin
+      if (reset) begin
+        map_word <= '1;
+      end else begin
+        for (int i = 0; i < MAP_GROUP_W; i++)
+          if (draw && first_entry == ENTRY_W'(g * MAP_GROUP_W + i))
+            map_word[i] <= 1'b0;
+          else if (entry_release && entry_released == ENTRY_W'(g * MAP_GROUP_W + i))
+            map_word[i] <= 1'b1;
+      end
+    end
+
+    assign free_map[g * MAP_GROUP_W +: MAP_GROUP_W] = map_word;
   end
 
   always_ff @(posedge clk) begin
@@ -168,9 +194,22 @@ module req_intake
     end
   end
 
-  always_ff @(posedge clk)
-    if (drain)
-      queue[queue_write] <= '{leaf: request.leaf, tag: request.tag, entry: request_entry};
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
+    logic    queue_clock;
+    lookup_t label;
+
+    clock_gate u_queue_gate (
+      .clk        (clk),
+      .enable     (drain && queue_write == 2'(k)),
+      .test_enable(scan_en),
+      .gclk       (queue_clock)
+    );
+
+    always_ff @(posedge queue_clock)
+      label <= '{leaf: request.leaf, tag: request.tag, entry: request_entry};
+
+    assign queue[k] = label;
+  end
 
   assign lookup_valid = queue_count != '0;
   assign lookup_leaf = queue[queue_read].leaf;
