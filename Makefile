@@ -134,9 +134,13 @@ $(RESULTS)/5_3_fillcell.odb: $(BUILD)/stamps/route
 $(BUILD)/stamps/eco: $(RESULTS)/5_3_fillcell.odb FORCE
 	@$(STAMP) $@ "$(LAYOUT_SETTINGS)" $(RESULTS)/5_3_fillcell.odb $(ECO_INPUTS)
 
+# A session of the router that ends with no message (tools/README.rst) runs once more from the same database, and
+# its first log is kept beside the second.
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1
 $(RESULTS)/5_route.odb: $(BUILD)/stamps/eco
-	$(ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco > $(BUILD)/eco.log 2>&1 || \
-		{ grep -E "ERROR|Error" $(BUILD)/eco.log; exit 1; }
+	$(ECO_RUN) || { ! grep -qE "ERROR|Error" $(BUILD)/eco.log && { mv $(BUILD)/eco.log $(BUILD)/eco.first.log; \
+		echo "ECO: the session ended with no message (log in $(BUILD)/eco.first.log); it runs once more"; \
+		$(ECO_RUN); }; } || { grep -E "ERROR|Error" $(BUILD)/eco.log; exit 1; }
 	@grep -hE "^ECO" $(BUILD)/eco.log
 	@cat $(REPORTS)/5_4_eco_summary.txt $(REPORTS)/5_4_eco_clock.txt
 

@@ -43,14 +43,10 @@ proc cell_shape { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# A level without ECO_REPAIR passes its routed database on unchanged.
-set block [ord::get_db_block]
-if { [env_var_equals ECO_REPAIR 1] } {
-  # BEFORE
-  read_routed_parasitics 5_4_eco_before
-  puts [format "ECO before: setup %.1f ps (TNS %.1f), hold %.1f ps" [worst_slack -max] [total_negative_slack -max] \
-    [worst_slack -min]]
-  report_scenes "ECO before"
+# ROUND
+# One round repairs timing on the extracted wires, routes the nets that it changed and fills again.
+proc eco_round { label } {
+  set block [ord::get_db_block]
   keep_port_buffers
   remove_fillers
   set pins_before [dict create]
@@ -70,7 +66,7 @@ if { [env_var_equals ECO_REPAIR 1] } {
   detailed_placement
   check_placement -verbose
 
-  report_scenes "ECO repaired"
+  report_scenes "$label repaired"
 
   # The detailed router keeps the wires that it finds, so the wires of every changed net are removed first.
   set changed_cells [dict create]
@@ -97,7 +93,7 @@ if { [env_var_equals ECO_REPAIR 1] } {
       incr rerouted
     }
   }
-  puts "ECO: [dict size $changed_cells] cells changed, $rerouted nets routed again"
+  puts "$label: [dict size $changed_cells] cells changed, $rerouted nets routed again"
   global_route -end_incremental
 
   # ROUTE AND FILL
@@ -107,6 +103,44 @@ if { [env_var_equals ECO_REPAIR 1] } {
   check_placement
   if { ![design_is_routed] } {
     utl::error FLW 831 "The ECO left unrouted nets."
+  }
+}
+
+# Worst hold over every scene, in ps.
+proc worst_hold_all_scenes {} {
+  set worst 1e9
+  foreach scene [sta::scenes] {
+    set worst [expr { min($worst, [worst_slack -min -scene [$scene name]]) }]
+  }
+  return $worst
+}
+
+# A level without ECO_REPAIR passes its routed database on unchanged.
+set block [ord::get_db_block]
+if { [env_var_equals ECO_REPAIR 1] } {
+  # BEFORE
+  read_routed_parasitics 5_4_eco_before
+  puts [format "ECO before: setup %.1f ps (TNS %.1f), hold %.1f ps" [worst_slack -max] [total_negative_slack -max] \
+    [worst_slack -min]]
+  report_scenes "ECO before"
+  eco_round "ECO"
+
+  # LATER ROUNDS
+  # A round's repair is judged on estimated wires for the nets that it changes, and the routed result can take
+  # back part of what it gained: at the array a scan path between two gated branches lost 11 ps of hold to the
+  # routing of its neighbours. Up to ECO_ROUNDS rounds in all run while the extracted hold of some scene stays
+  # under ECO_HOLD_FLOOR.
+  set rounds [expr { [info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1 }]
+  for { set round 2 } { $round <= $rounds } { incr round } {
+    read_routed_parasitics 5_4_eco_round$round
+    set worst [worst_hold_all_scenes]
+    report_scenes "ECO round $round before"
+    if { $worst >= $::env(ECO_HOLD_FLOOR) } {
+      puts [format "ECO round %d: not needed, hold %.1f ps at worst (floor %s ps)" $round $worst $::env(ECO_HOLD_FLOOR)]
+      break
+    }
+    puts [format "ECO round %d: hold %.1f ps at worst, under the floor of %s ps" $round $worst $::env(ECO_HOLD_FLOOR)]
+    eco_round "ECO round $round"
   }
 }
 

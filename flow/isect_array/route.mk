@@ -6,8 +6,10 @@ export CLOCK_TRUNK_LAYERS = M5-M7
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_SL -apply_ndr none
 # Stages at the centre delay the tile pins until the tiles' registers are clocked with the column's. With two, flat
 # timing of the routed array found the tiles' registers 20 ps (FF) and 24 ps (SS) ahead of the column's on the mean,
-# and one stage takes about 15 and 24 ps.
-export CLOCK_TILE_STAGES = 3
+# and one stage takes about 15 and 24 ps. The gated tile of release 1.3 clocks most of its registers through a
+# gate, which its view's latency does not follow: with three stages the tiles' registers stood 19 ps (FF) and
+# 25 ps (SS) ahead; with four, 9.8 ps (SS) and 8.9 ps (FF) ahead, so five stages follow.
+export CLOCK_TILE_STAGES = 5
 # The divider's branch up the channel beside the column has three stages, which clock the AXI4-Lite registers
 # within some 15 ps of the core registers' mean at SS. Two more behind its tap stand for the divider's delay from
 # clock to output, which scan shift skips.
@@ -26,6 +28,9 @@ export REPEATER_DISTANCE = 60
 # The ECO and the final report read the routed wires as sign-off does (ROUTED_EXTRACTION below), so this margin
 # is one that sign-off sees. It stays at the 10 ps of release 1.0, which the flow's own extraction ate up there.
 export HOLD_SLACK_MARGIN = 10
+# Setup is repaired to 15 ps after the tree and in the ECO. With no margin the ECO's hold repair took the ray
+# setup's paths from +7.7 to +2.4 ps in the flow's reading, and sign-off read +8.0 ps.
+export SETUP_SLACK_MARGIN = 15
 export SKIP_LAST_GASP = 0
 
 # GLOBAL ROUTE
@@ -37,6 +42,10 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/report_grt.tcl
 # ROUTE
 # Timing is repaired once more on the extracted wires, and the changed nets are routed again.
 export ECO_REPAIR = 1
+# A second round runs where the routed result of the first leaves some scene's hold under 8 ps: the first round
+# of release 1.3 ended a scan path at 4.9 ps in shift at FF that it had repaired to 10 ps on estimated wires.
+export ECO_ROUNDS = 2
+export ECO_HOLD_FLOOR = 8
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
 # the same layout, rules and via resistances, which put the flow's hold 8.6 ps above sign-off's at release 1.0
 # (runs/hold_extraction.rst). The ECO and the final report therefore take the routed wires from the open extractor,
