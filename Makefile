@@ -58,11 +58,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Which views are written changes no layout, so VIEW_STAGE is left out of the stamps.
 LAYOUT_SETTINGS = $(PNR_VERSION) threads=$(NUM_CORES) dont_use=$(PNR_DONT_USE) \
 	overrides=$(filter-out VIEW_STAGE=%,$(MAKEOVERRIDES))
-FLOORPLAN_INPUTS = flow/common/orfs.mk flow/common/util.tcl flow/common/scan.tcl $(LEVEL_DIR)/config.mk \
+# Every stage runs with all of the level's settings exported, and the floorplan's timing repair reads the setup
+# margin of the late settings, so these are among the first stage's inputs.
+FLOORPLAN_INPUTS = $(LATE_SETTINGS) flow/common/orfs.mk flow/common/util.tcl flow/common/scan.tcl $(LEVEL_DIR)/config.mk \
 	$(LEVEL_DIR)/floorplan.tcl $(LEVEL_DIR)/scan_swap.tcl $(LEVEL_DIR)/pdn.tcl $(LEVEL_DIR)/pins.tcl
-# Placement runs with the level's late settings exported too, and an array placed before the setup margin was set
-# there differed from a clean build, so those settings are among placement's inputs.
-PLACE_INPUTS = flow/common/util.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spares.mk flow/common/report_stage.tcl flow/common/report_place.tcl flow/common/repair_place.tcl $(LEVEL_DIR)/place.mk $(LEVEL_DIR)/scan_stitch.tcl $(LATE_SETTINGS)
+PLACE_INPUTS = flow/common/util.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/spares.mk flow/common/report_stage.tcl flow/common/report_place.tcl flow/common/repair_place.tcl $(LEVEL_DIR)/place.mk $(LEVEL_DIR)/scan_stitch.tcl
 
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(BUILD)/$(LEVEL).place.def
