@@ -59,7 +59,13 @@ proc eco_round { label } {
   }
 
   # REPAIR
+  # With ECO_REPAIR_DESIGN, slew and load are repaired first, on the extracted wires: setup repair rebuffers with
+  # small buffers, and at the array one BUFx2 from it drove a net across three SRAMs at 340 ps of slew at SS, over
+  # the 320 ps limit.
   global_route -start_incremental
+  if { [env_var_equals ECO_REPAIR_DESIGN 1] } {
+    repair_design
+  }
   repair_timing_helper
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)

@@ -45,6 +45,8 @@ export ECO_REPAIR = 1
 # A second round runs where the routed result of the first leaves some scene's hold under 8 ps: the first round
 # of release 1.3 ended a scan path at 4.9 ps in shift at FF that it had repaired to 10 ps on estimated wires.
 export ECO_ROUNDS = 2
+# Each round repairs slew and load on the extracted wires before timing.
+export ECO_REPAIR_DESIGN = 1
 export ECO_HOLD_FLOOR = 8
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
 # the same layout, rules and via resistances, which put the flow's hold 8.6 ps above sign-off's at release 1.0
