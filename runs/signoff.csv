@@ -5,28 +5,28 @@ isect_array,bench_hit_latency_cycles,111
 isect_array,bench_lanes,1
 isect_array,bench_row_pair_interval,24
 isect_array,bench_single_leaf_pairs_per_cycle,0.166
-isect_array,cell_area_um2,9310.83
+isect_array,cell_area_um2,9452.14
 isect_array,core_area_um2,135157
 isect_array,die_area_um2,136757
 isect_array,excepted_endpoints,576
 isect_array,exceptions,6
-isect_array,hold_slack_ns,0.006811
+isect_array,hold_slack_ns,0.009795
 isect_array,period_ns,0.833
-isect_array,power_mw,253.049
+isect_array,power_mw,198.85
 isect_array,row_pair_interval_over_schedule,0
-isect_array,setup_slack_ns,0.001598
-isect_array,synth_cells,37633
-isect_array,timed_endpoints,69564
-isect_array,wire_length_um,828813
-isect_tile,cell_area_um2,3807.93
+isect_array,setup_slack_ns,0.035026
+isect_array,synth_cells,37324
+isect_array,timed_endpoints,69710
+isect_array,wire_length_um,837978
+isect_tile,cell_area_um2,3837.4
 isect_tile,core_area_um2,5080.84
 isect_tile,die_area_um2,5393.43
 isect_tile,excepted_endpoints,0
 isect_tile,exceptions,2
-isect_tile,hold_slack_ns,0.006979
+isect_tile,hold_slack_ns,0.007593
 isect_tile,period_ns,0.833
-isect_tile,power_mw,11.1887
-isect_tile,setup_slack_ns,0.017168
-isect_tile,synth_cells,19536
-isect_tile,timed_endpoints,22240
-isect_tile,wire_length_um,127681
+isect_tile,power_mw,8.18803
+isect_tile,setup_slack_ns,0.017633
+isect_tile,synth_cells,19688
+isect_tile,timed_endpoints,22296
+isect_tile,wire_length_um,130226
