@@ -29,7 +29,14 @@ Unit                Holds
 Every SRAM output is registered in its wrapper, since the macros' typical-only views give about 240 ps from clock
 to data. Registers that are written seldom (labels and results of the hit return, next pointers, slot lists, slot
 tags, the staged rays, the request and the beat registers, the SRAM output registers) load through clock gates of
-their own instead of hold multiplexers, with the test enable on ``scan_en``.
+their own instead of hold multiplexers, with the test enable on ``scan_en``. Since release 1.3 so do the
+dispatchers' stream data registers, which load only with a beat and between pairs hold the last record with the
+valid low; the whole ray setup, on one gate open while a ray is in it; the leaf directory's slot state (filling,
+resident, stale, count) on any decision, release, splice or invalidation and while a stale slot is resident, its
+fetch entries, lookup stage and L1 request registers; the intake's free map in 16 groups of 16 entries, each open
+for a release into it and all open in a cycle that may draw, and its three lookup-queue entries; the hit return's
+column-0 results on ``chain_valid``; each status counter on its own event or the reset; and the core-side read
+register on a read. A gated register with a reset has the reset in its gate's enable.
 
 Intake
 ~~~~~~

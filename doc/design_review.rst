@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -287,3 +287,25 @@ of that test stands in the README's table of results.
      - low
      - The trial copies the base first; the record is written from the trial's own outputs.
      - ``runs/eco_trial.rst``.
+   * - H1
+     - The array's setup margin was shown only on a trial with release 1.2's tile and column: the commit that made
+       the placement repair go on past unmendable ends quoted +11.6 ps, while the flow on the integrated layout read
+       +3.5 ps after its hold repair, the worst path inside the ray setup with 9.4 ps of skew at global route.
+     - medium
+     - The margin is quoted only from sign-off on the integrated layouts of release 1.3.
+     - Sign-off ``slack`` (setup at SS) in the record run of the release 1.3 candidate.
+   * - H2
+     - The array's power counted each tile at release 1.1's 11.352 mW where release 1.2's own tile read 11.189 mW,
+       so renewing the figure would have counted 2.6 mW that no design change saved, and leaving it would have
+       counted none of the tile's gating.
+     - medium
+     - The power configuration is renewed from the tile's own run in a commit of its own, and the 10% target is
+       judged against the corrected release 1.2 figure, 195.751 mW less the SRAMs, with the recorded 198.365 mW
+       given beside it.
+     - Sign-off ``power`` in the record run; ``runs/power_recovery.rst``.
+   * - H3
+     - The column's gating commit named a register group's power that the breakdown does not give, and no bench,
+       equivalence, mutant or power result.
+     - low
+     - The commit names the breakdown's figures and the change's results.
+     - Not tested (documents).

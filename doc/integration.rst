@@ -230,20 +230,24 @@ current, which flows in on VDD and out on VSS alike.
 ==========================================  ==============  ==============  ========================================
 Figure                                      Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Power, sustained workload                   11.35 mW        252.8 mW        ``power``, record run of release 1.1
-Current on each rail                        16.2 mA         361.1 mA        same, at 0.7 V
-Average current a pad, VDD / VSS            --              6.4 / 7.5 mA    same
+Power, sustained workload                   8.19 mW         198.8 mW        ``power``, record run of the release 1.3 candidate
+Current on each rail                        11.7 mA         284.1 mA        same, at 0.7 V
+Average current a pad, VDD / VSS            --              5.1 / 5.9 mA    same
 Drop limit                                  1%              2%              plan, "Power and drop"
-Drop, VDD / VSS                             0.43 / 0.39%    1.46 / 1.98%    ``ir``, record run of release 1.1
+Drop, VDD / VSS                             0.36 / 0.34%    1.62 / 1.78%    ``ir``, record run of the release 1.3 candidate
 ==========================================  ==============  ==============  ========================================
 
 The array's figure takes in every tile at the tile's own sign-off figure, the SRAMs at their Liberty power and the
-4 or 5 mW each that the plan assumes, and the column's own cells. In the array's run above these came to 181.6 mW,
-54.7 mW and 16.5 mW.
+4 or 5 mW each that the plan assumes, and the column's own cells. In the array's run above these came to
+131.0 mW, 54.7 mW and 13.2 mW. Release 1.2 drew 11.19 mW a tile and 253.0 mW at the array (counting each tile
+at release 1.1's 11.35 mW), with drops of 0.38 / 0.36% and 1.45 / 1.98%; release 1.3's clock gating took the
+tile to 8.19 mW and the column's own cells from 16.7 to 13.2 mW (``runs/power_recovery.rst``), and its grid
+widened the M8 and M9 straps and added M7 straps over the SRAMs, where the VSS current crosses the column from the
+nearest bumps at x = 44 um.
 
 The shares add up to 3% per rail. The tile's 1% is measured from its own M6 supply pins, and the array's 2% from
 the feed points to every cell and tile pin, with each feed point held at exactly 0.7 V and 0 V. The cluster's grid
-must therefore hold the feed points at the nominal supply while it carries 361 mA per rail into them, and whatever
+must therefore hold the feed points at the nominal supply while it carries 284 mA per rail into them, and whatever
 it loses before them comes on top of the array's 3%. The analysis is static, and no transient current was
 computed.
 

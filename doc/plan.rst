@@ -108,7 +108,9 @@ each tile's clock pin in the middle of its north edge, and a matched branch west
 own tree is the same in all sixteen copies, so the top delays the tile pins by whole buffer stages at the centre
 until the tiles' registers are clocked with the column's on the mean. A tile's registers are taken at its pin
 arrival plus the mean of the shortest and longest paths of its tree, as its timing view gives them; flat timing of
-the routed array agrees with that within 2 ps. Three stages bring the two means within 3 ps at FF and 7 ps at SS.
+the routed array agrees with that within 2 ps. Three stages brought the two means within 3 ps at FF and 7 ps at SS
+up to release 1.2; the gated tile of release 1.3 clocks most of its registers through a gate, and five stages are
+needed (``runs/array_margins.rst``).
 
 ``clk_div`` stands beside ``cfg_regs`` at the north end of the column on a tap of its own, taken early by the delay of
 the divider register, the test mux and the AXI4-Lite tree (about 120 to 175 ps at SS), so that the AXI4-Lite
@@ -138,8 +140,10 @@ Skew inside a tile                     29.5 ps          20.6 ps
 Skew over the block, flat              39.5 ps          37.3 ps
 =====================================  ===============  ===============
 
-The grid as built: M8 and M9 straps 1.8 um wide at a 6 um pitch over the whole die, M5 straps over the SRAMs, and
-the tiles' M6 straps joined from M7; the feed points stand on the M9 straps under 16 um pads on a 50 um grid.
+The grid as built: M8 and M9 straps 2.0 um wide at a 6 um pitch over the whole die (1.8 um up to release 1.2),
+M5 straps over the SRAMs three times as dense as in the core and M7 straps over them twice as dense, joined to M8
+(release 1.3), and the tiles' M6 straps joined from M7; the feed points stand on the M9 straps under 16 um pads on
+a 50 um grid.
 
 Hold between tiles. A tile's inputs come from a neighbor's registered outputs, and the tile judges their hold from
 a minimum input delay at its own mean arrival. The tile constraints give every input a hold budget of 10 ps (a
@@ -228,6 +232,27 @@ the drops add. The SRAMs count 4 mW for each ``fakeram7_64x256`` and 5 mW for ea
 analysis every tile instance carries its own power from the sustained workload, so the top's grid carries the
 tiles' current as well as the column's; a tile with no power figure fails the analysis.
 
+Clock gating. Registers that hold more often than they load sit behind clock gates of their own (the kit's ICG,
+``rtl/clock_gate.sv``) rather than hold multiplexers, with the test enable on ``scan_en`` so that every chain shifts,
+and their enables start from registers where timing allows. Release 1.3 extends this to the register groups that
+release 1.2's power breakdown found clocked on every cycle (``runs/power_breakdown.rst``, ``runs/power_recovery.rst``):
+
+- in the tile, each rank of the divider and its result register, on a valid bit that travels with each operation
+  from an issue bit registered beside the operand selects (the divider takes an operation in 8 of the 24 phases
+  for spheres and 4 for disks); the 288 data bits of the stream register, on the incoming beat's valid; the finish
+  and own result registers, on the schedule phase that loaded them before. The multiplier is busy in every phase
+  and stays free, and so do the adders, which the column's ray setup shares;
+- in the column, the dispatchers' stream data registers, on a beat; the whole ray setup, on one gate open while a
+  ray is in it, so that its multipliers and adders stay on one branch of the tree; the leaf directory's slot state
+  on the decisions, releases, splices and invalidations that move it, its fetch entries and L1 request registers;
+  the intake's free map in 16 groups and its lookup queue; the hit return's column-0 results; the status counters
+  on their own events; the core-side read register on a read.
+
+A register behind a gate keeps its last value when no load comes, and every reader takes it only with the valid or
+phase that loaded it. Gated registers with a reset have the reset in their gate's enable. The tile's gated
+registers are clocked later than its free ones by the gate, which the tile's timing view does not show, so the
+array's tree delays the tiles' pins by five stages at the centre (``CLOCK_TILE_STAGES``), set by flat timing.
+
 Vt and hold
 -----------
 
@@ -310,6 +335,14 @@ Bound                            12 um                 22 um
 ===============================  ====================  ====================
 
 The figures are the floorplan check's on the placements of release 1.2, whose shares are of the placed
-standard-cell area, spares included. The column's farthest cell stands at its
+standard-cell area, spares included; release 1.3 keeps the same sites, counts and mix.
+
+Eight of the dispatchers' clusters and one of the ray store's stand inside the ray setup's logic, since the
+k-means split of the dispatchers' cells includes it. Release 1.2's placement missed the clock there by 52.1 ps, but
+the clusters were not the cause: the placement repair had stopped on a clock gate's enable that placement cannot
+mend, and taking clusters out, near the ray setup or far from it, moved the result by tens of picoseconds either
+way. With the repair going on to every end within reach the placement meets the clock with or without those
+clusters (``runs/array_margins.rst``), so they stay where the split puts them and are not moved beside the ray
+setup's cone. The column's farthest cell stands at its
 northeast corner, served by a hit-return cluster. A placement with the cluster nearest that cell taken out fails the
 check (CI step ``spare_fault``), at 15.68 um in the tile and 28.33 um in the column.

@@ -611,6 +611,106 @@ quote the reports behind the rows.
      - Power by group and by unit, the "before" of release 1.3: tile 11.189 mW, 41% of it clock; array 253.049 mW,
        198.365 mW less its SRAMs, 181.6 of it the tiles at the configuration's 11.352 mW
        (``runs/power_breakdown.rst``).
+   * - 5c217ee
+     - tile
+     - sign-off power and timing, 4 threads
+     - +17.6
+     - 0
+     - +7.6
+     - n/r
+     - router 0
+     - 5,393 die
+     - Divider ranks, stream data, finish and own results gated: 8.19 mW against 11.19 (``runs/power_recovery.rst``);
+       a first version with the adders gated read 7.92 mW and -5 ps, and failed the array bench.
+   * - f391c05
+     - array
+     - sign-off power and timing, 4 threads, release 1.2's tile
+     - +15.8
+     - 0
+     - +9.6
+     - n/r
+     - router 0
+     - 136,757 die
+     - Column gating: the column's own cells 16.73 to 13.15 mW, array 249.46 mW with tiles at 11.352 mW; slot state
+       gated slot by slot left control mutants at 15 of 20 and was dropped.
+   * - f391c05
+     - array
+     - sign-off power, IR and timing; own checks; 8 threads, three tile stages
+     - +12.4
+     - 0
+     - +14.5 (+8.6)
+     - 92 edges by one
+     - router 0
+     - 136,757 die
+     - Power 198.5 mW; IR 1.58% VDD, 1.86% VSS. Flat timing failed on the column's ports (setup -14.9 ps, hold
+       -2.8 ps): the tiles' registers 25.1 ps (SS) ahead of the column's, so a fourth stage
+       (``runs/array_margins.rst``).
+   * - not recorded
+     - array
+     - sign-off timing, own checks; four tile stages
+     - +10.3
+     - 0
+     - +10.4 (+4.9)
+     - n/r
+     - router 0
+     - 136,757 die
+     - Shift hold +4.9 ps on a scan path that the ECO had left at +10 ps on estimated wires; flat setup -0.5 ps,
+       hold +4.9 ps. Five stages and a second ECO round followed.
+   * - not recorded
+     - array
+     - sign-off timing, own checks; five tile stages, two ECO rounds
+     - +8.0
+     - 0
+     - +13.2 (+9.7)
+     - 101 edges by one
+     - router 0
+     - 136,757 die
+     - The ECO's hold repair took the ray setup to +2.4 ps in the flow's reading; setup repaired to 15 ps next.
+   * - eedae4e
+     - array
+     - sign-off power, IR and timing; own checks; a working build floorplanned before the setup margin was set
+     - +33.1
+     - 0
+     - +10.2 (+9.6)
+     - n/r
+     - router 0
+     - 136,757 die
+     - Not the clean build: the floorplan's repair had run without the margin. IR 1.68% VDD, 1.83% VSS. The stamps
+       now hash the late settings from the first stage on (commit 245cbbe).
+   * - c548635
+     - array
+     - ``make eco-trial`` with ``frozen`` and ``equiv``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 136,757 die
+     - Two targets, three spares, seven nets routed again, M6 to M9 unchanged; sign-off frozen and equiv pass; the
+       stage stops at a reach of 2 um (``runs/eco_trial.rst``).
+   * - 75925d6
+     - both
+     - ``make record`` on a clean clone beside the locked limits
+     - +17.6 tile
+     - 0
+     - +7.6 tile
+     - 73 edges by one
+     - deck passed (tile)
+     - 5,393 and 136,757 die
+     - Tile SIGNOFF PASS (28 checks); the array failed ``electrical`` on one pin, 340 ps of slew on a setup-repair
+       buffer in front of three SRAMs (``runs/release.rst``). Own checks on this layout: flat hold in shift +1.9 ps.
+   * - e865fb3
+     - both
+     - ``make record`` on a clean clone beside the locked limits
+     - +17.6 tile, +35.0 array
+     - 0
+     - +7.6 tile, +10.7 (+9.8) array
+     - 73 edges by one
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS at both levels (28 and 30 checks): tile 8.19 mW, array 198.8 mW, drop 1.62% VDD and 1.78% VSS;
+       figures in commit c5cc63c. Own checks (``make checks``): 7 of 7, flat setup +18.5 ps, flat hold +7.6 ps in
+       function and +1.6 ps in shift at FF.
 
 Notes on the table:
 

@@ -122,3 +122,27 @@ Open and unchecked
   reported as nothing to patch (design review row G1). Sign-off's equivalence check is the proof.
 - Removing a net's wires before it is routed again means whole nets change, the tie nets included, so M1 to M5
   changed for a four-gate patch.
+
+Release 1.3
+-----------
+
+The same change was tried on release 1.3's routed array (``make eco-trial ECO_TRIAL_CHECKS="frozen equiv"`` on
+commit c548635, build folder ``build/eco_trial``), whose core-side read register now stands behind a clock gate.
+Only sign-off's ``frozen`` and ``equiv`` ran on the patched copy, each with its own ``--out``; ``rtl``, ``bench``,
+``gatesim``, ``routing``, timing and ``drc`` did not.
+
+====================================  ========================================================================
+Figure                                Result
+====================================  ========================================================================
+Targets                               ``u_cfg_regs.core_read_data[0]`` and ``[1]``, at their D pins
+Spares                                3: ``spare_c51_11`` (AND2x2), ``spare_c51_1`` (INVx2),
+                                      ``spare_c51_4`` (NAND2x1), 2.9 to 5.8 um from their pins' centroids
+Nets routed again                     7, the tie net of cluster c51 among them
+Layers                                M1 to M5 changed, M6 to M9 unchanged; only the 7 nets have other wiring
+Stage time                            16 s for the patch
+Sign-off ``frozen``                   passed, 88 s: no cell added, removed, resized or moved; base layers,
+                                      pins, outline and M6, M7 and V6 unchanged
+Sign-off ``equiv``                    passed, 39 s: the patched netlist equals the new synthesized one
+Stop at a reach of 2 um               ``ECO stop: no free spare AND2x2_ASAP7_75t_L lies within 2 um of
+                                      (12.76, 325.71)``
+====================================  ========================================================================

@@ -6,6 +6,37 @@ figures are recorded first, in whole runs of their own on a clean clone (``make 
 release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
 ``HOME``), with ``signoff run --release`` at both levels.
 
+Release 1.3 candidate
+---------------------
+
+A first record on a clean clone of commit 75925d6 passed the tile (SIGNOFF PASS, 28 checks) and failed the
+array's ``electrical`` check on one pin::
+
+    FAIL  electrical   11 of 13 items passed, 197 s
+            fail slew/func/SS: 1 pins over; worst rebuffer4358/Y 0.3402 ns (at most 0.32)
+
+A BUFx2 from setup repair drove a net to three leaf-buffer SRAMs. Commit e865fb3 repairs slew and load in each of
+the array's ECO rounds. The record then ran on a clean clone of e865fb3 beside the locked limits, and its figures
+went into commit c5cc63c. The flows took 503 s and rebuilt the working build's layouts byte for byte (the final
+DEFs' checksums agree at both levels); the whole run took 2,530 s. The array's main items::
+
+    PASS  slack        setup/func/SS 0.035026 ns, l1_rsp_data[202] to u_leaf_dir.beat_data[202]
+                       output_setup/func/SS 0.04242 ns, aresetn to axi_awready
+                       hold/func/FF 0.0107 ns; hold/shift/FF 0.0098 ns
+    PASS  clocks       port_skew/func/SS/clk_core 0.024618 ns (at most 0.04165); clk_axi 0.0014072 ns
+    PASS  power        198.8 mW on the run test=workload,seed=1, mode func, corner TT
+    PASS  ir           drop/VDD 1.615 % (at most 2), 11.3 mV at clock_centre10549 (240.678, 215.73);
+                       drop/VSS 1.7804 %, 12.5 mV at clkbuf_leaf_48_clock_column_tap_clk10433 (26.406, 57.24)
+    PASS  goals        die_area_um2 1.3676e+05 (at most 1.3676e+05)
+    PASS  rebuilt      7 of 7 items passed (LEF, three Liberty views, pin list, two SDC)
+    PASS  mutants      28 of 30 caught; control 18 of 20
+    PASS  coverage     lines 1020 of 1020, branches 414 of 414
+    SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+
+The tile's items: setup +17.6 ps at SS, hold +7.6 ps at FF, drop 0.36% VDD and 0.34% VSS, 8.19 mW, mutants 28 of
+30 and 20 of 20, rebuilt 7 of 7, SIGNOFF PASS with 28 checks. The release run, ``make signoff`` on a clean clone of
+c5cc63c, had not finished when this record was written.
+
 Release 1.2
 -----------
 

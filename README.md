@@ -16,11 +16,12 @@ recorded sign-off runs.
 
 ## Targets and results
 
-Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each level of release
-1.2, on the flow of commit c5ef384 (`make record` on a clean clone, figures in `runs/signoff.csv`), and "release
-run" is release 1.2's `make signoff` (see "Release" below). Both read the same layouts, which the flow rebuilds
-exactly from a clean checkout. Where release 1.1 gave another figure, it stands in brackets. Cell counts and the
-percentages of hold buffers and SLVT leave the spare cells out, which are counted apart.
+Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each level of the
+release 1.3 candidate, on the flow of commit e865fb3 (`make record` on a clean clone, figures in
+`runs/signoff.csv`). Its release run, `make signoff` under the release bars, has not run yet (see "Release"
+below). The own checks ran with `make checks` on the layouts of commit e865fb3, which a clean checkout rebuilds
+exactly. Where release 1.2 gave another figure, it stands in brackets. Cell counts and the percentages of hold
+buffers and SLVT leave the spare cells out, which are counted apart.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,32 +29,33 @@ percentages of hold buffers and SLVT leave the spare cells out, which are counte
 | Request to hit, leaf resident, no contention | 120 cycles | 111 | array bench `+test=latency`, record run |
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | `runs/lanes_choice.rst` |
-| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 349,781 synthesized, 387,066 placed, 422,349 routed (388,343 and 422,685) | synthesis and the flow's databases, commit c5ef384 |
-| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.97% of the column's placed cell area | floorplan check and own check `cells`, release run |
-| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.28 um tile, 20.38 um column, at placement | floorplan check, release run |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | record run and release run |
-| Tile setup / hold (SS / FF) | 0 | +17.2 ps / +7.0 ps (+9.4 / +7.2) | record run |
-| Tile IR drop | 1% | 0.38% VDD, 0.36% VSS | record run |
-| Tile utilization, spares included | 70% +/- 2 | 71.5% placed, 75.4% routed by sign-off (70.9%, 74.6%) | floorplan check, record run |
-| Tile clock skew / insertion | 60 ps / 650 ps | 37.9 ps / 191.3 ps at SS | record run / flow |
-| Tile power, `spheres` run | -- | 11.19 mW | record run |
+| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 352,006 synthesized, 389,560 placed, 428,661 routed (349,883, 387,066 and 422,349) | synthesis and the flow's databases, commit e865fb3 |
+| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column) at release 1.2's sites; 1.08% of the tile's and 0.98% of the column's placed cell area | floorplan check and own check `cells`, commit e865fb3 |
+| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.08 um tile, 17.72 um column, at placement (10.28, 20.38) | floorplan check, commit e865fb3 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | record run |
+| Tile setup / hold (SS / FF) | 0 (at least +10 / +5 ps in this release) | +17.6 ps / +7.6 ps (+17.2 / +7.0) | record run |
+| Tile IR drop | 1% | 0.36% VDD, 0.34% VSS (0.38%, 0.36%) | record run |
+| Tile utilization, spares included | 70% +/- 2 | 71.7% placed, 76.0% routed by sign-off (71.5%, 75.4%) | floorplan check, record run |
+| Tile clock skew / insertion | 60 ps / 650 ps | 34.0 ps / 171.3 ps at SS (37.9 / 191.3) | flow's final clock report |
+| Tile power, `spheres` run | at most 10.07 mW in this release | 8.19 mW (11.19) | record run |
 | Array die area | at most 136,757.0 um² | 136,757 um², 407.16 x 335.88 um, as in release 1.1 (137,482 um² frozen at RTL freeze) | record run |
-| Array column utilization at placement, spares included | 62% +/- 2 | 62.7%, 69.0% routed (62.1%, 68.6%) | floorplan check, commit c5ef384 |
-| Array setup WNS at placement, SS | -42 ps | -52.1 ps, TNS -443 ps (-2.6 ps) | flow, commit c5ef384 |
-| Array sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC deck included | record run and release run |
-| Array setup / hold (SS / FF) | 0 | +1.6 ps / +6.8 ps in function, +8.2 ps in shift (+14.5 / +9.6) | record run |
-| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 518.2 ps / 516.0 ps at SS | own check `clock_tree`, release run |
-| Array skew over the block, tile trees flat | 120 ps | 58.8 ps at SS, 42.3 ps at FF (39.5, 37.3) | own check `clock_tree`, release run |
-| Array IR drop | 2% | 1.45% VDD, 1.98% VSS | record run |
-| Array power, `workload` run | -- | 253.0 mW | record run |
-| Flat timing across the hierarchy, both modes | 0 | setup +0.9 ps at SS, hold +7.1 ps at FF in function and shift; hold into a tile +31.0 ps | own check `flat_timing`, release run |
-| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.95 um over 7.78) | own check `tile_wires`, release run |
-| Hold buffers | 7% of cell area | 3.45% tile, 5.64% column, 3.74% whole | own check `cells`, release run |
-| SLVT | 28% of cells | 18.7% tile, 8.4% column, 17.4% whole | own check `cells`, release run |
+| Array column utilization at placement, spares included | 62% +/- 2 | 62.5%, 70.0% routed (62.7%, 69.0%) | floorplan check, commit e865fb3 |
+| Array setup WNS at placement, SS | -42 ps (plan's gate) | +16.9 ps, TNS 0: met (-52.1 ps, TNS -443, missed the gate) | flow, commit e865fb3 |
+| Array sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC deck included | record run |
+| Array setup / hold (SS / FF) | 0 (at least +10 / +5 ps in this release) | +35.0 ps / +10.7 ps in function, +9.8 ps in shift (+1.6 / +6.8, +8.2) | record run |
+| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 528.5 ps / 514.6 ps at SS (518.2 / 516.0) | own check `clock_tree`, commit e865fb3 |
+| Array skew over the block, tile trees flat | 120 ps | 51.5 ps at SS, 37.4 ps at FF (58.8, 42.3) | own check `clock_tree`, commit e865fb3 |
+| Array IR drop | 2% (at most 1.9% in this release) | 1.62% VDD, 1.78% VSS (1.45%, 1.98%) | record run |
+| Array power, `workload` run | -- | 198.8 mW (253.0) | record run |
+| Array power less its seven SRAMs | at least 10% below release 1.2 in this release | 144.2 mW: 26.4% below release 1.2's 195.8 mW with its own tile figure (27.3% below the 198.4 mW recorded) | record run, `runs/power_recovery.rst` |
+| Flat timing across the hierarchy, both modes | 0 (at least +5 ps in this release) | setup +18.5 ps at SS; hold at FF +7.6 ps in function and **+1.6 ps in shift, under this release's +5 ps** (on `axi_wready` from `u_cfg_regs.write_ready`); hold into a tile +44.5 ps (+0.9, +7.1, +31.0) | own check `flat_timing`, commit e865fb3 |
+| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.98 um over 7.78) | own check `tile_wires`, commit e865fb3 |
+| Hold buffers | 7% of cell area | 3.97% tile, 6.92% column, 4.36% whole (3.45, 5.64, 3.74) | own check `cells`, commit e865fb3 |
+| SLVT | 28% of cells | 20.3% tile, 14.1% column, 19.6% whole (18.7, 8.4, 17.4) | own check `cells`, commit e865fb3 |
 | Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted | floorplan check and own check `scan_shift` |
-| Equivalence of the last netlists | proven | both levels equivalent to their RTL, spares in place | equivalence check, release run |
-| Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 19 / 28 and 17 | sign-off `mutants`, record run |
-| Committed views equal the rebuilt ones | equal | 7 of 7 at each level | sign-off `rebuilt`, record run and release run |
+| Equivalence of the last netlists | proven | both levels equivalent to their RTL, spares in place | sign-off `equiv`, record run |
+| Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 20 / 28 and 18 (28 and 19 / 28 and 17) | sign-off `mutants`, record run |
+| Committed views equal the rebuilt ones | equal | 7 of 7 at each level | sign-off `rebuilt`, record run |
 | Coverage, lines and branches | 90% | 100% at both levels | sign-off `coverage`, record run |
 
 Each spare cluster holds two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AOI22x1, an
@@ -61,28 +63,62 @@ XOR2x2, an AND2x2 (all LVT), one scan flop (SDFHx1, RVT) and the TIELOx1 that ho
 The tile has a 5 x 5 grid of clusters over its core, and the column has clusters beside each of its units in
 proportion to the unit's cells (plan, "Spare cells").
 
-The spares took the array's placement from -2.6 to -52.1 ps in ray setup, where 16 of the dispatchers' clusters
-stand; the tree and the flow's ECO recovered it, and sign-off reads +1.6 ps at SS, the thinnest setup margin of any
-release. The flow's ECO and final report read the routed wires from the extraction that sign-off runs
-(`runs/hold_extraction.rst`): the flow reads setup +0.9 ps and hold +7.1 ps at the array, sign-off +1.6 and +6.8.
+### Power, release 1.2 and the release 1.3 candidate
+
+Release 1.3 gates the clocks of the register groups that release 1.2's power breakdown found clocked on every
+cycle (`runs/power_breakdown.rst`, `runs/power_recovery.rst`, plan "Power and drop"). Sign-off's `power` at TT, by
+the groups of `scripts/power_breakdown.py` (`make power-breakdown`), in mW:
+
+| Group | Tile 1.2 | Tile 1.3 | Column 1.2 | Column 1.3 |
+|---|---|---|---|---|
+| Clock network (tree cells and clock gates) | 1.494 | 1.095 | 6.239 | 5.412 |
+| Register clock pins | 3.101 | 1.747 | 6.648 | 3.711 |
+| Registers, the rest | 1.878 | 1.438 | 1.239 | 1.267 |
+| Combinational logic | 4.715 | 3.908 | 2.606 | 2.765 |
+| Whole level | 11.189 | 8.188 | 16.733 of its own | 13.156 of its own |
+
+The array adds its seven SRAMs (54.7 mW, unchanged) and sixteen tiles at the tile's own figure. The tile's
+divider (2.95 to 1.80 mW) and stream register (1.73 to 0.89 mW) gave most of the tile's saving; the multiplier and
+adders, busy in 97% and about half of the cycles and shared with the ray setup, stay free. Leakage is 0.6% of the
+tile at TT and was not a lever. Release 1.2's array counted each tile at release 1.1's 11.352 mW; the 10% target is
+taken against release 1.2's own tile figure, 11.189 mW, which the renewed configuration would have given.
+
+### Setup margin and placement
+
+Release 1.2's array placement missed the plan's gate (-52.1 ps against -42 ps). The cause was not the spare
+clusters in the ray setup, as release 1.2 said, but the placement repair, which stopped on a clock gate's enable
+that placement cannot mend: with the repair going on to every end within reach the placement met the clock with
+or without those clusters (`runs/array_margins.rst`). The clusters therefore keep release 1.2's sites, eight of
+the dispatchers' inside the ray setup. The gated tile clocks most of its registers through a gate, which its
+timing view does not show, so the array's tree delays the tiles' pins by five centre stages instead of three; the
+ECO runs a second round on the extracted hold where the first leaves less than 8 ps, and setup is repaired to a
+15 ps margin. The tile's views are characterised on the open extractor that sign-off runs, at both levels.
 
 ## Closed and open
 
-- Closed: both levels from RTL to GDS, each with SIGNOFF PASS in a whole recorded run and in the release run; spare
-  cells in the base layers of both levels (plan, "Spare cells"), about 1% of the cell area with both utilizations
-  in their bands and every outline, pin and the die area as in release 1.1, held to their count, mix, tie-off and
-  distance by the floorplan check and the own check `cells`; a scripted metal-only ECO stage, tried once on the
-  released array (below); the hand-off views that an integrator reads first committed in `views/` and compared by
-  sign-off's `rebuilt` check; the control column at its planned utilization; the array's hold margin as sign-off
-  reads it; hold across the hierarchy; hold in scan shift; a buffer on every port through every stage; the
-  array's equivalence, proven from the first clock edge; the benches' survivors; the integration notes. Run
-  records in `runs/`.
-- Open: nothing in `signoff/pending`. The array's setup at SS, +1.6 ps, and its VSS drop, 1.98% against its 2%
-  share, leave the least margin of any target. The 1,855 logic cells in the channels between tiles have no spare
-  cluster within reach (a median 170 um away): a fix there is made in the column logic that drives them, or it is
-  not metal-only. The metal-only stage does not map new registers onto the spare flops.
+- Closed in the release 1.3 candidate (commit e865fb3): the tile's power at 8.19 mW, 27% below release 1.2, and
+  the array's power less its SRAMs 26.4% below release 1.2's, by clock gates on the register groups that the measured breakdown found clocked
+  on every cycle; the array's setup at SS above +10 ps and its placement within the plan's gate; the tile above
+  +10 ps; hold above +5 ps at FF at both levels in function and shift; flat setup above +5 ps; the array's drop
+  under 1.9% on each rail; the tile's views on the extraction that sign-off runs; the ECO trial's `frozen` and
+  `equiv` on the new array. Carried from earlier releases: both levels from RTL to GDS with SIGNOFF PASS in a whole
+  recorded run, spare cells, the metal-only ECO stage, the committed hand-off views, the benches' survivors, the
+  integration notes. Run records in `runs/`.
+- Not yet run: release 1.3's release run (`make signoff` on a clean clone under the release bars).
+- Missed in the release 1.3 candidate: flat timing's hold in scan shift at FF is +1.6 ps on the AXI4-Lite output `axi_wready`
+  (from `u_cfg_regs.write_ready`) and +5.2 ps on `axi_bvalid`, under the +5 ps asked for release 1.3; the tiles' registers now
+  stand 12.7 ps (SS) and 7.1 ps (FF) behind the column's, which flat timing's port budgets follow and sign-off's do
+  not (`runs/array_margins.rst`). The dispatchers' spare clusters keep release 1.2's sites inside the ray setup,
+  since measurement showed that they did not cost the margin (plan, "Spare cells").
+- Open: nothing in `signoff/pending`. The array's ECO session ended with no message in some runs and is run once
+  more by the flow (`tools/README.rst`). The column's hold buffers stand at 6.92% of its cell area against 7%.
+  The 4,713 logic cells east of the column have no spare cluster within reach; a fix there is made in the column
+  logic that drives them, or it is not metal-only. The metal-only stage does not map new registers onto the spare
+  flops. Each power idea was judged by sign-off's power on its routed layout, not at placement
+  (`runs/power_recovery.rst`).
 - Not checked: the SRAMs have no GDS in the kit and are empty cells in the merged GDS; their timing is typical only
-  (doubled derate), so the array's timing and power figures are estimates. Details in `doc/integration.rst`.
+  (doubled derate), and their power is their views' plus the plan's 4 or 5 mW, so the array's timing and power
+  figures are estimates. Details in `doc/integration.rst`.
 
 ## Tools
 
@@ -124,6 +160,29 @@ metal-eco LEVEL=... ECO_NETLIST=... ECO_DIR=...` (a metal-only fix from a change
 committed files.
 
 ## Release
+
+Release 1.3 is not yet made. Its candidate, commit e865fb3, gates the clocks of the register groups that release
+1.2's measured power breakdown found clocked on every cycle, at both levels, restores the array's setup margin
+(the placement repair goes on past ends it cannot mend, the ECO repairs setup to 15 ps, repairs slew first and runs
+a second round on extracted hold, and the tiles' pins are delayed by five centre stages), widens the array's M8
+and M9 straps and adds M7 straps over the SRAMs, and characterises the tile's views on the open extractor. The
+benches, the locked limits, the outlines, pins, die area and spare sites are release 1.2's. Its figures were
+recorded by `make record` on a clean clone beside the locked limits (`runs/release.rst`):
+
+```
+SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+```
+
+The release run itself, one `make signoff` on a clean clone with an empty HOME under the release bars, has not run
+on it, and flat timing misses the release's +5 ps of hold in scan shift (above). Release 1.2 remains the last
+signed-off release. A first record run, on commit 75925d6, failed sign-off's `electrical` check on one pin (340 ps of
+slew at SS on a buffer that setup repair had put in front of three SRAMs, against 320 ps), which commit e865fb3
+mends in the ECO.
+
+The ECO trial on release 1.3's array (`make eco-trial ECO_TRIAL_CHECKS="frozen equiv"`, `runs/eco_trial.rst`)
+mapped the same change onto three spares of cluster c51, routed seven nets again with M6 to M9 unchanged, and
+passed sign-off's `frozen` and `equiv`; the stage stopped for want of a spare at a reach of 2 um.
 
 Release 1.2 is commit b9ff56f. It puts spare cells into the base layers of both levels (plan, "Spare cells"), adds
 a scripted metal-only ECO stage, tried once on the released array, and commits the abstract views that an
