@@ -335,7 +335,7 @@ Bound                            12 um                 22 um
 ===============================  ====================  ====================
 
 The figures are the floorplan check's on the placements of release 1.2, whose shares are of the placed
-standard-cell area, spares included; release 1.3 keeps the same sites, counts and mix.
+standard-cell area, spares included; release 1.3 keeps the same rule, counts and mix.
 
 Eight of the dispatchers' clusters and one of the ray store's stand inside the ray setup's logic, since the
 k-means split of the dispatchers' cells includes it. Release 1.2's placement missed the clock there by 52.1 ps, but
@@ -343,6 +343,6 @@ the clusters were not the cause: the placement repair had stopped on a clock gat
 mend, and taking clusters out, near the ray setup or far from it, moved the result by tens of picoseconds either
 way. With the repair going on to every end within reach the placement meets the clock with or without those
 clusters (``runs/array_margins.rst``), so they stay where the split puts them and are not moved beside the ray
-setup's cone. The column's farthest cell stands at its
+setup's cone; in release 1.3's placement six clusters again stand among its registers (20 or more within 4 um). The column's farthest cell stands at its
 northeast corner, served by a hit-return cluster. A placement with the cluster nearest that cell taken out fails the
 check (CI step ``spare_fault``), at 15.68 um in the tile and 28.33 um in the column.

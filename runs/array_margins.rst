@@ -41,7 +41,8 @@ but sign-off at +3.9 ps setup and +3.4 ps hold, so it stays on.
 The dispatchers' clusters therefore stay where the k-means split of their unit puts them, inside the ray setup,
 and the requirement that they stand beside its cone is not met. The measurements give no timing reason to move
 them, and the ray setup's registers span 38 by 113 um of the column, so clusters only at its edges would leave its
-middle close to the column's 22 um bound. Cluster sites, counts, mix and tie-off are release 1.2's.
+middle close to the column's 22 um bound. The rule that places the clusters, their counts, mix and tie-off are
+release 1.2's.
 
 A scratch trial with release 1.2's tile and column and the repair going on (4 threads) gave:
 

@@ -30,7 +30,7 @@ buffers and SLVT leave the spare cells out, which are counted apart.
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | `runs/lanes_choice.rst` |
 | Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 352,006 synthesized, 389,560 placed, 428,661 routed (349,883, 387,066 and 422,349) | synthesis and the flow's databases, commit e865fb3 |
-| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column) at release 1.2's sites; 1.08% of the tile's and 0.98% of the column's placed cell area | floorplan check and own check `cells`, commit e865fb3 |
+| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column), placed by release 1.2's rule; 1.08% of the tile's and 0.98% of the column's placed cell area | floorplan check and own check `cells`, commit e865fb3 |
 | Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.08 um tile, 17.72 um column, at placement (10.28, 20.38) | floorplan check, commit e865fb3 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | record run |
 | Tile setup / hold (SS / FF) | 0 (at least +10 / +5 ps in this release) | +17.6 ps / +7.6 ps (+17.2 / +7.0) | record run |
@@ -88,8 +88,8 @@ taken against release 1.2's own tile figure, 11.189 mW, which the renewed config
 Release 1.2's array placement missed the plan's gate (-52.1 ps against -42 ps). The cause was not the spare
 clusters in the ray setup, as release 1.2 said, but the placement repair, which stopped on a clock gate's enable
 that placement cannot mend: with the repair going on to every end within reach the placement met the clock with
-or without those clusters (`runs/array_margins.rst`). The clusters therefore keep release 1.2's sites, eight of
-the dispatchers' inside the ray setup. The gated tile clocks most of its registers through a gate, which its
+or without those clusters (`runs/array_margins.rst`). The clusters therefore keep release 1.2's placement rule, and six clusters
+stand among the ray setup's registers again. The gated tile clocks most of its registers through a gate, which its
 timing view does not show, so the array's tree delays the tiles' pins by five centre stages instead of three; the
 ECO runs a second round on the extracted hold where the first leaves less than 8 ps, and setup is repaired to a
 15 ps margin. The tile's views are characterised on the open extractor that sign-off runs, at both levels.
@@ -108,8 +108,8 @@ ECO runs a second round on the extracted hold where the first leaves less than 8
 - Missed in the release 1.3 candidate: flat timing's hold in scan shift at FF is +1.6 ps on the AXI4-Lite output `axi_wready`
   (from `u_cfg_regs.write_ready`) and +5.2 ps on `axi_bvalid`, under the +5 ps asked for release 1.3; the tiles' registers now
   stand 12.7 ps (SS) and 7.1 ps (FF) behind the column's, which flat timing's port budgets follow and sign-off's do
-  not (`runs/array_margins.rst`). The dispatchers' spare clusters keep release 1.2's sites inside the ray setup,
-  since measurement showed that they did not cost the margin (plan, "Spare cells").
+  not (`runs/array_margins.rst`). The spare clusters keep release 1.2's placement rule, which again puts six among the
+  ray setup's registers, since measurement showed that they did not cost the margin (plan, "Spare cells").
 - Open: nothing in `signoff/pending`. The array's ECO session ended with no message in some runs and is run once
   more by the flow (`tools/README.rst`). The column's hold buffers stand at 6.92% of its cell area against 7%.
   The 4,713 logic cells east of the column have no spare cluster within reach; a fix there is made in the column
@@ -166,7 +166,7 @@ Release 1.3 is not yet made. Its candidate, commit e865fb3, gates the clocks of 
 (the placement repair goes on past ends it cannot mend, the ECO repairs setup to 15 ps, repairs slew first and runs
 a second round on extracted hold, and the tiles' pins are delayed by five centre stages), widens the array's M8
 and M9 straps and adds M7 straps over the SRAMs, and characterises the tile's views on the open extractor. The
-benches, the locked limits, the outlines, pins, die area and spare sites are release 1.2's. Its figures were
+benches, the locked limits, the outlines, pins, die area and the spares' rule are release 1.2's. Its figures were
 recorded by `make record` on a clean clone beside the locked limits (`runs/release.rst`):
 
 ```
