@@ -99,7 +99,7 @@ ROUTE_INPUTS = $(LATE_SETTINGS) $(LEVEL_ROUTE_INPUTS)
 # these scripts in its level.mk among its own inputs.
 LEVEL_ECO_INPUTS ?= flow/common/open_rc.tcl flow/common/extract_def.tcl
 LEVEL_FINAL_INPUTS ?= flow/common/open_rc.tcl flow/common/extract_def.tcl
-ECO_INPUTS = $(LATE_SETTINGS) flow/common/eco.tcl $(STAGE_REPORTS) $(wildcard constraints/$(LEVEL).shift.sdc) $(LEVEL_ECO_INPUTS)
+ECO_INPUTS = $(LATE_SETTINGS) flow/common/eco.tcl $(STAGE_REPORTS) $(wildcard constraints/$(LEVEL).shift.sdc constraints/$(LEVEL).flow_shift.sdc) $(LEVEL_ECO_INPUTS)
 FINAL_INPUTS = $(LATE_SETTINGS) flow/common/report_final.tcl $(STAGE_REPORTS) $(LEVEL_FINAL_INPUTS)
 
 .PHONY: cts grt route eco final

@@ -48,14 +48,20 @@ export ECO_ROUNDS = 2
 # Each round repairs slew and load on the extracted wires before timing.
 export ECO_REPAIR_DESIGN = 1
 export ECO_HOLD_FLOOR = 8
+# Outputs behind their kept port buffers get delay cells in front of those buffers where repair leaves their hold
+# under the margin: one LVT BUFx2 adds about 8 ps at FF, and under 25 ps at SS.
+export ECO_PORT_HOLD_CELL = BUFx2_ASAP7_75t_L
+export ECO_PORT_HOLD_CELL_DELAY = 25
+export ECO_PORT_HOLD_LIMIT = 4
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
 # the same layout, rules and via resistances, which put the flow's hold 8.6 ps above sign-off's at release 1.0
 # (runs/hold_extraction.rst). The ECO and the final report therefore take the routed wires from the open extractor,
 # the machine's OpenROAD, run on the layout written as DEF.
 export ROUTED_EXTRACTION = open
 export EXTRACT_EXE = openroad
-# Hold is repaired in the shift mode too, since the flow's own constraints time function alone.
-export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/isect_array.shift.sdc
+# Hold is repaired in the shift mode too, since the flow's own constraints time function alone. The layout's shift
+# constraints ask the outputs for 10 ps more hold than sign-off's, which flat timing takes from them.
+export ECO_SHIFT_SDC = $(PROJECT_DIR)/constraints/isect_array.flow_shift.sdc
 
 # FINISH
 # The tile's layout is merged into the GDS. The SRAMs have none in the kit and stay empty cells.
