@@ -43,55 +43,6 @@ proc cell_shape { inst } {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-# OUTPUT PORTS
-# The port buffers are kept, and repair_timing adds no delay between a kept buffer and its port: at the array it
-# left axi_wready's hold missed, on a path from aresetn through the port's AND. With ECO_PORT_HOLD_CELL,
-# such cells are put in front of each output's port buffer, one at a time, until the output meets the hold margin
-# in every scene or ECO_PORT_HOLD_LIMIT of them stand there. A cell goes in only where the output's setup exceeds
-# the setup margin by ECO_PORT_HOLD_CELL_DELAY, the most that one such cell adds at the slow corner.
-proc repair_output_hold { label } {
-  if { ![info exists ::env(ECO_PORT_HOLD_CELL)] } {
-    return
-  }
-  set hold_margin $::env(HOLD_SLACK_MARGIN)
-  set setup_margin $::env(SETUP_SLACK_MARGIN)
-  set cell [get_lib_cells */$::env(ECO_PORT_HOLD_CELL)]
-  set added 0
-  set left {}
-  set ends [find_timing_paths -path_delay min -to [all_outputs] -slack_max $hold_margin -group_path_count 100000 \
-    -endpoint_path_count 1]
-  foreach end $ends {
-    set port [get_property [get_property $end endpoint] full_name]
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set iterms [$net getITerms]
-    if { [llength $iterms] != 1 } {
-      lappend left "$port (no port buffer)"
-      continue
-    }
-    set port_buffer [[lindex $iterms 0] getInst]
-    set load [get_pins [$port_buffer getName]/A]
-    set slack [get_property $end slack]
-    for { set count 0 } { $count < $::env(ECO_PORT_HOLD_LIMIT) && $slack < $hold_margin } { incr count } {
-      set setup [get_property [lindex [find_timing_paths -path_delay max -to [get_ports $port]] 0] slack]
-      if { $setup < $setup_margin + $::env(ECO_PORT_HOLD_CELL_DELAY) } {
-        break
-      }
-      # The port buffer is kept, which forbids an insertion at its pins while it lasts.
-      set kept [$port_buffer isDoNotTouch]
-      $port_buffer setDoNotTouch 0
-      insert_buffer -buffer_cell $cell -load_pins $load -buffer_name port_hold -net_name port_hold
-      $port_buffer setDoNotTouch $kept
-      incr added
-      set slack [get_property [lindex [find_timing_paths -path_delay min -to [get_ports $port]] 0] slack]
-    }
-    if { $slack < $hold_margin } {
-      lappend left [format "%s (%.1f ps)" $port $slack]
-    }
-  }
-  puts [format "%s: %d hold cells before output ports; under the margin still: %s" $label $added \
-    [expr { [llength $left] ? [join $left {, }] : {none} }]]
-}
-
 # ROUND
 # One round repairs timing on the extracted wires, routes the nets that it changed and fills again.
 proc eco_round { label } {
@@ -116,7 +67,6 @@ proc eco_round { label } {
     repair_design
   }
   repair_timing_helper
-  repair_output_hold $label
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement

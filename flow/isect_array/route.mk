@@ -48,11 +48,6 @@ export ECO_ROUNDS = 2
 # Each round repairs slew and load on the extracted wires before timing.
 export ECO_REPAIR_DESIGN = 1
 export ECO_HOLD_FLOOR = 8
-# Outputs behind their kept port buffers get delay cells in front of those buffers where repair leaves their hold
-# under the margin: one LVT BUFx2 adds about 8 ps at FF, and under 25 ps at SS.
-export ECO_PORT_HOLD_CELL = BUFx2_ASAP7_75t_L
-export ECO_PORT_HOLD_CELL_DELAY = 25
-export ECO_PORT_HOLD_LIMIT = 4
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
 # the same layout, rules and via resistances, which put the flow's hold 8.6 ps above sign-off's at release 1.0
 # (runs/hold_extraction.rst). The ECO and the final report therefore take the routed wires from the open extractor,
