@@ -5,19 +5,19 @@ isect_array,bench_hit_latency_cycles,111
 isect_array,bench_lanes,1
 isect_array,bench_row_pair_interval,24
 isect_array,bench_single_leaf_pairs_per_cycle,0.166
-isect_array,cell_area_um2,9452.14
+isect_array,cell_area_um2,9452.18
 isect_array,core_area_um2,135157
 isect_array,die_area_um2,136757
 isect_array,excepted_endpoints,576
 isect_array,exceptions,6
-isect_array,hold_slack_ns,0.009795
+isect_array,hold_slack_ns,0.009942
 isect_array,period_ns,0.833
 isect_array,power_mw,198.85
 isect_array,row_pair_interval_over_schedule,0
-isect_array,setup_slack_ns,0.035026
+isect_array,setup_slack_ns,0.034986
 isect_array,synth_cells,37324
 isect_array,timed_endpoints,69710
-isect_array,wire_length_um,837978
+isect_array,wire_length_um,837973
 isect_tile,cell_area_um2,3837.4
 isect_tile,core_area_um2,5080.84
 isect_tile,die_area_um2,5393.43
