@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -309,3 +309,49 @@ of that test stands in the README's table of results.
      - low
      - The commit names the breakdown's figures and the change's results.
      - Not tested (documents).
+   * - I1
+     - The ECO's step that put delay cells in front of kept output buffers took one path for each port and mode,
+       read the function mode's figure after a cell went in (18.4 ps where shift at FF stood at 6.1 ps), and
+       logged stale figures, so its claim to meet the margin in every scene was false.
+     - medium
+     - The step is removed (I2).
+     - The array's ECO log of the release 1.3 record run.
+   * - I2
+     - Those cells mended paths from ``aresetn`` through the ports' AND, which flat timing reads as the array does,
+       since both port delays hang on one reference. Without them flat hold in shift at FF read +7.2 ps, while
+       they took the array's setup at SS from +35.0 to +28.1 ps on ``axi_rvalid``.
+     - medium
+     - The step and its settings are removed; the layout's shift constraints with 10 ps more output hold stay.
+     - Own check ``flat_timing`` and sign-off ``slack`` in the release 1.3 record run.
+   * - I3
+     - The 10 ps were not derived. On ``u_cfg_regs.write_ready`` to ``axi_wready`` flat timing loses 12.9 ps
+       against the array, 5.6 ps to the later reference and 7.3 ps to lost reconvergence credit, since the flat
+       reference is a tile register. The own flat check fails only under 0, so a return to +1.6 ps would pass it.
+     - medium
+     - The run record gives the split, and the ECO's own 10 ps hold margin stands on top of the 10 ps. The check
+       keeps the specification's limit of 0; the release's +5 ps is judged from its figure in the README.
+     - ``runs/array_margins.rst``; the README's flat timing row.
+   * - I4
+     - The comments gave one delay cell under 25 ps at SS, and it measured 26.1 ps.
+     - low
+     - Removed with the step.
+     - Not tested (removed).
+   * - I5
+     - The own check ``cells`` counts hold buffers by the name that repair gives them, so cells of another step
+       (``port_hold``) escape the 7% count.
+     - low
+     - No such cells remain. A later step that adds delay cells must name them as repair does.
+     - Not tested.
+   * - I6
+     - The ECO's second round is judged against the layout's shift constraints, so the outputs' paths from
+       ``aresetn`` read about 10 ps low there and start the round on every build, and the flow's shift figures no
+       longer compare with earlier runs'.
+     - low
+     - Kept: the round repairs only what sign-off's constraints also ask with margin. The run record says which
+       constraints the flow's shift figures follow.
+     - ``runs/array_margins.rst``.
+   * - I7
+     - The layout's shift constraints opened with a long header citing a commit and a run figure.
+     - low
+     - Cut to two sentences; the figures stand in the run record.
+     - Not tested (style).

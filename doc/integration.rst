@@ -230,11 +230,11 @@ current, which flows in on VDD and out on VSS alike.
 ==========================================  ==============  ==============  ========================================
 Figure                                      Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Power, sustained workload                   8.19 mW         198.8 mW        ``power``, record run of the release 1.3 candidate
+Power, sustained workload                   8.19 mW         198.8 mW        ``power``, record run of release 1.3
 Current on each rail                        11.7 mA         284.1 mA        same, at 0.7 V
 Average current a pad, VDD / VSS            --              5.1 / 5.9 mA    same
 Drop limit                                  1%              2%              plan, "Power and drop"
-Drop, VDD / VSS                             0.36 / 0.34%    1.62 / 1.78%    ``ir``, record run of the release 1.3 candidate
+Drop, VDD / VSS                             0.36 / 0.34%    1.62 / 1.78%    ``ir``, record run of release 1.3
 ==========================================  ==============  ==============  ========================================
 
 The array's figure takes in every tile at the tile's own sign-off figure, the SRAMs at their Liberty power and the

@@ -165,6 +165,12 @@ In scan shift (``test_mode`` = 1) the clock is ``clk_shift`` at 100 MHz on the s
 is muxed onto it. Scan chains stay within a partition and hold at most 500 flops each: about 14 to 16 in a tile and
 30 or so in the control column, each with its own top-level port.
 
+Port budgets count from a register near the mean clock arrival. The array's timing sees only the column's
+registers, while flat timing sees the tiles' as well, which stand later and share less of the tree with the column,
+so an output launched by a column register reads up to 13 ps less hold flat than at the array. The array's layout
+therefore repairs the outputs' hold in shift against 10 ps more than sign-off's constraints ask, on top of its
+10 ps hold margin (``runs/array_margins.rst``).
+
 Floorplan
 ---------
 

@@ -711,6 +711,83 @@ quote the reports behind the rows.
      - SIGNOFF PASS at both levels (28 and 30 checks): tile 8.19 mW, array 198.8 mW, drop 1.62% VDD and 1.78% VSS;
        figures in commit c5cc63c. Own checks (``make checks``): 7 of 7, flat setup +18.5 ps, flat hold +7.6 ps in
        function and +1.6 ps in shift at FF.
+   * - 48542a2
+     - array
+     - own checks, sign-off slack and electrical; outputs' shift hold against 10 ps more, delay cells in front of
+       two port buffers
+     - +28.1
+     - 0
+     - +9.8 (+9.8)
+     - n/r
+     - router 0
+     - 136,757 die
+     - Flat hold +7.6 ps at FF in both modes (+1.6 ps in shift before). The two cells took setup to +28.1 ps on
+       ``axi_rvalid`` and mended only paths that flat timing does not move; taken out after review (I1 to I7).
+   * - 85c542c
+     - array
+     - ``make eco-trial`` with ``frozen`` and ``equiv``; ``make record``, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 136,757 die
+     - The trial passed, and the record passed the tile; both were superseded by the layout without the cells.
+   * - 8325e15
+     - array
+     - own checks, sign-off slack and electrical
+     - +35.0
+     - 0
+     - +9.9 (+9.9)
+     - n/r
+     - router 0
+     - 136,757 die
+     - Own checks 7 of 7; flat hold at FF +7.6 ps in function and +7.2 ps in shift (``aresetn`` to ``axi_wready``),
+       ``u_cfg_regs.write_ready`` to ``axi_wready`` +17.0 ps (``runs/array_margins.rst``).
+   * - ac4d095
+     - array
+     - ``make eco-trial`` with ``frozen`` and ``equiv``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 136,757 die
+     - Two targets, three spares, seven nets routed again, M6 to M9 unchanged; sign-off frozen and equiv pass; the
+       stage stops at a reach of 2 um (``runs/eco_trial.rst``).
+   * - ac4d095
+     - both
+     - ``make record`` on a clean clone beside the locked limits
+     - +17.6 tile, +35.0 array
+     - 0
+     - +7.6 tile, +9.9 (+9.9) array
+     - 73 edges by one
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS at both levels (28 and 30 checks): tile 8.19 mW, array 198.8 mW, drop 1.62% VDD and 1.78% VSS;
+       the final DEFs equal the working build's; figures in commit 01864ff.
+   * - 01864ff
+     - both
+     - ``make signoff`` on a clean clone, empty HOME, release bars; a machine without pytest
+     - +17.6 tile, +35.0 array
+     - 0
+     - +7.6 tile, +9.9 (+9.9) array
+     - 73 edges by one
+     - deck passed
+     - 5,393 and 136,757 die
+     - SIGNOFF PASS at both levels (29 and 31 checks), but the CI steps ``model`` and ``power_breakdown_test``
+       failed for want of pytest: 19 passed, 2 failed (``runs/release.rst``).
+   * - 01864ff
+     - both
+     - ``make signoff`` on a new clean clone, empty HOME, release bars
+     - +17.6 tile, +35.0 array
+     - 0
+     - +7.6 tile, +9.9 (+9.9) array
+     - 73 edges by one
+     - deck passed
+     - 5,393 and 136,757 die
+     - Release 1.3: SIGNOFF PASS at both levels (29 and 31 checks), lock, rebuilt and record passed, 21 steps
+       passed, 0 failed, in 61 minutes; own checks 7 of 7, flat hold +7.2 ps in shift at FF.
 
 Notes on the table:
 

@@ -88,11 +88,46 @@ Flat timing of that build reads setup +18.5 ps at SS and hold +7.6 ps at FF in f
 shift, on the AXI4-Lite outputs: ``u_cfg_regs.write_ready`` to ``axi_wready`` +1.9 ps, ``write_response`` to
 ``axi_bvalid`` +5.2 ps. On the layouts of commit e865fb3 (``make checks``) the same figures are +18.5, +7.6 and
 +1.6 ps. In shift the AXI4-Lite registers run on the shift clock, whose port budgets count, in flat
-timing, from a register near the mean of all 99,891 registers, which the late tiles now pull 6 ps or so past the
-column's own mean. Sign-off, which reads the tiles as views and takes the mean over the column's registers, and the
-flow do not see these paths under 5 ps, so nothing repaired them. Release 1.3 misses its +5 ps hold target there;
-a tile stage between a whole one and none (a smaller buffer), or port budgets of the shift mode set from the
-column's registers, would be the next step.
+timing, from a register near the mean of all 99,891 registers, which the late tiles pull past the column's own
+mean. Sign-off, which reads the tiles as views and takes the mean over the column's registers, and the flow did not
+see these paths under 5 ps, so nothing repaired them.
+
+The outputs' hold in shift
+--------------------------
+
+We did not move the tiles' stage count again, since neither four nor five stages bring the means within 5 ps at
+both corners. The ECO now repairs shift-mode hold with its own copy of sign-off's shift constraints
+(``constraints/isect_array.flow_shift.sdc``), in which every output's external hold is 10 ps longer, so that the
+register paths to the outputs get the margin that flat timing takes from them. Sign-off's constraints are
+unchanged.
+
+In the review's replay (below), flat timing read 12.9 ps less than the array on ``u_cfg_regs.write_ready`` to
+``axi_wready``: 5.6 ps because its
+reference arrives later (the mean of all registers is 326.3 ps at FF against the column's 320.1 ps), and 7.3 ps of
+reconvergence credit that it loses, since its reference is a tile register that shares less of the tree with the
+column's. The 10 ps cover most of that, and the ECO's own hold margin of 10 ps stands on top. Paths from an input
+to an output, such as ``aresetn`` through the AND of ``axi_wready``, hang both port delays on one reference and read
+flat as they do at the array. The layout's shift figures for the outputs read 10 ps lower than sign-off's, and
+those paths, which repair leaves at -3.4 ps in that reading, start the ECO's second round on every build.
+
+A first version also put LVT BUFx2 cells in front of the kept port buffers of outputs that repair left under the
+margin. A review of the change replayed the ECO with and without them: they mended only the ``aresetn`` paths,
+which flat timing does not move, and took the array's setup at SS from +35.0 to +28.1 ps on ``axi_rvalid``, so
+they were taken out again (design review, I1 to I7). On the rebuilt layouts (commit 8325e15, 8 threads; the tile's
+DEF is unchanged):
+
+==============================================  ======================  ======================
+Figure                                          Commit e865fb3          Release 1.3
+==============================================  ======================  ======================
+Flat hold at FF, shift                          +1.6 ps (axi_wready)    +7.2 ps (axi_wready)
+Flat hold at FF, shift, write_ready path        +1.6 ps                 +17.0 ps
+Flat hold at FF, function                       +7.6 ps                 +7.6 ps
+Flat setup at SS                                +18.5 ps                +18.5 ps
+Column hold buffers                             6.92%                   6.93%
+==============================================  ======================  ======================
+
+The flat figures come from the own check ``flat_timing`` and one report of the flat shift session at FF. The
+record run gives the release's sign-off figures (``runs/release.rst``).
 
 The ECO's rounds and its setup margin
 -------------------------------------

@@ -126,23 +126,27 @@ Open and unchecked
 Release 1.3
 -----------
 
-The same change was tried on release 1.3's routed array (``make eco-trial ECO_TRIAL_CHECKS="frozen equiv"`` on
-commit c548635, build folder ``build/eco_trial``), whose core-side read register now stands behind a clock gate.
-Only sign-off's ``frozen`` and ``equiv`` ran on the patched copy, each with its own ``--out``; ``rtl``, ``bench``,
-``gatesim``, ``routing``, timing and ``drc`` did not.
+The same change was tried on release 1.3's routed array (``make eco-trial ECO_TRIAL_CHECKS="frozen equiv"
+NUM_CORES=4`` on the layouts of commit 8325e15, HEAD at ac4d095, build folder ``build/eco_trial``), whose core-side read register
+now stands behind a clock gate. Only sign-off's ``frozen`` and ``equiv`` ran on the patched copy, each with its own
+``--out``; ``rtl``, ``bench``, ``gatesim``, ``routing``, timing and ``drc`` did not. The whole trial took 6 minutes.
 
 ====================================  ========================================================================
 Figure                                Result
 ====================================  ========================================================================
 Targets                               ``u_cfg_regs.core_read_data[0]`` and ``[1]``, at their D pins
 Spares                                3: ``spare_c51_11`` (AND2x2), ``spare_c51_1`` (INVx2),
-                                      ``spare_c51_4`` (NAND2x1), 2.9 to 5.8 um from their pins' centroids
+                                      ``spare_c51_4`` (NAND2x1), 4.0 to 8.4 um from their pins' centroids
 Nets routed again                     7, the tie net of cluster c51 among them
 Layers                                M1 to M5 changed, M6 to M9 unchanged; only the 7 nets have other wiring
-Stage time                            16 s for the patch
-Sign-off ``frozen``                   passed, 88 s: no cell added, removed, resized or moved; base layers,
+Stage time                            22 s for the patch
+Sign-off ``frozen``                   passed, 127 s: no cell added, removed, resized or moved; base layers,
                                       pins, outline and M6, M7 and V6 unchanged
-Sign-off ``equiv``                    passed, 39 s: the patched netlist equals the new synthesized one
+Sign-off ``equiv``                    passed, 42 s: the patched netlist equals the new synthesized one
+                                      (compared with scan_en = 0, scan outputs not compared)
 Stop at a reach of 2 um               ``ECO stop: no free spare AND2x2_ASAP7_75t_L lies within 2 um of
-                                      (12.76, 325.71)``
+                                      (15.08, 333.99)``
 ====================================  ========================================================================
+
+An earlier trial on commit c548635 gave the same spares, 2.9 to 5.8 um from their centroids, and passed the same
+two checks.

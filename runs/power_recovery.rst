@@ -158,3 +158,11 @@ What limits the figure now: the tiles' arithmetic units, which work in most cycl
 the adders and the multiplier); the column's clock network (5.4 mW), most of it the free-running trunk and the
 trees of the registers still clocked every cycle; and the SRAMs, whose views charge every clock edge (22.6 mW) and
 whose 31 mW of assumed power do not move.
+
+Release 1.3
+-----------
+
+The release's record, ``make record`` on a clean clone of commit ac4d095, whose array ECO repairs the outputs' shift
+hold against a larger margin, read the same figures: 8.188 mW at the tile, whose layout is unchanged, and 198.850 mW at the array. The breakdown
+of the array's run (``scripts/power_breakdown.py``) gives the array's groups above to the third decimal (5.412,
+3.711, 1.267 and 2.765 mW for the column, 54.686 mW for the SRAMs); the tile's run was not broken down again.

@@ -6,6 +6,53 @@ figures are recorded first, in whole runs of their own on a clean clone (``make 
 release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
 ``HOME``), with ``signoff run --release`` at both levels.
 
+Release 1.3
+-----------
+
+Commit 48542a2 made the array's ECO repair the outputs' shift hold against 10 ps more than sign-off asks, since
+flat timing had read +1.6 ps on ``axi_wready`` in the candidate below, and commit 8325e15 took out the delay cells
+that its first version put in front of two port buffers (``runs/array_margins.rst``). The record then ran on a
+clean clone of commit ac4d095 beside the locked limits, and its figures went into commit 01864ff. The flows took
+571 s and rebuilt the working build's layouts byte for byte (the final DEFs' checksums agree at both levels); the
+whole run took 3,090 s. The array's main items::
+
+    PASS  slack        setup/func/SS 0.034986 ns, l1_rsp_data[202] to u_leaf_dir.beat_data[202]
+                       output_setup/func/SS 0.042934 ns, aresetn to axi_awready
+                       hold/func/FF 0.009942 ns; hold/shift/FF 0.009942 ns
+    PASS  clocks       port_skew/func/SS/clk_core 0.024456 ns (at most 0.04165); clk_axi 0.0014073 ns
+    PASS  power        198.8 mW on the run test=workload,seed=1, mode func, corner TT
+    PASS  ir           drop/VDD 1.615 % (at most 2), 11.3 mV at clock_centre10549 (240.678, 215.73);
+                       drop/VSS 1.7803 %, 12.5 mV at clkbuf_leaf_48_clock_column_tap_clk10433 (26.406, 57.24)
+    PASS  rebuilt      7 of 7 items passed (LEF, three Liberty views, pin list, two SDC)
+    PASS  mutants      28 of 30 caught; control 18 of 20
+    PASS  coverage     lines 1020 of 1020, branches 414 of 414
+    SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+
+The tile's layout and figures are those of the candidate: setup +17.6 ps at SS, hold +7.6 ps at FF, drop 0.36% VDD
+and 0.34% VSS, 8.19 mW, SIGNOFF PASS with 28 checks. The own checks on the same layouts (``make checks``, commit
+8325e15) passed 7 of 7, with flat setup +18.5 ps at SS and flat hold +7.6 ps in function and +7.2 ps in shift at
+FF.
+
+The release is one ``make signoff`` on a clean clone of commit 01864ff beside the locked limits, run as a new user
+with an empty ``HOME``. It passed every step in 61 minutes on 15 cores (35 of them in the array's sign-off run)::
+
+    SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+    21 passed, 0 failed
+
+The lock and ``rebuilt`` checks passed at both levels, and the ``record`` check found the figures as recorded (14
+and 21 items). Both final DEFs equal the record run's byte for byte. The own checks of the same run passed 7 of 7,
+with flat hold at FF +7.6 ps in function and +7.2 ps in shift.
+
+A first release run on the same commit, on a machine that had no pytest, gave the same two SIGNOFF PASS verdicts
+but failed the CI steps ``model`` and ``power_breakdown_test``::
+
+    python3: No module named pytest
+    19 passed, 2 failed
+
+The README's Tools section names pytest as a prerequisite, and ``.ci/run`` installs it. With pytest installed, both
+tests passed in that clone (34 and 7 tests), and the run above, on a new clone, passed every step.
+
 Release 1.3 candidate
 ---------------------
 

@@ -16,12 +16,12 @@ recorded sign-off runs.
 
 ## Targets and results
 
-Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each level of the
-release 1.3 candidate, on the flow of commit e865fb3 (`make record` on a clean clone, figures in
-`runs/signoff.csv`). Its release run, `make signoff` under the release bars, has not run yet (see "Release"
-below). The own checks ran with `make checks` on the layouts of commit e865fb3, which a clean checkout rebuilds
-exactly. Where release 1.2 gave another figure, it stands in brackets. Cell counts and the percentages of hold
-buffers and SLVT leave the spare cells out, which are counted apart.
+Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each level of release
+1.3, on a clean clone of commit ac4d095 (`make record`, figures in `runs/signoff.csv`); the release run of commit
+01864ff (see "Release" below) passed sign-off's record check against them. The own checks ran with `make checks` on the layouts of commit
+8325e15, which a clean checkout of ac4d095 rebuilds exactly. Where release 1.2 gave another figure, it stands in
+brackets. Cell counts and the percentages of hold buffers and SLVT leave the spare cells out, which are counted
+apart.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,9 +29,9 @@ buffers and SLVT leave the spare cells out, which are counted apart.
 | Request to hit, leaf resident, no contention | 120 cycles | 111 | array bench `+test=latency`, record run |
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | `runs/lanes_choice.rst` |
-| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 352,006 synthesized, 389,560 placed, 428,661 routed (349,883, 387,066 and 422,349) | synthesis and the flow's databases, commit e865fb3 |
-| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column), placed by release 1.2's rule; 1.08% of the tile's and 0.98% of the column's placed cell area | floorplan check and own check `cells`, commit e865fb3 |
-| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.08 um tile, 17.72 um column, at placement (10.28, 20.38) | floorplan check, commit e865fb3 |
+| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 352,006 synthesized, 389,560 placed, 428,660 routed (349,883, 387,066 and 422,349) | synthesis and the flow's databases, commit 8325e15 |
+| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column), placed by release 1.2's rule; 1.08% of the tile's and 0.98% of the column's placed cell area | floorplan check and own check `cells`, commit 8325e15 |
+| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.08 um tile, 17.72 um column, at placement (10.28, 20.38) | floorplan check, commit 8325e15 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS | record run |
 | Tile setup / hold (SS / FF) | 0 (at least +10 / +5 ps in this release) | +17.6 ps / +7.6 ps (+17.2 / +7.0) | record run |
 | Tile IR drop | 1% | 0.36% VDD, 0.34% VSS (0.38%, 0.36%) | record run |
@@ -39,19 +39,19 @@ buffers and SLVT leave the spare cells out, which are counted apart.
 | Tile clock skew / insertion | 60 ps / 650 ps | 34.0 ps / 171.3 ps at SS (37.9 / 191.3) | flow's final clock report |
 | Tile power, `spheres` run | at most 10.07 mW in this release | 8.19 mW (11.19) | record run |
 | Array die area | at most 136,757.0 um² | 136,757 um², 407.16 x 335.88 um, as in release 1.1 (137,482 um² frozen at RTL freeze) | record run |
-| Array column utilization at placement, spares included | 62% +/- 2 | 62.5%, 70.0% routed (62.7%, 69.0%) | floorplan check, commit e865fb3 |
-| Array setup WNS at placement, SS | -42 ps (plan's gate) | +16.9 ps, TNS 0: met (-52.1 ps, TNS -443, missed the gate) | flow, commit e865fb3 |
+| Array column utilization at placement, spares included | 62% +/- 2 | 62.5%, 70.0% routed (62.7%, 69.0%) | floorplan check, commit 8325e15 |
+| Array setup WNS at placement, SS | -42 ps (plan's gate) | +16.9 ps, TNS 0: met (-52.1 ps, TNS -443, missed the gate) | flow, commit 8325e15 |
 | Array sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC deck included | record run |
-| Array setup / hold (SS / FF) | 0 (at least +10 / +5 ps in this release) | +35.0 ps / +10.7 ps in function, +9.8 ps in shift (+1.6 / +6.8, +8.2) | record run |
-| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 528.5 ps / 514.6 ps at SS (518.2 / 516.0) | own check `clock_tree`, commit e865fb3 |
-| Array skew over the block, tile trees flat | 120 ps | 51.5 ps at SS, 37.4 ps at FF (58.8, 42.3) | own check `clock_tree`, commit e865fb3 |
+| Array setup / hold (SS / FF) | 0 (at least +10 / +5 ps in this release) | +35.0 ps / +9.9 ps in function, +9.9 ps in shift (+1.6 / +6.8, +8.2) | record run |
+| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 528.5 ps / 514.8 ps at SS (518.2 / 516.0) | own check `clock_tree`, commit 8325e15 |
+| Array skew over the block, tile trees flat | 120 ps | 51.5 ps at SS, 37.4 ps at FF (58.8, 42.3) | own check `clock_tree`, commit 8325e15 |
 | Array IR drop | 2% (at most 1.9% in this release) | 1.62% VDD, 1.78% VSS (1.45%, 1.98%) | record run |
 | Array power, `workload` run | -- | 198.8 mW (253.0) | record run |
 | Array power less its seven SRAMs | at least 10% below release 1.2 in this release | 144.2 mW: 26.4% below release 1.2's 195.8 mW with its own tile figure (27.3% below the 198.4 mW recorded) | record run, `runs/power_recovery.rst` |
-| Flat timing across the hierarchy, both modes | 0 (at least +5 ps in this release) | setup +18.5 ps at SS; hold at FF +7.6 ps in function and **+1.6 ps in shift, under this release's +5 ps** (on `axi_wready` from `u_cfg_regs.write_ready`); hold into a tile +44.5 ps (+0.9, +7.1, +31.0) | own check `flat_timing`, commit e865fb3 |
-| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.98 um over 7.78) | own check `tile_wires`, commit e865fb3 |
-| Hold buffers | 7% of cell area | 3.97% tile, 6.92% column, 4.36% whole (3.45, 5.64, 3.74) | own check `cells`, commit e865fb3 |
-| SLVT | 28% of cells | 20.3% tile, 14.1% column, 19.6% whole (18.7, 8.4, 17.4) | own check `cells`, commit e865fb3 |
+| Flat timing across the hierarchy, both modes | 0 (at least +5 ps in this release) | setup +18.5 ps at SS; hold at FF +7.6 ps in function and +7.2 ps in shift (on `axi_wready` from `aresetn`; +1.6 ps at commit e865fb3); hold into a tile +44.5 ps (+0.9, +7.1, +31.0) | own check `flat_timing`, commit 8325e15 |
+| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.98 um over 7.78) | own check `tile_wires`, commit 8325e15 |
+| Hold buffers | 7% of cell area | 3.97% tile, 6.93% column, 4.36% whole (3.45, 5.64, 3.74) | own check `cells`, commit 8325e15 |
+| SLVT | 28% of cells | 20.3% tile, 14.1% column, 19.6% whole (18.7, 8.4, 17.4) | own check `cells`, commit 8325e15 |
 | Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted | floorplan check and own check `scan_shift` |
 | Equivalence of the last netlists | proven | both levels equivalent to their RTL, spares in place | sign-off `equiv`, record run |
 | Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 20 / 28 and 18 (28 and 19 / 28 and 17) | sign-off `mutants`, record run |
@@ -63,7 +63,7 @@ XOR2x2, an AND2x2 (all LVT), one scan flop (SDFHx1, RVT) and the TIELOx1 that ho
 The tile has a 5 x 5 grid of clusters over its core, and the column has clusters beside each of its units in
 proportion to the unit's cells (plan, "Spare cells").
 
-### Power, release 1.2 and the release 1.3 candidate
+### Power, release 1.2 and release 1.3
 
 Release 1.3 gates the clocks of the register groups that release 1.2's power breakdown found clocked on every
 cycle (`runs/power_breakdown.rst`, `runs/power_recovery.rst`, plan "Power and drop"). Sign-off's `power` at TT, by
@@ -93,29 +93,31 @@ stand among the ray setup's registers again. The gated tile clocks most of its r
 timing view does not show, so the array's tree delays the tiles' pins by five centre stages instead of three; the
 ECO runs a second round on the extracted hold where the first leaves less than 8 ps, and setup is repaired to a
 15 ps margin. The tile's views are characterised on the open extractor that sign-off runs, at both levels.
+Flat timing counts port budgets from a reference among all registers, the tiles' later ones included, and read
++1.6 ps of hold in shift on `axi_wready` at commit e865fb3, which neither sign-off nor the flow saw; the array's ECO
+now repairs the outputs' shift hold against 10 ps more than sign-off asks (`constraints/isect_array.flow_shift.sdc`).
 
 ## Closed and open
 
-- Closed in the release 1.3 candidate (commit e865fb3): the tile's power at 8.19 mW, 27% below release 1.2, and
-  the array's power less its SRAMs 26.4% below release 1.2's, by clock gates on the register groups that the measured breakdown found clocked
-  on every cycle; the array's setup at SS above +10 ps and its placement within the plan's gate; the tile above
-  +10 ps; hold above +5 ps at FF at both levels in function and shift; flat setup above +5 ps; the array's drop
-  under 1.9% on each rail; the tile's views on the extraction that sign-off runs; the ECO trial's `frozen` and
-  `equiv` on the new array. Carried from earlier releases: both levels from RTL to GDS with SIGNOFF PASS in a whole
-  recorded run, spare cells, the metal-only ECO stage, the committed hand-off views, the benches' survivors, the
-  integration notes. Run records in `runs/`.
-- Not yet run: release 1.3's release run (`make signoff` on a clean clone under the release bars).
-- Missed in the release 1.3 candidate: flat timing's hold in scan shift at FF is +1.6 ps on the AXI4-Lite output `axi_wready`
-  (from `u_cfg_regs.write_ready`) and +5.2 ps on `axi_bvalid`, under the +5 ps asked for release 1.3; the tiles' registers now
-  stand 12.7 ps (SS) and 7.1 ps (FF) behind the column's, which flat timing's port budgets follow and sign-off's do
-  not (`runs/array_margins.rst`). The spare clusters keep release 1.2's placement rule, which again puts six among the
-  ray setup's registers, since measurement showed that they did not cost the margin (plan, "Spare cells").
-- Open: nothing in `signoff/pending`. The array's ECO session ended with no message in some runs and is run once
-  more by the flow (`tools/README.rst`). The column's hold buffers stand at 6.92% of its cell area against 7%.
-  The 4,713 logic cells east of the column have no spare cluster within reach; a fix there is made in the column
-  logic that drives them, or it is not metal-only. The metal-only stage does not map new registers onto the spare
-  flops. Each power idea was judged by sign-off's power on its routed layout, not at placement
-  (`runs/power_recovery.rst`).
+- Closed in release 1.3 (record run of commit ac4d095): the tile's power at 8.19 mW, 27% below release 1.2, and
+  the array's power less its SRAMs 26.4% below release 1.2's, by clock gates on the register groups that the
+  measured breakdown found clocked on every cycle; the array's setup at SS above +10 ps and its placement within
+  the plan's gate; the tile above +10 ps; hold above +5 ps at FF at both levels in function and shift, and flat
+  (+7.6 ps in function, +7.2 ps in shift); flat setup above +5 ps; the array's drop under 1.9% on each rail; the
+  tile's views on the extraction that sign-off runs; the ECO trial's `frozen` and `equiv` on the new array.
+  Carried from earlier releases: both levels from RTL to GDS with SIGNOFF PASS in a whole recorded run, spare
+  cells, the metal-only ECO stage, the committed hand-off views, the benches' survivors, the integration notes.
+  Run records in `runs/`.
+- Missed in release 1.3: the dispatchers' spare clusters keep release 1.2's placement rule, which again puts six
+  among the ray setup's registers, so they do not stand beside its cone as release 1.3 asked; measurement showed
+  that they did not cost the margin (plan, "Spare cells", `runs/array_margins.rst`).
+- Open: nothing in `signoff/pending`. Flat hold in shift (+7.2 ps) rests on the layout's own shift constraints,
+  which ask the outputs for 10 ps more hold than sign-off, while the own check `flat_timing` fails only under 0
+  (design review, I3). The array's ECO session ended with no message in some runs and is run once more by the flow
+  (`tools/README.rst`). The column's hold buffers stand at 6.93% of its cell area against 7%. The 4,713 logic
+  cells east of the column have no spare cluster within reach; a fix there is made in the column logic that drives
+  them, or it is not metal-only. The metal-only stage does not map new registers onto the spare flops. Each power
+  idea was judged by sign-off's power on its routed layout, not at placement (`runs/power_recovery.rst`).
 - Not checked: the SRAMs have no GDS in the kit and are empty cells in the merged GDS; their timing is typical only
   (doubled derate), and their power is their views' plus the plan's 4 or 5 mW, so the array's timing and power
   figures are estimates. Details in `doc/integration.rst`.
@@ -148,8 +150,8 @@ runs the same flow with a whole sign-off run of each level under the release bar
 figures with `runs/signoff.csv`, and the committed views in `views/` with those that `make handoff-views` builds
 just before), then the project's own checks (`make checks`: flat timing across the hierarchy,
 clock insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every chain, four-state
-reset outputs) and the hand-off views (`make handoff`). The release 1.2 run below took 68 minutes on 15 cores, 42 of
-them in the array's sign-off run, while the ECO trial's own sign-off runs shared the machine. After a change that moves the figures, `make record` writes them first, in runs
+reset outputs) and the hand-off views (`make handoff`). The release 1.3 run below took 61 minutes on 15 cores, 35
+of them in the array's sign-off run. After a change that moves the figures, `make record` writes them first, in runs
 of their own, since sign-off records nothing in a release run.
 
 Other targets: `make synth|place|cts|grt|route|eco|final|picture|views LEVEL=...` (`LEVEL` is `isect_tile` or
@@ -161,28 +163,38 @@ committed files.
 
 ## Release
 
-Release 1.3 is not yet made. Its candidate, commit e865fb3, gates the clocks of the register groups that release
-1.2's measured power breakdown found clocked on every cycle, at both levels, restores the array's setup margin
-(the placement repair goes on past ends it cannot mend, the ECO repairs setup to 15 ps, repairs slew first and runs
-a second round on extracted hold, and the tiles' pins are delayed by five centre stages), widens the array's M8
-and M9 straps and adds M7 straps over the SRAMs, and characterises the tile's views on the open extractor. The
-benches, the locked limits, the outlines, pins, die area and the spares' rule are release 1.2's. Its figures were
-recorded by `make record` on a clean clone beside the locked limits (`runs/release.rst`):
+Release 1.3 is commit 01864ff. It gates the clocks of the register groups that release 1.2's measured power
+breakdown found clocked on every cycle, at both levels, restores the array's setup margin (the placement repair
+goes on past ends it cannot mend, the ECO repairs setup to 15 ps, repairs slew first and runs a second round on
+extracted hold, and the tiles' pins are delayed by five centre stages), repairs the array's outputs' hold in shift
+against 10 ps more than sign-off asks so that flat timing holds +5 ps, widens the array's M8 and M9 straps and adds
+M7 straps over the SRAMs, and characterises the tile's views on the open extractor. The benches, the locked limits,
+the outlines, pins, die area and the spares' rule are release 1.2's. Its figures were recorded by `make record` on
+a clean clone of commit ac4d095 beside the locked limits, and it was signed off by one `make signoff` on a clean
+clone of 01864ff beside the locked limits, run as a new user with an empty HOME, with `signoff run --release` at
+both levels (`runs/release.rst`):
 
 ```
-SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
-SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+21 passed, 0 failed
 ```
 
-The release run itself, one `make signoff` on a clean clone with an empty HOME under the release bars, has not run
-on it, and flat timing misses the release's +5 ps of hold in scan shift (above). Release 1.2 remains the last
-signed-off release. A first record run, on commit 75925d6, failed sign-off's `electrical` check on one pin (340 ps of
-slew at SS on a buffer that setup repair had put in front of three SRAMs, against 320 ps), which commit e865fb3
-mends in the ECO.
+The lock, `rebuilt` and `record` checks passed at both levels (the record check found 14 and 21 figures as
+recorded), both final DEFs equal the record run's byte for byte, and the own checks passed 7 of 7 in the same run
+(flat hold +7.2 ps in shift and +7.6 ps in function at FF), in 61 minutes on 15 cores. `signoff/pending` is empty.
+A first release run on the same commit, on a new machine without pytest, gave the same sign-off verdicts but
+failed the CI steps `model` and `power_breakdown_test` ("No module named pytest"); with pytest installed, as the
+Tools section asks, the run above passed every step.
 
 The ECO trial on release 1.3's array (`make eco-trial ECO_TRIAL_CHECKS="frozen equiv"`, `runs/eco_trial.rst`)
 mapped the same change onto three spares of cluster c51, routed seven nets again with M6 to M9 unchanged, and
 passed sign-off's `frozen` and `equiv`; the stage stopped for want of a spare at a reach of 2 um.
+
+A first record run of release 1.3, on commit 75925d6, failed sign-off's `electrical` check on one pin (340 ps of
+slew at SS on a buffer that setup repair had put in front of three SRAMs, against 320 ps), which commit e865fb3
+mends in the ECO. The record of e865fb3 passed at both levels, but flat timing then read +1.6 ps of hold in scan
+shift, under the release's +5 ps, which commits 48542a2 and 8325e15 mend.
 
 Release 1.2 is commit b9ff56f. It puts spare cells into the base layers of both levels (plan, "Spare cells"), adds
 a scripted metal-only ECO stage, tried once on the released array, and commits the abstract views that an
