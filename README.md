@@ -140,7 +140,7 @@ both levels, in the background from the start; and for each level synthesis, pla
 the placed layout, the floorplan check (`scripts/check_floorplan.py`), the same check on the placement with one
 spare cluster taken out, which must fail (`make spare-fault`), routing to GDS and the equivalence check of the
 last netlist. A step that fails counts unless `signoff/pending` lists it. `.ci/run` installs what it needs and
-calls it. A CI run on a fresh clone with an empty HOME took 16 minutes on 15 cores, 16 steps passed (commit b9ff56f).
+calls it. A CI run on a fresh clone with an empty HOME took 18 minutes on 15 cores, 17 steps passed (commit 8939162).
 
 ```
 make signoff
