@@ -1,7 +1,7 @@
-# The 1.333 GHz speed grade of the array: the same design, layout, GDS and locked limits as isect_array, with the
-# grade's constraints and the tile's grade run. Sign-off holds the grade's period by the goal below, not by the
-# constraints alone.
-include = ["signoff/isect_array.limits.toml", "signoff/isect_array_g1333.power.toml"]
+# The 1.333 GHz speed grade of the array: the same design, layout and GDS as isect_array, with the grade's own
+# locked limits (the part's with the grade's periods and the SRAM powers scaled to the clock), the grade's
+# constraints and the tile's grade run.
+include = ["signoff/isect_array_g1333.limits.toml", "signoff/isect_array_g1333.power.toml"]
 design = "designs/isect_array.json"
 
 [files]

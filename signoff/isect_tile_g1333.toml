@@ -1,6 +1,6 @@
-# The 1.333 GHz speed grade of the tile: the same design, layout, GDS and locked limits as isect_tile, with the
-# grade's constraints. Sign-off holds the grade's period by the goal below, not by the constraints alone.
-include = "signoff/isect_tile.limits.toml"
+# The 1.333 GHz speed grade of the tile: the same design, layout and GDS as isect_tile, with the grade's own
+# locked limits (the part's with the grade's periods) and the grade's constraints.
+include = "signoff/isect_tile_g1333.limits.toml"
 design = "designs/isect_tile.json"
 
 [files]
