@@ -33,21 +33,32 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 
 # PORT BUDGETS
+# Each hop between neighbors is one register to register path that a tile's output and the next tile's input
+# share. The two budgets of a hop add up to one period, so the tiles' own constraints leave the hop one
+# uncertainty for the channel's wire and the skew between neighbors (plan, "Hop budgets"). An output leaves its
+# register through a port buffer, and an input meets the logic in front of its register.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk_core]
+set chain_in_budget [expr {0.30 * $core_period}]
+set chain_out_budget [expr {0.70 * $core_period}]
+set stream_in_budget [expr {0.35 * $core_period}]
+set stream_out_budget [expr {0.65 * $core_period}]
 set port_budget [expr {0.40 * $core_period}]
 # A neighbor's data may change this much before the tile's mean arrival: the skew between tiles' clock pins and the
 # derates on the array's tree where two neighbors' branches part (plan, "Clock tree").
 set hold_budget 10
 
-# Stream from the west, hit chain from the east, reset
+# Hit chain from the east, stream from the west, reset
+set_input_delay {*}$core -max $chain_in_budget [get_ports {chain_in_valid chain_in_data}]
+set_input_delay {*}$core -max $stream_in_budget [get_ports {stream_in_valid stream_in_first stream_in_data}]
+set_input_delay {*}$core -max $port_budget [get_ports rst_n]
 set inputs [get_ports {stream_in_valid stream_in_first stream_in_data chain_in_valid chain_in_data rst_n}]
-set_input_delay {*}$core -max $port_budget $inputs
 set_input_delay {*}$core -min -$hold_budget $inputs
 
-# Stream to the east, hit chain to the west
+# Hit chain to the west, stream to the east
+set_output_delay {*}$core -max $chain_out_budget [get_ports {chain_out_valid chain_out_data}]
+set_output_delay {*}$core -max $stream_out_budget [get_ports {stream_out_valid stream_out_first stream_out_data}]
 set outputs [get_ports {stream_out_valid stream_out_first stream_out_data chain_out_valid chain_out_data}]
-set_output_delay {*}$core -max $port_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # Scan chains

@@ -22,10 +22,32 @@ sdc = ["constraints/isect_tile.shift_g1333.sdc"]
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift"]
-input_pct = [0, 40]
-output_pct = [0, 40]
+input_pct = [0, 30]
+output_pct = [0, 35]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# The two budgets of each hop between neighbors add up to one period (plan, "Hop budgets").
+[[timing.port]]
+name = ["chain_out_valid", "chain_out_data*"]
+modes = ["func"]
+output_pct = [0, 70]
+
+[[timing.port]]
+name = ["stream_in_valid", "stream_in_first", "stream_in_data*"]
+modes = ["func"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = ["stream_out_valid", "stream_out_first", "stream_out_data*"]
+modes = ["func"]
+output_pct = [0, 65]
+
+[[timing.port]]
+name = ["rst_n", "scan_in", "scan_out"]
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 # GRADE
 [[goal]]
