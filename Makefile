@@ -13,6 +13,8 @@ SDC ?= constraints/$(LEVEL).func.sdc
 # It is set here and not taken from the environment, since a make of one level exports it to the makes of others.
 TARGET_SDC = $(SDC)
 export TARGET_SDC
+# Synthesis may aim at another period than the layout (plan, "Speed grades").
+SYNTH_TARGET_SDC = $(TARGET_SDC)
 STAMP = flow/common/stamp.sh
 
 # A level with hard macros names their views, and any settings of its own, in its level.mk.
@@ -41,11 +43,11 @@ synth: $(SYNTH_DIR)/synth.v
 $(BUILD)/stamps/synth: FORCE
 	@test -f $(DESIGN_JSON) || { echo "No file list: $(DESIGN_JSON) is missing"; exit 1; }
 	@test -n "$(RTL_FILES)" || { echo "No file list: $(DESIGN_JSON) names no files"; exit 1; }
-	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) $(SDC) $(TARGET_SDC) $(SYNTH_SCRIPT) $(SYNTH_MACRO_LIBS)
+	@$(STAMP) $@ "$(SYNTH_SETTINGS)" $(RTL_FILES) $(SDC) $(SYNTH_TARGET_SDC) $(SYNTH_SCRIPT) $(SYNTH_MACRO_LIBS)
 
 $(SYNTH_DIR)/synth.v: $(BUILD)/stamps/synth
 	mkdir -p $(SYNTH_DIR)
-	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(TARGET_SDC) \
+	SYNTH_TOP=$(LEVEL) SYNTH_FILES="$(RTL_FILES)" SYNTH_INCLUDES="$(RTL_INCLUDES)" SYNTH_SDC=$(SYNTH_TARGET_SDC) \
 	SYNTH_LIBS="$(SS_LIB_FILES)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_OUT_DIR=$(SYNTH_DIR) NUM_CORES=$(NUM_CORES) \
 	$(if $(SYNTH_AIM),SYNTH_AIM=$(SYNTH_AIM)) \
 	$(SYNTH_EXE) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
