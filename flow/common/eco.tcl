@@ -67,6 +67,7 @@ proc eco_round { label } {
     repair_design
   }
   repair_timing_helper
+  cap_slvt $label
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   detailed_placement

@@ -32,6 +32,7 @@ if { [info exists ::env(PORT_CLOCK_BUFFER)] } {
 # REPAIR
 # Both corners are loaded: setup is repaired at the slow one and hold at the fast one.
 repair_timing_helper
+cap_slvt "clock tree"
 
 # LEGALIZE
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -58,6 +58,118 @@ proc keep_port_buffers {} {
   puts "Port buffers: $kept kept"
 }
 
+# PORT BUFFER MEND
+# Setup repair may take out the buffer of an input port and drive the port's loads from the pin. Each input whose
+# net reaches anything but one buffer gets a buffer of PORT_MEND_BUFFER back; an output without one fails here.
+proc mend_port_buffers {} {
+  set mended 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$net getName] eq "clk" } {
+      continue
+    }
+    set iterms [$net getITerms]
+    if { [llength $iterms] == 0 } {
+      continue
+    }
+    if { [llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+      continue
+    }
+    if { [$bterm getIoType] ne "INPUT" } {
+      utl::error FLW 850 "Output port [$bterm getName] has no buffer of its own."
+    }
+    insert_buffer -buffer_cell $::env(PORT_MEND_BUFFER) -net [get_nets [$net getName]] -buffer_name port_mend \
+      -net_name port_mend
+    incr mended
+  }
+  puts "Port buffers: $mended mended"
+}
+
+# SLVT CAP
+# Repair takes SLVT cells freely, and the specification allows them on at most 28% of the cells. Where a step ends
+# over SLVT_CAP_PCT of the cells that carry logic (spares, taps, fillers and decaps aside, as the own check
+# counts), the SLVT cells with the most setup slack go back to their LVT twins, one at a time, and each swap stands
+# only if that cell keeps SLVT_CAP_KEEP_PS of slack and the worst slack does not fall.
+proc slvt_count {} {
+  set total 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} $master] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    incr total
+    if { [string match *_ASAP7_75t_SL $master] } {
+      incr slvt
+    }
+  }
+  return [list $slvt $total]
+}
+
+proc cell_setup_slack { cell } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc cap_slvt { label } {
+  if { ![info exists ::env(SLVT_CAP_PCT)] } {
+    return
+  }
+  set keep $::env(SLVT_CAP_KEEP_PS)
+  lassign [slvt_count] slvt total
+  set limit [expr { int(floor($::env(SLVT_CAP_PCT) / 100.0 * $total)) }]
+  if { $slvt <= $limit } {
+    puts [format "SLVT cap, %s: %d of %d cells (%.2f%%), within %s%%" $label $slvt $total \
+      [expr { 100.0 * $slvt / $total }] $::env(SLVT_CAP_PCT)]
+    return
+  }
+  set candidates {}
+  foreach cell [get_cells -filter "ref_name =~ *_ASAP7_75t_SL" *] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if { [regexp {^(clkbuf|port_clock|spare_)} $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
+      continue
+    }
+    set twin [get_lib_cells -quiet */[regsub {_SL$} $master _L]]
+    if { $twin eq "" || [[[ord::get_db_block] findInst $name] isDoNotTouch] } {
+      continue
+    }
+    lappend candidates [list [cell_setup_slack $cell] $name $master [get_full_name $twin]]
+  }
+  set wns [worst_slack -max]
+  set swapped 0
+  set refused 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if { $slvt <= $limit } {
+      break
+    }
+    lassign $candidate slack name master twin
+    if { $slack < $keep } {
+      break
+    }
+    set cell [get_cells $name]
+    replace_cell $cell [get_lib_cells $twin]
+    if { [cell_setup_slack $cell] < $keep || [worst_slack -max] < min($wns, $keep) } {
+      replace_cell $cell [get_lib_cells */$master]
+      incr refused
+      continue
+    }
+    incr slvt -1
+    incr swapped
+  }
+  puts [format "SLVT cap, %s: %d cells back to LVT, %d refused; %d of %d cells (%.2f%%), cap %s%%, WNS %.1f ps" \
+    $label $swapped $refused $slvt $total [expr { 100.0 * $slvt / $total }] $::env(SLVT_CAP_PCT) [worst_slack -max]]
+  if { $slvt > $limit } {
+    utl::warn FLW 851 "SLVT cells stay over the cap after $label."
+  }
+}
+
 # SCAN SHIFT
 # Hold is repaired in both modes at once: the function constraints stand as one mode and the shift mode's as a
 # second, timed at both corners. Parasitics read after this reach the scenes of both modes.

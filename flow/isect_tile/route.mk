@@ -26,6 +26,12 @@ export PORT_CLOCK_SLACK = 20
 # therefore close near misses with larger cells and a few registers moved between leaves of the tree.
 export SKIP_LAST_GASP = 0
 
+# SLVT CAP
+# The repairs after the tree and the ECO hand SLVT cells with slack to spare back to LVT while the tile holds more
+# than 27.5% of its cells at SLVT, half a point under the specification's 28% (plan, "Vt and hold").
+export SLVT_CAP_PCT = 27.5
+export SLVT_CAP_KEEP_PS = 10
+
 # GLOBAL ROUTE
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/report_grt.tcl
 
