@@ -13,8 +13,9 @@ SDC ?= constraints/$(LEVEL).func.sdc
 # It is set here and not taken from the environment, since a make of one level exports it to the makes of others.
 TARGET_SDC = $(SDC)
 export TARGET_SDC
-# Synthesis may aim at another period than the layout (plan, "Speed grades").
-SYNTH_TARGET_SDC = $(TARGET_SDC)
+# A trial may have one level's synthesis aim at other constraints than its layout, with SYNTH_TARGET_SDC_<level> on
+# the command line, which the other level's makes do not read.
+SYNTH_TARGET_SDC = $(or $(SYNTH_TARGET_SDC_$(LEVEL)),$(TARGET_SDC))
 STAMP = flow/common/stamp.sh
 
 # A level with hard macros names their views, and any settings of its own, in its level.mk.

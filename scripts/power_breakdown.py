@@ -58,7 +58,7 @@ REPAIR_KINDS = [
     ("setup rebuffering", r"rebuffer\d+$"),
     ("remapped gates", r"remap\d+$"),
     ("slew and load buffers", r"load_slew\d+$"),
-    ("port buffers", r"(input|output|port_input|port_output)\d+$"),
+    ("port buffers", r"(input|output|port_input|port_output|port_mend)\d+$"),
 ]
 SLVT = re.compile(r"_ASAP7_75t_SL$")
 

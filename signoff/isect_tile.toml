@@ -17,15 +17,8 @@ sdc = ["constraints/isect_tile.shift.sdc"]
 
 # PORTS
 # Every tile port meets a neighbor tile or the control column, on the core clock in function.
-[[timing.port]]
-name = ["*"]
-modes = ["func", "shift"]
-input_pct = [0, 30]
-output_pct = [0, 35]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 4.0
-
-# The two budgets of each hop between neighbors add up to one period (plan, "Hop budgets").
+# The two budgets of each hop between neighbors add up to one period (plan, "Hop budgets"). The named
+# groups come first, since the first entry that matches a port binds it.
 [[timing.port]]
 name = ["chain_out_valid", "chain_out_data*"]
 modes = ["func"]
@@ -46,6 +39,14 @@ name = ["rst_n", "scan_in", "scan_out"]
 modes = ["func", "shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "shift"]
+input_pct = [0, 30]
+output_pct = [0, 35]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
 
 # SCAN
 [[inserted]]

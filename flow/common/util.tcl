@@ -89,7 +89,8 @@ proc mend_port_buffers {} {
 # Repair takes SLVT cells freely, and the specification allows them on at most 28% of the cells. Where a step ends
 # over SLVT_CAP_PCT of the cells that carry logic (spares, taps, fillers and decaps aside, as the own check
 # counts), the SLVT cells with the most setup slack go back to their LVT twins, one at a time, and each swap stands
-# only if that cell keeps SLVT_CAP_KEEP_PS of slack and the worst slack does not fall.
+# only if that cell keeps SLVT_CAP_KEEP_PS of setup slack, the worst setup slack does not fall, and the cell's hold
+# slack does not fall under the hold margin.
 proc slvt_count {} {
   set total 0
   set slvt 0
@@ -117,6 +118,17 @@ proc cell_setup_slack { cell } {
   return $worst
 }
 
+proc cell_hold_slack { cell } {
+  set worst 1e9
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_min]
+    if { $slack ne "" && $slack ne "INF" && $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 proc cap_slvt { label } {
   if { ![info exists ::env(SLVT_CAP_PCT)] } {
     return
@@ -136,13 +148,15 @@ proc cap_slvt { label } {
     if { [regexp {^(clkbuf|port_clock|spare_)} $name] || [regexp {^(TAPCELL|FILLER|DECAP)} $master] } {
       continue
     }
-    set twin [get_lib_cells -quiet */[regsub {_SL$} $master _L]]
-    if { $twin eq "" || [[[ord::get_db_block] findInst $name] isDoNotTouch] } {
+    # With both corners loaded a name matches one cell of each corner's library, so the twin is kept by name.
+    set twin [regsub {_SL$} $master _L]
+    if { [llength [get_lib_cells -quiet */$twin]] == 0 || [[[ord::get_db_block] findInst $name] isDoNotTouch] } {
       continue
     }
-    lappend candidates [list [cell_setup_slack $cell] $name $master [get_full_name $twin]]
+    lappend candidates [list [cell_setup_slack $cell] $name $master $twin]
   }
   set wns [worst_slack -max]
+  set hold_floor [expr { [info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0 }]
   set swapped 0
   set refused 0
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
@@ -154,9 +168,12 @@ proc cap_slvt { label } {
       break
     }
     set cell [get_cells $name]
-    replace_cell $cell [get_lib_cells $twin]
-    if { [cell_setup_slack $cell] < $keep || [worst_slack -max] < min($wns, $keep) } {
-      replace_cell $cell [get_lib_cells */$master]
+    set hold_before [cell_hold_slack $cell]
+    replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+    set hold_after [cell_hold_slack $cell]
+    if { [cell_setup_slack $cell] < $keep || [worst_slack -max] < $wns ||
+         ($hold_after < $hold_before && $hold_after < $hold_floor) } {
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
       incr refused
       continue
     }

@@ -1,6 +1,6 @@
 # PLACEMENT
-# Port buffers are small LVT cells, so that the 660 ports spend neither SLVT cells nor area. Setup repair sizes
-# those on late paths, and any that it takes out is put back before the tree.
+# Port buffers are small LVT cells, so that the 692 signal ports spend no SLVT cells. Setup repair sizes those on
+# late paths, and any that it takes out is put back before the tree.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_L
 export PORT_MEND_BUFFER = BUFx2_ASAP7_75t_L
 # The target density sits a tenth of the free room above the tile's own utilization.
