@@ -205,6 +205,33 @@ proc spare_unit_labels { block x_max } {
   return $points
 }
 
+# The point farthest from its nearest centre: its distance, the point and the index of that centre.
+proc farthest_point { points centres } {
+  set reach -1.0
+  set far_point {}
+  set far_centre 0
+  foreach point $points {
+    lassign $point x y
+    set best 0
+    set best_distance inf
+    set i 0
+    foreach centre $centres {
+      set distance [expr { hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) }]
+      if { $distance < $best_distance } {
+        set best $i
+        set best_distance $distance
+      }
+      incr i
+    }
+    if { $best_distance > $reach } {
+      set reach $best_distance
+      set far_point $point
+      set far_centre $best
+    }
+  }
+  return [list $reach $far_point $far_centre]
+}
+
 proc kmeans_sites { points count } {
   set sorted [lsort -real -index 1 [lsort -real -index 0 $points]]
   set centres {}
@@ -241,6 +268,52 @@ proc kmeans_sites { points count } {
     }
     set centres $moved
   }
+
+  # MINIMAX
+  # A fix reaches for the nearest cluster, so what counts is the farthest cell, which the means leave out. Further
+  # rounds move each centre to the middle of its cells' bounding box, which shortens the longest reach of each
+  # cluster, and the round with the shortest longest reach is kept.
+  set best_centres $centres
+  set best_reach inf
+  for { set round 0 } { $round < 40 } { incr round } {
+    set boxes {}
+    for { set i 0 } { $i < $count } { incr i } {
+      lappend boxes {inf inf -inf -inf}
+    }
+    set reach 0.0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance inf
+      set i 0
+      foreach centre $centres {
+        set distance [expr { hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) }]
+        if { $distance < $best_distance } {
+          set best $i
+          set best_distance $distance
+        }
+        incr i
+      }
+      set reach [expr { max($reach, $best_distance) }]
+      lassign [lindex $boxes $best] x0 y0 x1 y1
+      lset boxes $best [list [expr { min($x0, $x) }] [expr { min($y0, $y) }] [expr { max($x1, $x) }] \
+        [expr { max($y1, $y) }]]
+    }
+    if { $reach < $best_reach } {
+      set best_reach $reach
+      set best_centres $centres
+    }
+    set moved {}
+    set i 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      lappend moved [expr { $x0 <= $x1 ? [list [expr { 0.5 * ($x0 + $x1) }] [expr { 0.5 * ($y0 + $y1) }]] : \
+        [lindex $centres $i] }]
+      incr i
+    }
+    set centres $moved
+  }
+  set centres $best_centres
 
   set sites {}
   foreach centre $centres {
@@ -290,13 +363,46 @@ proc spare_unit_sites { block total x_max } {
   set sites {}
   foreach unit $units {
     set count [dict get $shares $unit]
-    puts [format "Spares: %-15s %6d cells, %2d clusters" $unit [llength [dict get $points $unit]] $count]
-    foreach site [kmeans_sites [dict get $points $unit] $count] {
+    set unit_sites [kmeans_sites [dict get $points $unit] $count]
+    puts [format "Spares: %-15s %6d cells, %2d clusters, farthest cell %.1f um from its site" $unit \
+      [llength [dict get $points $unit]] $count [lindex [farthest_point [dict get $points $unit] $unit_sites] 0]]
+    foreach site $unit_sites {
       lappend sites [list $unit {*}$site]
     }
   }
   if { [dict exists $points glue] } {
     puts [format "Spares: %-15s %6d cells, none of their own" glue [llength [dict get $points glue]]]
+  }
+
+  # REACH
+  # A fix takes the nearest cluster of any unit. Where the farthest logic cell still stands more than SPARE_REACH_UM
+  # from every cluster, the nearest cluster moves towards it until it stands at the reach, as long as the longest
+  # reach over the whole column falls.
+  if { [info exists ::env(SPARE_REACH_UM)] } {
+    set all {}
+    dict for {unit unit_points} $points {
+      lappend all {*}$unit_points
+    }
+    set centres [lmap site $sites { lrange $site 1 2 }]
+    lassign [farthest_point $all $centres] reach far_point far_centre
+    set start $reach
+    set moves 0
+    for { set round 0 } { $round < 60 && $reach > $::env(SPARE_REACH_UM) } { incr round } {
+      lassign [lindex $centres $far_centre] cx cy
+      lassign $far_point px py
+      set step [expr { ($reach - $::env(SPARE_REACH_UM)) / $reach }]
+      set trial [lreplace $centres $far_centre $far_centre \
+        [list [expr { $cx + $step * ($px - $cx) }] [expr { $cy + $step * ($py - $cy) }]]]
+      set next [farthest_point $all $trial]
+      if { [lindex $next 0] >= $reach } {
+        break
+      }
+      set centres $trial
+      lassign $next reach far_point far_centre
+      incr moves
+    }
+    set sites [lmap site $sites centre $centres { list [lindex $site 0] {*}$centre }]
+    puts [format "Spares: farthest logic cell %.1f um from a cluster, %.1f um before %d moves" $reach $start $moves]
   }
   return $sites
 }
