@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. A review of release 1.4's speed grade and the column's scan order (up to commit b59c848), by a reader with the requirements, the release's request and the change alone, added J1 to J11; it checked every port budget of the grade's constraints against its share, the grade's goal, power settings and records, the ECO rule on a stand-in session and the new chains' flops, and found them sound. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. A review of release 1.4's speed grade and the column's scan order (up to commit b59c848), by a reader with the requirements, the release's request and the change alone, added J1 to J11; it checked every port budget of the grade's constraints against its share, the grade's goal, power settings and records, the ECO rule on a stand-in session and the new chains' flops, and found them sound. A review of release 1.5's hop budgets, port-buffer mend, SLVT cap and grade configurations (up to commit 97ca86f), by a reader with the requirements and the change alone, added K1 to K7; it summed every hop's pair of budgets at both periods, timed the trial array flat across its hops (the column's stream into the first tiles at +13.6 ps at the grade, the thinnest), ran the cap step on a database over the cap, and found the budgets themselves sound. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -429,3 +429,50 @@ of that test stands in the README's table of results.
      - The wait is skipped without the array, and the script's text is one line. The comment and the copied power
        stay, as in the part's configuration.
      - ``make -n ci SIGNOFF_WHOLE=1 CI_LEVELS=isect_tile``.
+   * - K1
+     - The SLVT cap step named each cell's LVT twin by the library cell that it found, and with both corners loaded
+       after the clock tree and in the ECO that name matched two cells, so the step stopped the flow on its first
+       candidate; the trial layouts never reached it because they stood under the cap.
+     - high
+     - The twin is kept by name, and the swap takes the first library cell of that name.
+     - The tile's clock-tree database with the cap set to 15%: 1,081 cells back to LVT, worst setup slack 13.7 to
+       13.8 ps, worst hold 6.09 to 6.08 ps.
+   * - K2
+     - In the tile's sign-off configurations the named port groups stood after ``"*"``, and the first entry that
+       matches binds, so only the floor of ``"*"`` (30% in, 35% out) was checked: a stream output back at 60%
+       still passed.
+     - medium
+     - The named groups come first in both configurations.
+     - Sign-off's ``sdc`` check: with the groups first it failed on constraints with a stream output at 60% and a
+       scan output at 36% (the review's run), and CI's early runs pass it on the released constraints.
+   * - K3
+     - The cap step let the worst setup slack fall as far as its 10 ps keep margin (13.7 to 10.3 ps on the tree's
+       database at a cap of 15%), and never looked at hold.
+     - medium
+     - A swap stands only where the worst setup slack does not fall and the cell's hold slack does not fall under
+       the hold margin.
+     - As in K1.
+   * - K4
+     - 43 of the tile's port buffers are SLVT after the placement's repair, and the cap step leaves them, as they
+       are kept from then on; the comment counted 660 ports where the tile has 692 signal ports.
+     - low
+     - The comment is corrected. The buffers stay: the repair sized them on late paths.
+     - Own check ``cells`` in the record run.
+   * - K5
+     - The power breakdown counted a mended port buffer (``port_mend``) as logic.
+     - low
+     - Its pattern of port buffers takes ``port_mend`` too.
+     - ``make power-breakdown`` in the record.
+   * - K6
+     - ``SYNTH_TARGET_SDC`` on a command line reached the other level's makes, so a make of the array would have
+       synthesized it against the tile's constraints; the equivalence hints keep the level's own SDC.
+     - low
+     - A trial names ``SYNTH_TARGET_SDC_<level>``, which only that level reads. The hints are left, since no
+       release synthesizes against other constraints than its layout's.
+     - ``make -n LEVEL=isect_array synth SYNTH_TARGET_SDC_isect_tile=...`` names ``isect_array.func.sdc``.
+   * - K7
+     - The tile's committed timing and SDC views still held 40% budgets, so sign-off's ``rebuilt`` check would fail
+       at both of the tile's configurations, and the plan named no "Hop budgets".
+     - low
+     - The views are renewed from the routed tile, and the plan gives the budgets and their derivation.
+     - Sign-off ``rebuilt`` in the record run.

@@ -254,9 +254,11 @@ computed.
 Speed grade
 -----------
 
-The same GDS is also offered at 1.333 GHz, the grade for LPDDR5X-10667, but release 1.4 does not sign it off: the
-grade misses setup at SS in the tile's divider and hit chain and in the column's ray setup, and the layout stays
-aimed at the 1.2 GHz part (``runs/grade_1333.rst``). A cluster that bins the die at the grade needs a later
+The same GDS is also offered at 1.333 GHz, the grade for LPDDR5X-10667, but release 1.5 does not sign it off: the
+layouts stay aimed at the 1.2 GHz part, and at the grade they miss setup at SS in the tile's divider and adders.
+Layouts aimed at the grade met it at the tile but placed over the tile's utilization band, and the array's missed
+only on two paths at its boundary (run record "The 1.333 GHz grade at its causes"). A cluster that bins the die at
+the grade needs a later
 release. The grade's constraints stand beside the part's so that the cluster can time the block at both speeds:
 
 =======================================  =========================================================================
@@ -288,9 +290,14 @@ The grade record run is ``make record`` on a clean clone of commit 1a58f8e, and 
 ``flat_timing_g1333`` of the release run.
 
 The grade's power runs the part's workloads with the bench's clock at 750 ps and each tile at its own grade
-figure. The SRAMs keep the 4 and 5 mW of the specification, which scale to 4.44 and 5.56 mW at the grade, since the
-locked limits set those figures; the array's power and drop at the grade are therefore some 3.4 mW and a little
-drop low.
+figure. From release 1.5 the grade has locked limits of its own, the part's with the grade's periods and the SRAMs
+at 4.45 mW (64x256) and 5.56 mW (the others), the specification's 4 and 5 mW scaled to the clock, so the array's
+power and drop at the grade count the SRAMs at their grade figures.
+
+The tile's ports toward its neighbors carry budgets of their own from release 1.5 (plan, "Hop budgets"): the hit
+chain 30% in and 70% out, the stream 35% in and 65% out. They are the tile's and move no budget at the array's
+ports; the first tile of each row meets the dispatcher and the last the hit return through the tile's timing
+view.
 
 Spare cells and metal-only fixes
 --------------------------------

@@ -167,6 +167,26 @@ In scan shift (``test_mode`` = 1) the clock is ``clk_shift`` at 100 MHz on the s
 is muxed onto it. Scan chains stay within a partition and hold at most 500 flops each: about 14 to 16 in a tile and
 30 or so in the control column, each with its own top-level port.
 
+Hop budgets. A hop between neighbors is one register-to-register path that the output of one tile and the input
+of the next share, and each tile's constraints time only its own side, both from the tile's mean clock arrival.
+With an output delay D_out on one side and an input delay D_in on the other, the two tiles allow T - u - D_out and
+T - u - D_in, where T is the period and u the setup uncertainty of 25 ps. Flat timing allows the whole hop T - u,
+plus the difference of the two tiles' mean arrivals, less the channel's wire. With D_in + D_out = T the two sides
+together take at most T - 2u, which leaves one uncertainty for the wire (one or two picoseconds over a channel of
+10 um, since the outputs' 4 fF load already counts its capacitance) and the difference of neighbors' mean
+arrivals (each tile's mean stood within 5.5 ps of the column's at SS on release 1.4's routed array). Up to release 1.4 every tile port had 40% in and 40% out, 120%
+of a period between the two sides of a hop.
+
+The shares follow what drives each side. An output leaves its register through a port buffer: a clock-to-output
+delay, a buffer and the register's offset from the mean arrival, 120 to 300 ps on release 1.4's layout depending
+on the cells that the repair chose. The hit chain's input meets the compare of t and the select into the 96 data
+registers, 420 ps at SS on that layout, and the stream's input meets the engine's issue logic, 370 ps. So the hit
+chain takes 30% in and 70% out, the stream 35% in and 65% out, and reset and scan stay at 40%, as they are not
+hops in function (the reset comes from the column's reset pipe, and scan shifts at 100 MHz). The same shares hold
+at the grade. The first tile of each row takes its stream from the dispatcher and the last passes its hit chain to
+the hit return: the array times those paths with the tile's timing view, so the tile's shares move no budget at the
+array's boundary, and flat timing holds every hop across the hierarchy.
+
 Port budgets count from a register near the mean clock arrival. The array's timing sees only the column's
 registers, while flat timing sees the tiles' as well, which stand later and share less of the tree with the column,
 so an output launched by a column register reads up to 13 ps less hold flat than at the array. The array's layout
@@ -193,7 +213,9 @@ L1 read ports                      50%         417 ps      375 ps
 Clock phase and core reset         40%         333 ps      300 ps
 AXI4-Lite ports                    45% of axi  750 ps      675 ps
 AXI4-Lite reset                    40% of axi  666 ps      600 ps
-Tile ports                         40%         333 ps      300 ps
+Tile hit chain in, out             30%, 70%    250, 583    225, 525
+Tile stream in, out                35%, 65%    292, 542    262, 488
+Tile reset and scan ports          40%         333 ps      300 ps
 =================================  ==========  ==========  ==========
 
 Placement gate. A level laid out for the grade must place with a setup WNS of at least -37 ps at SS with ideal
@@ -201,12 +223,15 @@ clocks (5% of the period, the share of the part's -42 ps gate), within the utili
 grade needs comes from the design and not from the band.
 
 Release 1.3's layout misses the grade by 63.9 ps in the tile's divider, and by 33.5 ps in the column's ray setup.
-Three attempts at the tile, with the layout aimed at the grade, a hit-chain select that no longer tests the valid
-on the data, and synthesis aimed at 92% of the period, missed by 41.0 to 62.8 ps and placed at 73.2 to 74.0%, over
-the band (``runs/grade_1333.rst``). The grade needs pipeline changes that release 1.4 does not make: the divider at
-one radix-4 digit a rank (``DIVSQRT_LATENCY`` = 14, about 720 more scan flops and six more cycles of
-``TILE_LATENCY``), and a registered hit-chain input (one more cycle each hop). The released layout therefore stays
-aimed at the part, and no pipeline stage or latency has changed.
+Three attempts at the tile in release 1.4 missed by 41.0 to 62.8 ps and placed at 73.2 to 74.0%, over the band.
+Release 1.5 acted on the causes that a study of release 1.4's tile names (run record "The 1.333 GHz grade at its
+causes"): threshold voltage first, which gave nothing; the hop budgets above, which closed the hit chain's input;
+port buffers that the repair may not take out; and a shorter divider rank, proven equal to the released one. With
+the layout aimed at the grade the tile then meets the grade at sign-off (+10.5 ps at SS, attempt 2b there), but
+every such layout places at 72.7 to 73.3%, over the band in the fixed outline. The column, laid out at the grade on
+release 1.4's tile, misses by some 34 ps on paths from the L1 read port and to the AXI4-Lite ports, whose budgets
+are the array's boundary. The released layouts therefore stay aimed at the part, and no pipeline stage or latency
+has changed.
 
 Floorplan
 ---------
@@ -309,6 +334,15 @@ column's chains therefore go through its clock gates one after another, each gat
 release 1.3 the column was chained in bands across its width, as the tile still is, and half of its hold area,
 4,037 buffers, sat on those links (``runs/grade_1333.rst``).
 
+The repairs choose threshold voltages by slack alone and know nothing of the 28% cap, and a tile laid out for the
+1.333 GHz grade ended at 28.6% SLVT. From release 1.5 the tile's repair after the clock tree and each round of its
+ECO end with a cap step: while more than 27.5% of the cells that carry logic (spares, taps, fillers and decaps
+aside, as the own check ``cells`` counts them) are SLVT, the SLVT cells with the most setup slack go back to their
+LVT twins one at a time, and a swap stands only where that cell keeps 10 ps of slack and the worst slack does not
+fall. The tile's port buffers are LVT ``BUFx2`` cells, which the placement's repair may size up on a late path;
+one that it takes out is put back before the clock tree, and all are kept from then on, since sign-off asks for a
+buffer at each port.
+
 Spare cells
 -----------
 
@@ -363,6 +397,15 @@ Hit return                  6,852      9
 
 Cell counts are those at global placement, where the hook sized the spares at 1.00% of 8,170 um² of cells. 26
 cells that reach no unit (reset pipeline, divider) get no clusters of their own.
+
+The means leave the farthest cells out, and a fix takes the nearest cluster of any unit. With the tile's hop
+budgets of release 1.5 the column placed its dispatchers' registers nearer the tiles, and the farthest logic cell
+stood 24 to 25.5 um from a cluster, over the bound. From release 1.5 each unit's split ends with rounds that move every
+centre to the middle of its cells' bounding box, keeping the round with the unit's shortest longest reach, and the
+hook then looks at the column as a whole: while the farthest logic cell stands more than ``SPARE_REACH_UM`` (19 um, 3 um under the
+bound, for the cells that placement moves or the repair adds after the hook) from every cluster, the cluster
+nearest it moves towards it until it stands at that reach, as long as the column's longest reach falls (60 moves at
+most).
 
 The cells east of the column are not served. At the routed array 1,855 logic cells stand in the channels between
 tiles (port and repair buffers, the inverters and tie cells at the tiles' edges, the clock trunk), a median 170 um

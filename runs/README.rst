@@ -875,6 +875,108 @@ quote the reports behind the rows.
      - Release 1.4: the part SIGNOFF PASS at both levels (29 and 31 checks), the grade SIGNOFF OPEN at both; lock,
        rebuilt and record passed in all four; 26 steps passed with flat timing at the grade a listed miss, in 113
        minutes. CI on a fresh clone of the same commit: 20 passed in 26 minutes.
+   * - 35cc158
+     - tile
+     - study of release 1.4's routed tile at the grade (``scripts/path_makeup.tcl``)
+     - -64.5; -37.2 with every cell of the failing paths at SLVT
+     - -21.98; -4.29
+     - n/a
+     - n/a
+     - n/a
+     - 5,393 die
+     - Threshold voltage alone stops 37 ps short of the grade at 27.8% SLVT; the cones are logic, not wire.
+       ``runs/grade_causes.rst``.
+   * - not recorded
+     - tile
+     - attempt 1, threshold voltage first, layout at the grade, placement
+     - -43.4
+     - n/r
+     - n/r
+     - n/a
+     - n/a
+     - 3,104 cell
+     - 2.7 ps worse than without it; the pass is dropped.
+   * - not recorded
+     - tile
+     - attempt 2, hop budgets, layout at the grade, routed, sign-off ``slack`` at the grade
+     - +2.4 placed, +3.2 grade
+     - 0
+     - +8.1
+     - n/r
+     - n/r
+     - 3,107 cell
+     - The chain's input met; electrical failed on a port buffer that the repair took out; placement at 73.2%.
+   * - not recorded
+     - tile
+     - attempt 2, hop budgets, layout at the part, routed, sign-off ``slack``
+     - +32.4 placed, +19.9 part, -63.1 grade
+     - 0
+     - +6.2
+     - n/r
+     - n/r
+     - 3,033 cell
+     - The budgets are kept for the part; placement at 71.9%.
+   * - not recorded
+     - tile
+     - attempt 2b, port buffers mended and kept, layout at the grade, sign-off ``slack`` and ``electrical``
+     - +9.8 placed, +10.5 grade
+     - 0
+     - +7.1
+     - n/r
+     - n/r
+     - 3,107 cell
+     - The grade met at sign-off, but placement at 73.3% fails the floorplan check and SLVT stands at 28.6%.
+   * - not recorded
+     - tile
+     - attempt 2c, synthesis at the part, layout at the grade, routed
+     - -2.8 placed, -6.8 flow
+     - n/r
+     - +6.8 flow
+     - n/r
+     - n/r
+     - 3,033 cell
+     - Placement at 72.4%, still over the band.
+   * - not recorded
+     - tile
+     - attempt 3, divider estimate formed before the carry-save adder, layout at the grade, routed
+     - +10.9 placed, +2.5 flow
+     - 0
+     - +7.2 flow
+     - n/r
+     - n/r
+     - 3,094 cell
+     - Proven equal to the released RTL; placement at 72.7%, over the band; not kept.
+   * - not recorded
+     - array
+     - layout at the grade on release 1.4's tile, sign-off ``slack`` at the grade
+     - +0.3 placed, -24.9 grade
+     - n/r
+     - +9.8
+     - n/r
+     - n/r
+     - 136,757 die
+     - Only the L1 read port's beat-gate enable and ``aresetn`` to ``axi_arready`` miss, on the array's boundary.
+   * - not recorded
+     - array
+     - column scan order by bands with a 3 um cost on links between gates, release 1.4's tile
+     - +27.4 placed, +39.3 part
+     - 0
+     - +10.0 (+10.0)
+     - n/r
+     - n/r
+     - 136,757 die
+     - Scan wiring 28.5 mm against 49.7 mm, column hold buffers 4.73%; kept.
+   * - not recorded
+     - array
+     - the same order on this release's tile, sign-off ``slack``
+     - +35.5 to +43.0 part
+     - 0
+     - +7.8
+     - n/r
+     - n/r
+     - 136,757 die
+     - Both this order and release 1.4's failed the floorplan check's spare reach (25.48 and 24.24 um); the spare
+       hook now moves clusters towards the farthest cell (20.60 um), and sign-off then read +25.7 ps.
 
 Notes on the table:
 

@@ -178,7 +178,8 @@ planted fault), `make handoff` and `make views-commit` (renews `views/` from the
 metal-eco LEVEL=... ECO_NETLIST=... ECO_DIR=...` (a metal-only fix from a changed RTL's netlist, see
 `doc/integration.rst`) with `make eco-trial` (release 1.2's trial in a scratch copy), and `make grade-paths
 LEVEL=...` (the failing endpoints of the grade's sign-off run by kind and unit). A trial lays a level out at the
-grade with `TARGET_SDC=constraints/LEVEL.func_g1333.sdc` on the command line (`runs/grade_1333.rst`). `build/` may be
+grade with `TARGET_SDC=constraints/LEVEL.func_g1333.sdc` on the command line, and `SYNTH_TARGET_SDC_LEVEL=...`
+has that level's synthesis aim at other constraints (run record "The 1.333 GHz grade at its causes"). `build/` may be
 a link to a cache folder; every result is rebuilt from committed files.
 
 ## Release
