@@ -178,3 +178,32 @@ Sign-off ``equiv``                    passed, 45 s (compared with scan_en = 0, s
 Stop at a reach of 2 um               ``ECO stop: no free spare AND2x2_ASAP7_75t_L lies within 2 um of
                                       (14.80, 333.18)``
 ====================================  ========================================================================
+
+Release 1.5
+-----------
+
+On release 1.5's routed array (banded chains, spare clusters moved towards the column's farthest cell; working
+tree of commit 8f53521, ``make eco-trial ECO_TRIAL_CHECKS="frozen equiv" NUM_CORES=4``) the first trial failed
+sign-off's ``frozen``::
+
+    fail layer/M6: 1 changes: _35939_ (VIA56 new at 11.868 323.408)
+
+The patch now takes the spares of cluster c46, whose place the reach step of release 1.5 chose, and the router took
+one of the seven nets up to M6, which the trial freezes. The stage now keeps the nets whose pins change on the layers
+that ``ECO_NET_LAYERS`` names, and the trial names M2 to M5 (``ECO_TRIAL_NET_LAYERS``); a first try at M1 to M5
+stopped, since the routing layers of the level start at M2. The trial then passed:
+
+====================================  ========================================================================
+Figure                                Result
+====================================  ========================================================================
+Targets                               ``u_cfg_regs.core_read_data[0]`` and ``[1]``, at their D pins
+Spares                                3: ``spare_c46_11`` (AND2x2), ``spare_c46_0`` (INVx2),
+                                      ``spare_c46_3`` (NAND2x1), 5.5 to 15.5 um from their pins' centroids
+Nets routed again                     7, the tie net of cluster c46 among them, kept on M2 to M5
+Layers                                M1 to M5 changed, M6 to M9 unchanged; only the 7 nets have other wiring
+Stage time                            34 s for the patch, 55 s from the base database to the SPEF
+Sign-off ``frozen``                   passed, 129 s: no cell added, removed, resized or moved
+Sign-off ``equiv``                    passed, 42 s (compared with scan_en = 0, scan outputs not compared)
+Stop at a reach of 2 um               ``ECO stop: no free spare AND2x2_ASAP7_75t_L lies within 2 um of
+                                      (16.42, 330.57)``
+====================================  ========================================================================

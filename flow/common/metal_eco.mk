@@ -58,6 +58,8 @@ ECO_TRIAL_CHECKS ?= frozen equiv rtl bench gatesim routing timing drc
 # The patch is local to the column's north end and its wires stay below M6, so the upper routing layers and the
 # vias between them are frozen, chosen before the ECO runs.
 ECO_TRIAL_FROZEN_LAYERS = M6 M7 V6
+# The trial's nets are routed below those layers: on release 1.5's array the router took one via up to M6.
+ECO_TRIAL_NET_LAYERS = M2-M5
 ECO_TRIAL_STOP_REACH = 2
 ECO_TRIAL_SOURCE = build/isect_array/orfs/results/asap7/isect_array/base
 # The trial works on a copy of the routed array, so that a rebuild of the level meanwhile changes nothing in it.
@@ -77,7 +79,7 @@ eco-trial:
 	cd $(ECO_TRIAL_COPY) && git apply $(abspath $(ECO_TRIAL_PATCH))
 	ln -s $(abspath build/isect_tile) $(ECO_TRIAL_COPY)/build/isect_tile
 	$(MAKE) --no-print-directory -C $(ECO_TRIAL_COPY) synth LEVEL=isect_array NUM_CORES=$(NUM_CORES)
-	$(ECO_MAKE) metal-eco LEVEL=isect_array ECO_BASE=$(ECO_TRIAL_BASE) \
+	$(ECO_MAKE) metal-eco LEVEL=isect_array ECO_BASE=$(ECO_TRIAL_BASE) ECO_NET_LAYERS=$(ECO_TRIAL_NET_LAYERS) \
 		ECO_NETLIST=$(ECO_TRIAL_COPY)/build/isect_array/synth/synth.v ECO_DIR=$(ECO_TRIAL)/eco
 	python3 scripts/eco_trial_config.py $(ECO_TRIAL_COPY)/signoff/isect_array.toml \
 		--synth $(abspath $(ECO_TRIAL_COPY))/build/isect_array/synth/synth.v \
@@ -94,7 +96,7 @@ eco-trial:
 	done; \
 	python3 scripts/eco_trial_figures.py $(foreach check,$(ECO_TRIAL_CHECKS),$(ECO_TRIAL)/signoff_$(check)) \
 		--out $(ECO_TRIAL)/figures.txt > /dev/null || status=1; \
-	if $(ECO_MAKE) metal-eco LEVEL=isect_array ECO_BASE=$(ECO_TRIAL_BASE) \
+	if $(ECO_MAKE) metal-eco LEVEL=isect_array ECO_BASE=$(ECO_TRIAL_BASE) ECO_NET_LAYERS=$(ECO_TRIAL_NET_LAYERS) \
 	    ECO_NETLIST=$(ECO_TRIAL_COPY)/build/isect_array/synth/synth.v ECO_DIR=$(ECO_TRIAL)/stop \
 	    ECO_REACH_UM=$(ECO_TRIAL_STOP_REACH) > $(ECO_TRIAL)/stop.log 2>&1; then \
 	  echo "ECO trial: the stage did not stop at a reach of $(ECO_TRIAL_STOP_REACH) um"; status=1; \

@@ -97,6 +97,14 @@ if { [llength $vanished] > 0 } {
   utl::error FLW 870 "The ECO removed the nets [lrange $vanished 0 9]."
 }
 puts "ECO nets: [llength $rerouted] nets with changed pins: [lsort $rerouted]"
+
+# LAYERS
+# A fix whose upper layers stay frozen keeps its nets below them (ECO_NET_LAYERS, as min-max).
+if { [info exists ::env(ECO_NET_LAYERS)] && [llength $rerouted] > 0 } {
+  source $::env(LAYOUT_OPTIONS_TCL)
+  layout_route_on_layers [get_nets $rerouted] $::env(ECO_NET_LAYERS)
+  puts "ECO nets: kept on $::env(ECO_NET_LAYERS)"
+}
 set channel [open $::env(RESULTS_DIR)/6_eco_nets.txt w]
 puts $channel [join [lsort $rerouted] \n]
 close $channel
