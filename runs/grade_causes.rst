@@ -199,4 +199,39 @@ floorplan check passed at 20.60 um. On that placement sign-off read setup +25.7 
 +30 ps, on ``l1_req_ready`` into ``u_leaf_dir.copy_fetched`` and on ``l1_rsp_valid`` into the leaf directory's
 counters. The flow's own reading of the routed wires puts those paths over 35 ps (its worst, +27.9 ps, is
 ``axi_arready``), so the ECO never works on them: an ECO repair to a 35 ps margin, tried once, changed 9 cells and
-moved nothing, and was not kept. Why the flow and sign-off read those port paths at least 9 ps apart was not found.
+moved nothing, and was not kept. Why the flow and sign-off read those port paths at least 9 ps apart was not found. Flat timing of the
+same layouts (the own check's netlists and parasitics, one session at SS) reads that path at +6.5 ps, the worst
+of the whole block: ``copy_fetched`` is clocked 86 ps before the input's reference, so the path carries three hold
+buffers, 125 ps of its 264 ps from the port, two of them in front of the port buffer.
+
+The release's layouts
+---------------------
+
+Both levels stay aimed at the part. Recorded by ``make record`` on a clean clone of commit 8f53521, whose final
+DEFs equal the working build's byte for byte (own checks from ``make checks`` on that build):
+
+=========================================  ======================  ======================  ==================
+Figure                                     Release 1.4             Release 1.5             Bound
+=========================================  ======================  ======================  ==================
+Tile setup at SS / hold at FF, part        +17.6 / +7.6 ps         +19.2 / +6.4 ps         +10 / +5 ps
+Tile setup at SS, grade                    -63.9 ps                -63.8 ps                0
+Array setup at SS, grade                   -61.0 ps                -50.6 ps                0
+Tile power, part                           8.19 mW                 8.37 mW                 9.01 mW
+Tile SLVT, own check                       20.3%                   19.3%                   28%
+Array setup at SS / hold at FF, part       +22.0 / +10.1 ps        +25.7 / +9.9 ps         +30 / +5 ps
+Array power, part                          199.0 mW                198.7 mW                218.7 mW
+Array drop, VDD / VSS                      1.47 / 1.67%            1.49 / 1.54%            1.9%
+Flat setup at SS                           +18.4 ps                +6.5 ps                 +5 ps
+Flat hold at FF, function / shift          +7.6 / +7.6 ps          +6.8 / +4.6 ps          +5 ps
+Column hold buffers, own check             3.18%                   5.01%                   6%
+Column SLVT, own check                     10.0%                   13.8%                   28%
+Skew over the block at SS, flat            49.9 ps                 70.7 ps                 120 ps
+=========================================  ======================  ======================  ==================
+
+The array's setup stays 4.3 ps under this release's +30 ps, on the L1 ports' paths into the leaf directory
+above, and flat hold in shift 0.4 ps under +5 ps, on ``aresetn`` to ``axi_wready``, a path from port to port whose
+hold the layout repairs against its own shift constraints, 10 ps beyond sign-off's (design review I3). At the grade the released array misses
+by 50.6 ps on 49 ends, the worst from the dispatcher's stream register into ``stream_in`` of the first tile of a
+row: the tile's stream budget gives its input side 65% of the period, which leaves the column's side of that hop
+less than release 1.4's 60%. Flat setup fell with the array's port paths: the flat session counts their budgets from a reference among all registers, the tiles' later ones
+included.

@@ -16,15 +16,16 @@ recorded sign-off runs.
 
 ## Targets and results
 
-The block is released at 1.2 GHz, the part. Release 1.4 also judges the same layouts and GDS at 1.333 GHz, the
-speed grade (plan, "Speed grades"), which they miss: three attempts at the tile missed too, and the grade's misses
-stand in `signoff/pending` (`runs/grade_1333.rst`). Each figure names the run that gave it. "Record run" is the
-recorded whole sign-off run of each configuration of release 1.4, on a clean clone of commit 1a58f8e (`make
-record`, figures in `runs/signoff.csv`); the release run (see "Release" below) passed sign-off's record check
-against them. The own checks ran with `make checks` on the layouts of commit b59c848, which a clean checkout of
-1a58f8e rebuilds exactly. Where release 1.3 gave another figure for the part, it stands in brackets. Cell
-counts and the percentages of hold buffers and SLVT leave the spare cells out, which are counted apart. A figure
-that does not depend on the clock is given once, for both.
+The block is released at 1.2 GHz, the part. Release 1.5 also judges the same layouts and GDS at 1.333 GHz, the
+speed grade (plan, "Speed grades"), under the grade's own locked limits, and they miss it; the attempts at its
+causes and their figures stand in the run record "The 1.333 GHz grade at its causes", and the misses in
+`signoff/pending`. Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each
+configuration of release 1.5, on a clean clone of commit 8f53521 (`make record`, figures in `runs/signoff.csv`);
+the release run (see "Release" below) passed sign-off's record check against them. The own checks ran with `make
+checks` on the working build of commit 8f53521, whose final DEFs equal the record run's byte for byte. Where
+release 1.4 gave another figure for the part, it stands in brackets. Cell counts and the percentages of hold
+buffers and SLVT leave the spare cells out, which are counted apart. A figure that does not depend on the clock
+is given once, for both.
 
 | Target (specification) | Limit | 1.2 GHz part | 1.333 GHz grade | Run |
 |---|---|---|---|---|
@@ -32,28 +33,29 @@ that does not depend on the clock is given once, for both.
 | Request to hit, leaf resident, no contention | 120 cycles | 111 | 111 | array bench `+test=latency`, record run |
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | 1 | `runs/lanes_choice.rst` |
-| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 352,006 synthesized; the column's own cells 45,195 placed and 50,316 routed (45,100 and 54,440) | same layout | synthesis and the flow's databases, commit b59c848 |
-| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.97% of the column's placed cell area | same layout | floorplan check and own check `cells`, commit b59c848 |
-| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.08 um tile, 18.18 um column, at placement (10.08, 17.72) | same layout | floorplan check, commit b59c848 |
+| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 349,056 synthesized; the array level's own cells 43,789 placed and 50,920 routed, channels included (45,195 and 50,316) | same layout | synthesis and the flow's databases, commit 8f53521 |
+| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.99% of the column's placed cell area | same layout | floorplan check and own check `cells`, commit 8f53521 |
+| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.05 um tile, 20.60 um column, at placement (10.08, 18.18) | same layout | floorplan check, commit 8f53521 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels: setup at SS misses | record run |
-| Tile setup / hold (SS / FF) | 0 (part: at least +10 / +5 ps in this release) | +17.6 ps / +7.6 ps | -63.9 ps / +7.6 ps | record run |
-| Tile IR drop | 1% | 0.36% VDD, 0.34% VSS | 0.40% VDD, 0.38% VSS | record run |
-| Tile utilization, spares included | 70% +/- 2 | 71.7% placed, 76.0% routed by sign-off | same layout | floorplan check, record run |
-| Tile clock skew / insertion | 60 ps / 650 ps | 34.0 ps / 171.3 ps at SS | same layout | flow's final clock report |
-| Tile power, `spheres` run | part: at most 9.01 mW in this release | 8.19 mW | 9.10 mW | record run |
+| Tile setup / hold (SS / FF) | 0 (part: at least +10 / +5 ps in this release) | +19.2 ps / +6.4 ps (+17.6 / +7.6) | -63.8 ps / +6.4 ps | record run |
+| Tile IR drop | 1% | 0.40% VDD, 0.32% VSS (0.36, 0.34) | 0.45% VDD, 0.35% VSS | record run |
+| Tile utilization, spares included | 70% +/- 2 | 71.7% placed, 75.6% routed by sign-off | same layout | floorplan check, record run |
+| Tile clock skew / insertion | 60 ps / 650 ps | 37.0 ps / 162.4 ps at SS, sign-off (34.0 / 171.3, flow) | same layout | sign-off `clocks`, record run |
+| Tile power, `spheres` run | part: at most 9.01 mW in this release | 8.37 mW (8.19) | 9.30 mW | record run |
+| Tile SLVT cap step | 28% of cells | did not act: 19.3% after the ECO | same layout | flow's ECO log, commit 8f53521 |
 | Array die area | at most 136,757.0 um² | 136,757 um², 407.16 x 335.88 um, as in release 1.1 | same layout | record run |
-| Array column utilization at placement, spares included | 62% +/- 2 | 62.7% (62.5%) | same layout | floorplan check, commit b59c848 |
-| Array setup WNS at placement, SS | -42 ps part, -37 ps grade (plan's gates) | +21.9 ps, TNS 0 (+16.9) | not laid out at the grade | flow, commit b59c848 |
-| Array setup / hold (SS / FF) | 0 (part: at least +10 / +5 ps in this release) | +22.0 ps / +10.1 ps in function, +10.1 ps in shift (+35.0 / +9.9, +9.9) | -61.0 ps / +10.1 ps | record run |
-| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 512.9 ps / 503.4 ps at SS (528.5 / 514.8) | same layout | own check `clock_tree`, commit b59c848 |
-| Array skew over the block, tile trees flat | 120 ps | 49.9 ps at SS, 42.3 ps at FF (51.5, 37.4) | same layout | own check `clock_tree`, commit b59c848 |
-| Array IR drop | 2% (part: at most 1.9% in this release) | 1.47% VDD, 1.67% VSS (1.62%, 1.78%) | 1.63% VDD, 1.81% VSS | record run |
-| Array power, `workload` run | part: at most 218.7 mW in this release | 199.0 mW (198.8) | 217.5 mW | record run |
-| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps in this release) | setup +18.4 ps at SS; hold at FF +7.6 ps in function and +7.6 ps in shift (+18.5, +7.6, +7.2) | setup -64.6 ps at SS, in the tiles' divider; hold +7.6 ps in both modes | own check `flat_timing`, commit b59c848 (grade: step `flat_timing_g1333` of the release run) |
-| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.92 um over 7.78) | same layout | own check `tile_wires`, commit b59c848 |
-| Hold buffers | 7% of cell area (column: under 6% in this release) | 3.97% tile, 3.18% column, 3.86% whole (3.97, 6.93, 4.36) | same layout | own check `cells`, commit b59c848 |
-| SLVT | 28% of cells | 20.3% tile, 10.0% column, 19.1% whole (20.3, 14.1, 19.6) | same layout | own check `cells`, commit b59c848 |
-| Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted | same layout | floorplan check and own check `scan_shift` |
+| Array column utilization at placement, spares included | 62% +/- 2 | 62.2% (62.7%) | same layout | floorplan check, commit 8f53521 |
+| Array setup WNS at placement, SS | -42 ps part, -37 ps grade (plan's gates) | +20.2 ps, TNS 0 (+21.9) | +0.3 ps on a layout aimed at the grade, release 1.4's tile | flow, commit 8f53521; grade: run record |
+| Array setup / hold (SS / FF) | 0 (part: at least +30 / +5 ps in this release) | +25.7 ps / +9.9 ps in function and in shift (+22.0 / +10.1, +10.1); under this release's +30 ps | -50.6 ps, dispatcher into the first tile's stream / +9.9 ps | record run |
+| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 536.4 ps / 513.8 ps at SS (512.9 / 503.4) | same layout | own check `clock_tree`, commit 8f53521 |
+| Array skew over the block, tile trees flat | 120 ps | 70.7 ps at SS, 49.4 ps at FF (49.9, 42.3) | same layout | own check `clock_tree`, commit 8f53521 |
+| Array IR drop | 2% (part: at most 1.9% in this release) | 1.49% VDD, 1.54% VSS (1.47%, 1.67%) | 1.65% VDD, 1.71% VSS | record run |
+| Array power, `workload` run | part: at most 218.7 mW in this release | 198.7 mW (199.0) | 220.7 mW, the SRAMs at 4.45 and 5.56 mW | record run |
+| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps in this release) | setup +6.5 ps at SS, on `l1_req_ready` into the leaf directory; hold at FF +6.8 ps in function and +4.6 ps in shift, under this release's +5 ps (+18.4, +7.6, +7.6) | in the release run's step `flat_timing_g1333` (see Release) | own check `flat_timing`, commit 8f53521 (grade: step `flat_timing_g1333` of the release run) |
+| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.95 um over 7.78) | same layout | own check `tile_wires`, commit 8f53521 |
+| Hold buffers | 7% of cell area (column: under 6% in this release) | 3.75% tile, 5.01% column, 3.92% whole (3.97, 3.18, 3.86) | same layout | own check `cells`, commit 8f53521 |
+| SLVT | 28% of cells | 19.3% tile, 13.8% column, 18.6% whole (20.3, 10.0, 19.1) | same layout | own check `cells`, commit 8f53521 |
+| Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted; column scan wiring 28.5 mm at the stitch on release 1.4's tile (50.7 mm) | same layout | floorplan check, own check `scan_shift`, run record |
 | Equivalence of the last netlists | proven | both levels equivalent to their RTL, spares in place | same netlists | sign-off `equiv`, record run |
 | Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 20 / 28 and 18 | same | sign-off `mutants`, record run |
 | Committed views equal the rebuilt ones | equal | 7 of 7 at each level | 7 of 7 at each level, the grade's two SDC views among them | sign-off `rebuilt`, record run |
@@ -102,6 +104,26 @@ traced (`runs/grade_1333.rst`).
 
 ## Closed and open
 
+- Closed in release 1.5 (record run of commit 8f53521): the grade's own locked limits in both grade
+  configurations, with the SRAMs at their grade power; a study of release 1.4's tile at the grade and an attempt at
+  each cause it names, with expected and measured gains (run record "The 1.333 GHz grade at its causes"); the
+  tile's hop budgets, which add up to one period per hop (plan, "Hop budgets"); port buffers that no repair can
+  take out, and an SLVT cap step in the tile's repairs; the column's scan order traced (placement does not move the
+  registers; the setup went in the repair after the tree) and renewed, with its wiring from 50.7 to 28.5 mm and its
+  hold buffers under 6%; spare clusters that reach the column's farthest logic cell within the plan's bound; the
+  ECO trial's `frozen` and `equiv` on the new array, with the fix's nets kept under the frozen layers; a fresh
+  review of the change (design review, K1 to K7), whose one high finding, the cap step's stop with two corners
+  loaded, is mended.
+- Missed in release 1.5: the 1.333 GHz grade at both levels. Laid out at the grade, the tile met it at sign-off
+  (+10.5 ps) but placed at 72.7 to 73.3%, over its band, in every attempt, with the divider's rank made shorter
+  too; the array missed only on the L1 read port's beat-gate enable (-24.9 ps) and on `aresetn` to `axi_arready`
+  (-14.3 ps), on its boundary. The released layouts stay aimed at the part and miss the grade by 63.8 ps in the
+  tile and 50.6 ps in the array, on the dispatcher's stream into the first tiles, whose side of that hop the tile's
+  new stream budget shortened (release 1.4's array missed by 61.0 ps in the ray setup). Of this release's part targets, the array's setup at SS stands at +25.7 ps against +30 ps, on the L1
+  ports' paths into the leaf directory, which the flow reads at least 9 ps better than sign-off so that its ECO
+  never repairs them; and flat hold in shift at +4.6 ps against +5 ps on `aresetn` to `axi_wready` (design review
+  I3). On this release's tile the new order read +43.0 ps before the spare clusters moved and +25.7 ps after,
+  with nothing else changed; the moves were needed for the spares' reach.
 - Closed in release 1.4 (record run of commit 1a58f8e): the column's hold buffers from 6.93% to 3.18% of its
   cell area, under 6%, at their cause, the scan links between flops of different clock gates (the column's chains
   now run gate by gate, `runs/grade_1333.rst`); the part's margins, drop and power within this release's targets
@@ -124,17 +146,19 @@ traced (`runs/grade_1333.rst`).
 - Missed in release 1.3: the dispatchers' spare clusters keep release 1.2's placement rule, which again puts six
   among the ray setup's registers, so they do not stand beside its cone as release 1.3 asked; measurement showed
   that they did not cost the margin (plan, "Spare cells", `runs/array_margins.rst`).
-- Open: the grade's three rows in `signoff/pending`, above. Flat hold in shift (+7.6 ps) rests on the layout's own
+- Open: the grade's four rows in `signoff/pending`, above. Flat hold in shift (+4.6 ps) rests on the layout's own
   shift constraints, which ask the outputs for 10 ps more hold than sign-off, while the own check `flat_timing`
   fails only under 0 (design review, I3). The cause of the ECO session's silent end lies inside the router and was
-  not found (`tools/README.rst`). The array's setup at SS fell from +35.0 to +22.0 ps with the new scan order, for a
-  reason not found. The flow's own drop estimate reads high for reasons now measured, and is not yet built from
-  sign-off's inputs. The 4,713 logic cells east of the column have no spare cluster within reach; a fix there is
-  made in the column logic that drives them, or it is not metal-only. The metal-only stage does not map new
-  registers onto the spare flops.
+  not found (`tools/README.rst`). Why the flow reads the L1 ports' paths at least 9 ps better than sign-off, and how
+  a scan order steers the repair after the tree, were not found. The flow's own drop estimate reads high for
+  reasons now measured, and is not yet built from sign-off's inputs. The 3,606 logic cells east of the column have
+  no spare cluster within reach; a fix there is made in the column logic that drives them, or it is not
+  metal-only. The metal-only stage does not map new registers onto the spare flops. The divider's shorter rank,
+  proven equal to the released one, is kept out of the RTL, as it did not bring the tile's placement into its band
+  at the grade; the threshold-voltage-first pass and an ECO repair to 35 ps gave nothing and were dropped.
 - Not checked: the SRAMs have no GDS in the kit and are empty cells in the merged GDS; their timing is typical only
-  (doubled derate), and their power is their views' plus the plan's 4 or 5 mW (not scaled to the grade's clock, as
-  the locked limits set them), so the array's timing and power figures are estimates. Details in
+  (doubled derate), and their power is their views' plus 4 or 5 mW at the part and 4.45 or 5.56 mW at the grade,
+  as the locked limits set them, so the array's timing and power figures are estimates. Details in
   `doc/integration.rst`.
 
 ## Tools
