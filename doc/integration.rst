@@ -278,15 +278,15 @@ and skew do not depend on the period and are the part's figures above.
 ==========================================  ==============  ==============  ========================================
 Figure at 1.333 GHz                         Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Setup WNS at SS                             -63.9 ps        -61.0 ps        ``slack``, grade record run
-Tiles' clock pins, minimum period           0.815 ns        --              same, the tile's view
-Hold WNS at FF, function and shift          +7.6 ps         +10.1 ps        same
-Flat setup WNS at SS / hold at FF           --              -64.6 / +7.6    own check ``flat_timing`` at the grade
-Power, sustained workload                   9.10 mW         217.5 mW        ``power``, grade record run
-Drop, VDD / VSS                             0.40 / 0.38%    1.63 / 1.81%    ``ir``, grade record run
+Setup WNS at SS                             -63.8 ps        -50.6 ps        ``slack``, grade record run
+Tiles' clock pins, minimum period           0.814 ns        --              same, the tile's view
+Hold WNS at FF, function and shift          +6.4 ps         +9.9 ps         same
+Flat setup WNS at SS / hold at FF           --              see README      own check ``flat_timing`` at the grade
+Power, sustained workload                   9.30 mW         220.7 mW        ``power``, grade record run
+Drop, VDD / VSS                             0.45 / 0.35%    1.65 / 1.71%    ``ir``, grade record run
 ==========================================  ==============  ==============  ========================================
 
-The grade record run is ``make record`` on a clean clone of commit 1a58f8e, and flat timing at the grade the step
+The grade record run is ``make record`` on a clean clone of commit 8f53521, and flat timing at the grade the step
 ``flat_timing_g1333`` of the release run.
 
 The grade's power runs the part's workloads with the bench's clock at 750 ps and each tile at its own grade

@@ -169,17 +169,17 @@ um (``SCAN_GATE_CHANGE``). Measured on the placement that the stitch sees, that 
 between gates as follows: 0 um gives 25.7 mm and 8,132 such links, 2 um 27.4 mm and 4,515, 3 um 28.5 mm and 3,979,
 5 um 29.3 mm and 3,782, 30 um 31.6 mm and 3,668.
 
-=====================================  ============  ============  ============  ============  ============
-Order                                  Release 1.4   Banded (1)    Cost 5 um     Cost 2 um     Cost 3 um
-=====================================  ============  ============  ============  ============  ============
-Placement WNS, flow                    +21.9 ps      +16.9 ps      +18.0 ps      +18.0 ps      +27.4 ps
-Scan wiring, at the stitch / placed    49.7 / 50.7   26.0 / 28.8   29.3 / 31.8   27.5 / 29.8   28.5 / 30.9
-                                       mm            mm            mm            mm            mm
-Links between clock gates              569           7,815         3,782         4,412         3,966
-Column hold buffers, own check         3.18%         6.95% (2)     4.81%         4.76%         4.73%
-Setup at SS, sign-off                  +22.0 ps      not run       +39.7 ps      +29.1 ps      +39.3 ps
-Hold at FF, function / shift           +10.1 / +10.1 not run       +9.4 / +9.4   +8.4 / +9.1   +10.0 / +10.0
-=====================================  ============  ============  ============  ============  ============
+=====================================  =============  ============  ============  ============  =============
+Order                                  Release 1.4    Banded (1)    Cost 5 um     Cost 2 um     Cost 3 um
+=====================================  =============  ============  ============  ============  =============
+Placement WNS, flow                    +21.9 ps       +16.9 ps      +18.0 ps      +18.0 ps      +27.4 ps
+Scan wiring, at the stitch / placed    49.7 / 50.7    26.0 / 28.8   29.3 / 31.8   27.5 / 29.8   28.5 / 30.9
+                                       mm             mm            mm            mm            mm
+Links between clock gates              569            7,815         3,782         4,412         3,966
+Column hold buffers, own check         3.18%          6.95% (2)     4.81%         4.76%         4.73%
+Setup at SS, sign-off                  +22.0 ps       not run       +39.7 ps      +29.1 ps      +39.3 ps
+Hold at FF, function / shift           +10.1 / +10.1  not run       +9.4 / +9.4   +8.4 / +9.1   +10.0 / +10.0
+=====================================  =============  ============  ============  ============  =============
 
 (1) Release 1.3's stitch rebuilt with the current flow. (2) The flow's final report.
 
