@@ -229,8 +229,8 @@ causes"): threshold voltage first, which gave nothing; the hop budgets above, wh
 port buffers that the repair may not take out; and a shorter divider rank, proven equal to the released one. With
 the layout aimed at the grade the tile then meets the grade at sign-off (+10.5 ps at SS, attempt 2b there), but
 every such layout places at 72.7 to 73.3%, over the band in the fixed outline. The column, laid out at the grade on
-release 1.4's tile, misses by some 34 ps on paths from the L1 read port and to the AXI4-Lite ports, whose budgets
-are the array's boundary. The released layouts therefore stay aimed at the part, and no pipeline stage or latency
+release 1.4's tile, misses by 24.9 ps on paths from the L1 read port and by 14.3 ps on one to the AXI4-Lite ports,
+whose budgets are the array's boundary. The released layouts therefore stay aimed at the part, and no pipeline stage or latency
 has changed.
 
 Floorplan
