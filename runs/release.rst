@@ -6,6 +6,43 @@ figures are recorded first, in whole runs of their own on a clean clone (``make 
 release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
 ``HOME``), with ``signoff run --release`` at both levels.
 
+Release 1.5
+-----------
+
+Release 1.5 renews both layouts: the tile's hop budgets, port buffers and SLVT cap, the column's banded scan order
+and the spare clusters' reach (run record "The 1.333 GHz grade at its causes"), and each grade configuration now
+includes the grade's own locked limits. The record ran ``make record`` on a clean clone of commit 8f53521 beside
+the locked limits, after the flows at 8 threads (8 minutes), and its figures went into commit d8c5a8d. The final
+DEFs equal the working build's byte for byte at both levels. The record took 81 minutes: the tile's part and grade
+side by side, then the array's part and the array's grade after it. The verdicts::
+
+    SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF OPEN isect_tile_g1333 (not signed off): 27 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF OPEN isect_array_g1333 (not signed off): 28 passed; open: slack, levels; not applicable: frozen, antenna, faults, record
+
+The tile's part read setup +19.2 ps at SS, hold +6.4 ps at FF, 8.37 mW and a drop of 0.40% VDD and 0.32% VSS;
+its grade -63.8 ps of setup on 859 endpoints, 9.30 mW and 0.45% and 0.35%. The array's part read setup +25.7 ps
+at SS, hold +9.9 ps at FF in both modes, 198.7 mW and 1.49% and 1.54%; its grade -50.6 ps of setup on 49
+endpoints, the tiles' minimum period 0.814 ns, +9.9 ps of hold, 220.7 mW with the SRAMs at their grade power, and
+1.65% and 1.71%. Every miss of the grade is one that ``signoff/pending`` lists.
+
+The release is one ``make signoff`` on a clean clone of commit d8c5a8d beside the locked limits, run as a new user
+with an empty ``HOME``, with ``--release`` for the part and a whole run of the grade at both levels. It passed every
+step but the listed miss, in 101 minutes on 15 cores (the first 27 beside a CI run on another clone, which passed
+20 steps)::
+
+    SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF OPEN isect_tile_g1333 (not signed off): 28 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF OPEN isect_array_g1333 (not signed off): 29 passed; open: slack, levels; not applicable: frozen, antenna, faults
+    listed miss: flat_timing_g1333 (flat setup at SS at the 1.333 GHz grade)
+    26 passed, 0 failed
+
+The lock, ``rebuilt`` and ``record`` checks passed in all four runs, and both final DEFs equal the record run's byte
+for byte. The own checks passed 7 of 7, and the grade's flat timing read -64.2 ps of setup at SS and +6.8 ps of
+hold at FF in function and +4.6 ps in shift. The array's part run took 2,121 s and its grade run 2,010 s after it.
+
 Release 1.4
 -----------
 

@@ -51,7 +51,7 @@ is given once, for both.
 | Array skew over the block, tile trees flat | 120 ps | 70.7 ps at SS, 49.4 ps at FF (49.9, 42.3) | same layout | own check `clock_tree`, commit 8f53521 |
 | Array IR drop | 2% (part: at most 1.9% in this release) | 1.49% VDD, 1.54% VSS (1.47%, 1.67%) | 1.65% VDD, 1.71% VSS | record run |
 | Array power, `workload` run | part: at most 218.7 mW in this release | 198.7 mW (199.0) | 220.7 mW, the SRAMs at 4.45 and 5.56 mW | record run |
-| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps in this release) | setup +6.5 ps at SS, on `l1_req_ready` into the leaf directory; hold at FF +6.8 ps in function and +4.6 ps in shift, under this release's +5 ps (+18.4, +7.6, +7.6) | in the release run's step `flat_timing_g1333` (see Release) | own check `flat_timing`, commit 8f53521 (grade: step `flat_timing_g1333` of the release run) |
+| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps in this release) | setup +6.5 ps at SS, on `l1_req_ready` into the leaf directory; hold at FF +6.8 ps in function and +4.6 ps in shift, under this release's +5 ps (+18.4, +7.6, +7.6) | setup -64.2 ps at SS, in the tiles; hold +6.8 ps in function and +4.6 ps in shift | own check `flat_timing`, commit 8f53521 (grade: step `flat_timing_g1333` of the release run) |
 | Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.95 um over 7.78) | same layout | own check `tile_wires`, commit 8f53521 |
 | Hold buffers | 7% of cell area (column: under 6% in this release) | 3.75% tile, 5.01% column, 3.92% whole (3.97, 3.18, 3.86) | same layout | own check `cells`, commit 8f53521 |
 | SLVT | 28% of cells | 19.3% tile, 13.8% column, 18.6% whole (20.3, 10.0, 19.1) | same layout | own check `cells`, commit 8f53521 |
@@ -180,7 +180,7 @@ and mutants checks at both levels, in the background from the start; and for eac
 `signoff run --early` on the placed layout for the part and for the 1.333 GHz grade, the floorplan check
 (`scripts/check_floorplan.py`), the same check on the placement with one spare cluster taken out, which must fail
 (`make spare-fault`), routing to GDS and the equivalence check of the last netlist. A step that fails counts unless
-`signoff/pending` lists it. `.ci/run` installs what it needs and calls it. A CI run on a fresh clone of commit 0fdfc7f with an empty HOME took 26 minutes on 15
+`signoff/pending` lists it. `.ci/run` installs what it needs and calls it. A CI run on a fresh clone of commit d8c5a8d with an empty HOME took 27 minutes on 15
 cores, beside the release run, and 20 steps passed.
 
 ```
@@ -193,7 +193,7 @@ just before), and beside it a whole run of the level's 1.333 GHz grade (`signoff
 release bars while `signoff/pending` lists its misses), then the project's own checks (`make checks`: flat timing
 across the hierarchy, clock insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every
 chain, four-state reset outputs), flat timing at the grade (`make check-flat_timing CHECK_GRADE=_g1333`) and the
-hand-off views (`make handoff`). The release 1.4 run below took 113 minutes on 15 cores, 80 of them in the array's two sign-off runs, one after the other. After a change that moves the figures, `make record` writes them
+hand-off views (`make handoff`). The release 1.5 run below took 101 minutes on 15 cores, 69 of them in the array's two sign-off runs, one after the other. After a change that moves the figures, `make record` writes them
 first, for the part and the grade, in runs of their own, since sign-off records nothing in a release run.
 
 Other targets: `make synth|place|cts|grt|route|eco|final|picture|views LEVEL=...` (`LEVEL` is `isect_tile` or
@@ -207,6 +207,57 @@ has that level's synthesis aim at other constraints (run record "The 1.333 GHz g
 a link to a cache folder; every result is rebuilt from committed files.
 
 ## Release
+
+Release 1.5 is commit d8c5a8d. It locks the 1.333 GHz grade's limits (each grade configuration includes its own
+locked file, with the grade's periods and the SRAMs at 4.45 and 5.56 mW), gives the tile's hops budgets that add up
+to one period (plan, "Hop budgets"), keeps the tile's port buffers through every repair, caps the tile's SLVT cells
+at 27.5% in its repairs after the tree and in the ECO, chains the array's column by bands again with links kept
+under one clock gate where that costs little wire (28.5 mm of scan wiring against release 1.4's 50.7 mm), and moves
+the column's spare clusters towards its farthest logic cell. The grade is not met: the study and the attempts at its
+causes stand in the run record "The 1.333 GHz grade at its causes". A tile laid out at the grade met it at sign-off
+(+10.5 ps), but every such layout placed at 72.7 to 73.3%, over the tile's band; the array laid out at the grade
+missed only on two paths at its boundary. The layouts therefore stay aimed at the part. The RTL, benches, latency,
+outlines, pins, die area and spares' rule are release 1.4's.
+Its figures were recorded by `make record` on a clean clone of commit 8f53521 beside the locked limits, and it was
+signed off by one `make signoff` on a clean clone of d8c5a8d beside the locked limits, run as a new user with an
+empty HOME, with `signoff run --release` for the part and a whole run of the grade at both levels
+(`runs/release.rst`):
+
+```
+SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF OPEN isect_tile_g1333 (not signed off): 28 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+SIGNOFF OPEN isect_array_g1333 (not signed off): 29 passed; open: slack, levels; not applicable: frozen, antenna, faults
+listed miss: flat_timing_g1333 (flat setup at SS at the 1.333 GHz grade)
+26 passed, 0 failed
+```
+
+The lock, `rebuilt` and `record` checks passed in all four runs (the record check found 14 figures as recorded
+at the tile and 21 at the array), and both final DEFs equal the record run's byte for byte. The part is signed off, with the
+tile at +19.2 ps of setup at SS and +6.4 ps of hold at FF, 8.37 mW, and the array at +25.7 ps and +9.9 ps, 198.7 mW
+and a drop of 1.49% VDD and 1.54% VSS; the array's setup stays under this release's +30 ps (see "Closed and
+open"). The grade is not: its runs end OPEN on setup at SS (tile -63.8 ps, array -50.6 ps) and on the tiles'
+minimum period (0.814 ns), and `levels` at the array is open because the tile's grade run is; every other check
+of the grade passed. The own checks passed 7 of 7 in the same run (flat setup +6.5 ps at SS, flat hold +6.8 ps at
+FF in function and +4.6 ps in shift), and flat timing at the grade read -64.2 ps of setup, the listed miss. The
+run took 101 minutes on 15 cores, the first 27 of them beside the CI run, 35 minutes in the array's part run and 34
+in its grade run, which followed it.
+
+Sign-off reports these checks as not applicable in release 1.5:
+
+| Check | Configurations | Reason |
+|---|---|---|
+| frozen | all four | It compares a fix with the layout it started from, and no release is an ECO. The ECO trial ran it on the new array and passed. |
+| antenna | all four | The kit has no antenna rules. |
+| macros | tile, tile grade | The tile holds no macro. |
+| levels | tile, tile grade | The tile holds no hardened block of its own. |
+| faults | all four | No configuration lists a fault special to this project. The project's own checks are each seen to fail on a planted fault by `make check-faults` and the CI step `spare_fault`, and the grade's path script by its tests. |
+| record | record runs | A record run writes the figures to `runs/signoff.csv` instead of comparing them; the release run compares them. |
+
+The ECO trial on the new array (`make eco-trial ECO_TRIAL_CHECKS="frozen equiv"`, `runs/eco_trial.rst`) mapped
+the same change onto three spares of cluster c46, routed seven nets again on M2 to M5 with M6 to M9 unchanged, and
+passed sign-off's `frozen` and `equiv`, each with its own `--out`; the stage stopped for want of a spare at a reach
+of 2 um, as it must. Its first try failed `frozen` on one via up to M6, which the stage now prevents.
 
 Release 1.4 is commit 0fdfc7f. It chains the array's control column gate by gate, which takes the column's
 hold buffers from 6.93% to 3.18% of its cell area, puts the tiles' pins back on four centre stages, and adds the
