@@ -977,6 +977,28 @@ quote the reports behind the rows.
      - 136,757 die
      - Both this order and release 1.4's failed the floorplan check's spare reach (25.48 and 24.24 um); the spare
        hook now moves clusters towards the farthest cell (20.60 um), and sign-off then read +25.7 ps.
+   * - 8f53521
+     - both
+     - ``make record`` on a clean clone, part and grade
+     - +19.2 tile, +25.7 array; grade -63.8 tile, -50.6 array
+     - 0; grade -27.42 tile, -0.74 array
+     - +6.4 tile, +9.9 (+9.9) array
+     - n/r
+     - deck passed
+     - 5,393 and 136,757 die
+     - The part passes at both levels, the grade ends OPEN at both. Figures in commit d8c5a8d.
+   * - d8c5a8d
+     - both
+     - ``make signoff`` on a clean clone, empty HOME, release bars for the part, grade after
+     - +19.2 tile, +25.7 array; grade -63.8 tile, -50.6 array
+     - 0; grade -27.42 tile, -0.74 array
+     - +6.4 tile, +9.9 (+9.9) array
+     - n/r
+     - deck passed
+     - 5,393 and 136,757 die
+     - Release 1.5: the part SIGNOFF PASS at both levels (29 and 31 checks), the grade SIGNOFF OPEN at both; lock,
+       rebuilt and record passed in all four; 26 steps passed with flat timing at the grade a listed miss, in 101
+       minutes. CI on a fresh clone of the same commit: 20 passed in 27 minutes.
 
 Notes on the table:
 
