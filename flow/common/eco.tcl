@@ -3,7 +3,6 @@ load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FLOW_COMMON)/util.tcl
-add_shift_mode $::env(RESULTS_DIR)/5_1_grt.sdc
 
 # ROUTED WIRES
 # ASAP7 has one set of extraction rules, so both corners read the same extraction. A level with
@@ -20,6 +19,39 @@ proc read_routed_parasitics { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
   read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+# CONSTRAINTS
+# Port budgets hang on the register nearest the mean clock arrival, which the constraints pick when they are read
+# ('signoff help timing'). 5_1_grt.sdc keeps the pick made after the tree on estimated wires, and sign-off picks on
+# the extracted ones: at the array the two differed, and the flow read the L1 ports' paths into the leaf directory
+# 9 ps better than sign-off. With ECO_ROUTED_CONSTRAINTS the level's own constraints, function and shift, are read
+# once the routed wires are extracted, and the wires once more after them, since a load that the constraints set
+# is timed wrongly until they are read again.
+proc read_routed_constraints {} {
+  set_mode func
+  if { [info exists ::env(ECO_SHIFT_SDC)] } {
+    set_mode shift
+    define_scene shift_slow -mode shift -liberty $::env(SLOW_LIB_FILES)
+    define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+    set_mode func
+    set ::shift_scenes {shift_slow shift_fast}
+  }
+  read_routed_parasitics 5_4_eco_constraints
+  set ::clock_tree_built 1
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  if { [info exists ::env(ECO_SHIFT_SDC)] } {
+    read_sdc -mode shift $::env(ECO_SHIFT_SDC)
+  }
+  read_spef $::env(RESULTS_DIR)/5_4_eco_constraints.spef
+  puts "Modes: func and shift, scenes [lmap scene [sta::scenes] { $scene name }]; constraints read on routed wires"
+}
+
+if { [env_var_equals ECO_ROUTED_CONSTRAINTS 1] } {
+  read_routed_constraints
+} else {
+  add_shift_mode $::env(RESULTS_DIR)/5_1_grt.sdc
 }
 
 # CHANGED NETS
@@ -65,6 +97,10 @@ proc eco_round { label } {
   global_route -start_incremental
   if { [env_var_equals ECO_REPAIR_DESIGN 1] } {
     repair_design
+  }
+  # The ECO may repair setup to a margin of its own (ECO_SETUP_SLACK_MARGIN), above the one of the tree's repair.
+  if { [info exists ::env(ECO_SETUP_SLACK_MARGIN)] } {
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_SLACK_MARGIN)
   }
   repair_timing_helper
   cap_slvt $label

@@ -51,6 +51,13 @@ export ECO_ROUNDS = 2
 # Each round repairs slew and load on the extracted wires before timing.
 export ECO_REPAIR_DESIGN = 1
 export ECO_HOLD_FLOOR = 8
+# The ECO reads the array's constraints again on the extracted wires (ECO_ROUTED_CONSTRAINTS), so that the port
+# budgets hang on a register picked on routed wires, as sign-off picks it. The flow's one pick serves both corners,
+# where sign-off picks one at each, and its reading of the L1 ports' paths at SS still stood some 10 ps above
+# sign-off's, so the ECO repairs setup to 45 ps: the array's +30 ps at SS, those 10 ps and 5 ps in hand
+# (run record "The array's setup at its ports").
+export ECO_ROUTED_CONSTRAINTS = 1
+export ECO_SETUP_SLACK_MARGIN = 45
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
 # the same layout, rules and via resistances, which put the flow's hold 8.6 ps above sign-off's at release 1.0
 # (runs/hold_extraction.rst). The ECO and the final report therefore take the routed wires from the open extractor,
