@@ -55,13 +55,15 @@ proc unannotated_read_nets { list_file } {
       continue
     }
     set tie 0
+    set net ""
     set pin [get_pins -quiet $name]
     if { $pin ne "" } {
       set tie [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]
-    } else {
-      set pin [get_ports -quiet $name]
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif { [get_ports -quiet $name] ne "" } {
+      # OpenSTA takes no port in get_nets -of_objects; a top-level port's net bears its name.
+      set net [get_nets -quiet $name]
     }
-    set net [expr { $pin eq "" ? "" : [get_nets -quiet -of_objects $pin] }]
     if { $net ne "" && !$tie && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
       lappend read_nets [get_full_name $net]
     }
