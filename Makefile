@@ -446,16 +446,18 @@ check_flat = ARRAY_NETLIST=$(CHECK_DIR)/isect_array.v TILE_NETLIST=$(CHECK_DIR)/
 	CLOCK_TREE=$(if $(call check_placed,isect_tile)$(call check_placed,isect_array),0,1) \
 	SDC_FILE=constraints/isect_array.$(1)$(CHECK_GRADE).sdc LIB_FILES="$(CHECK_LIBS_$(2))" MODE=$(1) CORNER=$(2)
 
-# Flat timing runs in OpenSTA, the timer that sign-off runs: the router's timer gave a path from an input to an
-# output, whose two port delays hang on one register, no credit for the clock path that both share (0.0 ps where
-# OpenSTA removed 41 ps at FF), and read aresetn to axi_wready in shift at +4.6 ps where sign-off read +45.7 ps
-# (Tools, section "Flat timing").
-FLAT_TIMER ?= sta
+# The shift mode is timed flat in OpenSTA, the timer that sign-off runs: the router's timer gave a path from an
+# input to an output, whose two port delays hang on one register, no credit for the clock path that both share
+# (0.0 ps where OpenSTA removed 41 ps at FF), and read aresetn to axi_wready in shift at +4.6 ps where sign-off read
+# +45.7 ps. Function stays in the router's timer, which reads such paths lower, not higher: OpenSTA took 11 to 25
+# minutes a session there against the check's 30 (Tools, section "Flat timing").
+FLAT_TIMER_func ?= $(PNR_EXE)
+FLAT_TIMER_shift ?= sta
 check-flat_timing:
 	@status=0; \
 	$(foreach mode,func shift,$(foreach corner,slow fast,\
 	  $(call check_flat,$(mode),$(corner)) REPORT_FILE=$(CHECK_DIR)/flat_$(mode)$(CHECK_GRADE)_$(corner).rpt \
-	  $(CHECK_RUN) $(FLAT_TIMER) -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
+	  $(CHECK_RUN) $(FLAT_TIMER_$(mode)) -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
 	  > $(CHECK_DIR)/flat_$(mode)$(CHECK_GRADE)_$(corner).log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) " $(CHECK_DIR)/flat_$(mode)$(CHECK_GRADE)_$(corner).log || \
 	  { echo "FAIL  flat timing $(mode)$(CHECK_GRADE) $(corner): no result in" \
