@@ -566,6 +566,8 @@ check-faults: check-inputs
 		func slow) \
 	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-clock_tree \
 		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock,inside a tile)) \
+	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-flat_timing \
+		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock_shift,shift fast)) \
 	exit $$status
 
 # EQUIVALENCE

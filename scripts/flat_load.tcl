@@ -64,7 +64,8 @@ proc unannotated_read_nets { list_file } {
       # OpenSTA takes no port in get_nets -of_objects; a top-level port's net bears its name.
       set net [get_nets -quiet $name]
     }
-    if { $net ne "" && !$tie && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
+    # OpenSTA gives NULL for an unconnected pin's net.
+    if { $net ni {"" NULL} && !$tie && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
       lappend read_nets [get_full_name $net]
     }
   }

@@ -24,10 +24,11 @@ proc read_routed_parasitics { name } {
 # CONSTRAINTS
 # Port budgets hang on the register nearest the mean clock arrival, which the constraints pick when they are read
 # ('signoff help timing'). 5_1_grt.sdc keeps the pick made after the tree on estimated wires, and sign-off picks on
-# the extracted ones: at the array the two differed, and the flow read the L1 ports' paths into the leaf directory
-# 9 ps better than sign-off. With ECO_ROUTED_CONSTRAINTS the level's own constraints, function and shift, are read
-# once the routed wires are extracted, and the wires once more after them, since a load that the constraints set
-# is timed wrongly until they are read again.
+# the extracted ones, one corner at a time: at the array the two differed, and the flow read the L1 ports' paths
+# into the leaf directory some 10 ps better than sign-off. With ECO_ROUTED_CONSTRAINTS the level's own
+# constraints, function and shift, are read once the routed wires are extracted, and the wires once more after
+# them, since a load that the constraints set is timed wrongly until they are read again. The one pick still serves
+# both corners.
 proc read_routed_constraints {} {
   set_mode func
   if { [info exists ::env(ECO_SHIFT_SDC)] } {

@@ -31,8 +31,8 @@ export REPEATER_DISTANCE = 60
 # The ECO and the final report read the routed wires as sign-off does (ROUTED_EXTRACTION below), so this margin
 # is one that sign-off sees. It stays at the 10 ps of release 1.0, which the flow's own extraction ate up there.
 export HOLD_SLACK_MARGIN = 10
-# Setup is repaired to 15 ps after the tree and in the ECO. With no margin the ECO's hold repair took the ray
-# setup's paths from +7.7 to +2.4 ps in the flow's reading, and sign-off read +8.0 ps.
+# Setup is repaired to 15 ps after the tree (the ECO takes its own margin below). With no margin the ECO's hold
+# repair took the ray setup's paths from +7.7 to +2.4 ps in the flow's reading, and sign-off read +8.0 ps.
 export SETUP_SLACK_MARGIN = 15
 export SKIP_LAST_GASP = 0
 
@@ -52,10 +52,11 @@ export ECO_ROUNDS = 2
 export ECO_REPAIR_DESIGN = 1
 export ECO_HOLD_FLOOR = 8
 # The ECO reads the array's constraints again on the extracted wires (ECO_ROUTED_CONSTRAINTS), so that the port
-# budgets hang on a register picked on routed wires, as sign-off picks it. The flow's one pick serves both corners,
-# where sign-off picks one at each, and its reading of the L1 ports' paths at SS still stood some 10 ps above
-# sign-off's, so the ECO repairs setup to 45 ps: the array's +30 ps at SS, those 10 ps and 5 ps in hand
-# (run record "The array's setup at its ports").
+# budgets hang on a register picked on routed wires, as sign-off's are. The flow's one pick serves both corners,
+# where sign-off picks one at each, and stands about 4 ps of arrival off sign-off's at SS. The ECO repairs setup to
+# 45 ps; the paths under that in its reading were the AXI4-Lite outputs from aresetn, which the router's timer reads
+# some 9 ps below sign-off, and against 35 ps the array's sign-off setup read +37.1 ps and not +36.4, its function
+# hold at FF +7.7 ps and not +9.9 (run record "The array's setup at its ports").
 export ECO_ROUTED_CONSTRAINTS = 1
 export ECO_SETUP_SLACK_MARGIN = 45
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
