@@ -540,8 +540,11 @@ FAULT_DIR = $(CHECK_DIR)/faults
 FAULT_MAKE = $(MAKE) --no-print-directory $(CHECK_SETTINGS) CHECK_DIR=$(FAULT_DIR)
 
 # A check that passes on a fault fails this target. The line printed is the check's first miss that names the fault.
+# A check that fails on another line than the one that names the fault fails the target too.
 expect_fail = if $(1) > $(FAULT_DIR)/$(2).log 2>&1; then echo "FAIL  fault $(2): the check passed"; status=1; \
-	else echo "PASS  fault $(2): $$(grep -m 1 -oE 'FAIL .*($(3)).*' $(FAULT_DIR)/$(2).log | cut -c 7-240)"; fi;
+	else miss=$$(grep -m 1 -oE 'FAIL .*($(3)).*' $(FAULT_DIR)/$(2).log | cut -c 7-240); \
+	if [ -n "$$miss" ]; then echo "PASS  fault $(2): $$miss"; \
+	else echo "FAIL  fault $(2): the check failed, but no line names $(3)"; status=1; fi; fi;
 
 check-faults: check-inputs
 	@mkdir -p $(FAULT_DIR)
@@ -557,6 +560,8 @@ check-faults: check-inputs
 		$(FAULT_DIR)/heavy_outputs.spef
 	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) \
 		clknet_leaf_1_clk $(FAULT_DIR)/heavy_clock.spef)
+	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py drop-nets $(call check_spef,isect_tile) \
+		clknet_leaf_1_clk $(FAULT_DIR)/dropped_net.spef)
 	@status=0; \
 	$(call expect_fail,$(FAULT_MAKE) check-scan_shift CHECK_TILE_NETLIST=$(FAULT_DIR)/short_chain.v,short_chain,scan) \
 	$(call expect_fail,$(FAULT_MAKE) check-reset_outputs CHECK_TILE_NETLIST=$(FAULT_DIR)/open_output.v,open_output,reset) \
@@ -567,7 +572,7 @@ check-faults: check-inputs
 	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-clock_tree \
 		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock,inside a tile)) \
 	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-flat_timing \
-		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock_shift,shift fast)) \
+		CHECK_TILE_SPEF=$(FAULT_DIR)/dropped_net.spef,dropped_net,shift fast)) \
 	exit $$status
 
 # EQUIVALENCE

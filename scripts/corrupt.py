@@ -205,6 +205,35 @@ def heavy_nets(args):
     print(f"corrupt: capacitance of {nets} nets matching {args.nets} times {args.factor:g}")
 
 
+def drop_nets(args):
+    """Leaves the SPEF nets whose names match a pattern out of the copy."""
+    names = {}
+    nets = 0
+    out = []
+    dropping = False
+    section = None
+    for line in read(args.input).splitlines(keepends=True):
+        words = line.split()
+        if words[:1] == ["*NAME_MAP"]:
+            section = "map"
+        elif words[:1] == ["*D_NET"]:
+            section = "net"
+            name = names.get(words[1], words[1]).replace("\\", "")
+            dropping = fnmatch.fnmatchcase(name, args.nets)
+            nets += dropping
+        elif section == "map" and len(words) == 2 and words[0].startswith("*"):
+            names[words[0]] = words[1]
+        if dropping:
+            if words[:1] == ["*END"]:
+                dropping = False
+            continue
+        out.append(line)
+    if nets == 0:
+        raise SystemExit(f"corrupt: no net matches {args.nets}")
+    write(args.output, "".join(out))
+    print(f"corrupt: {nets} nets matching {args.nets} left out")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a copy of a check's input with one known fault.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -241,6 +270,12 @@ def main():
     command.add_argument("output")
     command.add_argument("--factor", type=float, default=50.0)
     command.set_defaults(run=heavy_nets)
+
+    command = commands.add_parser("drop-nets")
+    command.add_argument("input")
+    command.add_argument("nets")
+    command.add_argument("output")
+    command.set_defaults(run=drop_nets)
 
     command = commands.add_parser("drop-cluster")
     command.add_argument("input")
