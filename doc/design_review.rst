@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. A review of release 1.4's speed grade and the column's scan order (up to commit b59c848), by a reader with the requirements, the release's request and the change alone, added J1 to J11; it checked every port budget of the grade's constraints against its share, the grade's goal, power settings and records, the ECO rule on a stand-in session and the new chains' flops, and found them sound. A review of release 1.5's hop budgets, port-buffer mend, SLVT cap and grade configurations (up to commit 97ca86f), by a reader with the requirements and the change alone, added K1 to K7; it summed every hop's pair of budgets at both periods, timed the trial array flat across its hops (the column's stream into the first tiles at +13.6 ps at the grade, the thinnest), ran the cap step on a database over the cap, and found the budgets themselves sound. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. A review of release 1.4's speed grade and the column's scan order (up to commit b59c848), by a reader with the requirements, the release's request and the change alone, added J1 to J11; it checked every port budget of the grade's constraints against its share, the grade's goal, power settings and records, the ECO rule on a stand-in session and the new chains' flops, and found them sound. A review of release 1.5's hop budgets, port-buffer mend, SLVT cap and grade configurations (up to commit 97ca86f), by a reader with the requirements and the change alone, added K1 to K7; it summed every hop's pair of budgets at both periods, timed the trial array flat across its hops (the column's stream into the first tiles at +13.6 ps at the grade, the thinnest), ran the cap step on a database over the cap, and found the budgets themselves sound. A review of release 1.6's ECO constraints read on routed wires and the flat check's timer (commits bc1b51d to 06eb250), by a reader with the change and the project's style and tool rules alone, added L1 to L7; it checked the order of modes, scenes and parasitics in the ECO's log, the variables that the ECO reads, the written constraints after the later rounds, the tile's unchanged path, the stamps, OpenSTA's exit status, and that the planted heavy outputs and a dropped net still fail the flat check, and found them sound. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -476,3 +476,49 @@ of that test stands in the README's table of results.
      - low
      - The views are renewed from the routed tile, and the plan gives the budgets and their derivation.
      - Sign-off ``rebuilt`` in the record run.
+   * - L1
+     - The flat check's function sessions in OpenSTA took 12.5 to 25 minutes at 13 GB, not the 3.5 minutes and 7 GB
+       that the tools' notes gave, against the check's limit of 30 minutes, and the release runs them beside the
+       array's grade sign-off.
+     - high
+     - Function is timed in the router's timer again (18 seconds), whose reading of the port-to-port paths is the
+       lower one; shift alone runs in OpenSTA (3.5 to 8 minutes). The notes give the measured times.
+     - Steps ``checks`` and ``flat_timing_g1333`` of the release run, with their times.
+   * - L2
+     - The ECO's 45 ps setup margin acted on the AXI4-Lite outputs from ``aresetn``, which the router's timer reads
+       about 9 ps below sign-off, not on the L1 ports that the comment named; against 35 ps, sign-off read +36.4 ps
+       and not +37.1 ps.
+     - medium
+     - The comments give the trial's figures. The margin stays at 45 ps, whose function hold at FF read +9.9 ps
+       against +7.7 ps.
+     - Run record "The array's setup at its ports", trials; ``slack`` in the record run.
+   * - L3
+     - The ECO's pick of the reference register, one for both corners, is still not sign-off's, one for each corner:
+       at SS it stands about 4 ps of arrival off, so the flow reads the port paths some 4 ps better than sign-off.
+     - medium
+     - The comments say so. A mode for each corner in the ECO was not tried.
+     - Run record "The array's setup at its ports".
+   * - L4
+     - The change left the array's committed views and the recorded figures stale, so ``rebuilt`` and ``record``
+       would fail at the array.
+     - medium
+     - The views are renewed from the new layout, and the figures recorded on a clean clone.
+     - Sign-off ``rebuilt`` and ``record`` in the release run.
+   * - L5
+     - The comments cited a run record that did not yet exist, and one still said that the ECO repairs setup to
+       15 ps.
+     - low
+     - The run record is written and the comment corrected.
+     - Run record "The array's setup at its ports".
+   * - L6
+     - OpenSTA gives the net of an unconnected pin as NULL, so the annotation list printed some 5,900 warnings a
+       session, which would bury a real parasitics warning.
+     - low
+     - The list skips NULL.
+     - The flat check's logs of the release run.
+   * - L7
+     - With the routed constraints the ECO extracts the layout twice before its first repair, the two extractions
+       equal but for their date (some 40 s at the array).
+     - low
+     - Left, so that the released layout keeps the ECO's code path that built it.
+     - None; listed here.

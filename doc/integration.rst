@@ -230,15 +230,15 @@ current, which flows in on VDD and out on VSS alike.
 ==========================================  ==============  ==============  ========================================
 Figure                                      Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Power, sustained workload                   8.19 mW         199.0 mW        ``power``, record run of release 1.4
-Current on each rail                        11.7 mA         284.3 mA        same, at 0.7 V
+Power, sustained workload                   8.37 mW         198.7 mW        ``power``, record run of release 1.6
+Current on each rail                        12.0 mA         283.8 mA        same, at 0.7 V
 Average current a pad, VDD / VSS            --              5.1 / 5.9 mA    same
 Drop limit                                  1%              2%              plan, "Power and drop"
-Drop, VDD / VSS                             0.36 / 0.34%    1.47 / 1.67%    ``ir``, record run of release 1.4
+Drop, VDD / VSS                             0.40 / 0.32%    1.49 / 1.54%    ``ir``, record run of release 1.6
 ==========================================  ==============  ==============  ========================================
 
 The array's figure takes in every tile at the tile's own sign-off figure, the SRAMs at their Liberty power and the
-4 or 5 mW each that the plan assumes, and the column's own cells. In the array's run above these came to
+4 or 5 mW each that the plan assumes, and the column's own cells. In release 1.4's record run these came to
 131.0 mW, 54.7 mW and 13.3 mW (13.2 mW in release 1.3). Release 1.2 drew 11.19 mW a tile and 253.0 mW at the array (counting each tile
 at release 1.1's 11.35 mW), with drops of 0.38 / 0.36% and 1.45 / 1.98%; release 1.3's clock gating took the
 tile to 8.19 mW and the column's own cells from 16.7 to 13.2 mW (``runs/power_recovery.rst``), and its grid
@@ -278,16 +278,16 @@ and skew do not depend on the period and are the part's figures above.
 ==========================================  ==============  ==============  ========================================
 Figure at 1.333 GHz                         Tile            Array           Run
 ==========================================  ==============  ==============  ========================================
-Setup WNS at SS                             -63.8 ps        -50.6 ps        ``slack``, grade record run
+Setup WNS at SS                             -63.8 ps        -31.7 ps        ``slack``, grade record run
 Tiles' clock pins, minimum period           0.814 ns        --              same, the tile's view
-Hold WNS at FF, function and shift          +6.4 ps         +9.9 ps         same
+Hold WNS at FF, function and shift          +6.4 ps         +9.6 ps         same
 Flat setup WNS at SS / hold at FF           --              -64.2 / +6.8    own check ``flat_timing`` at the grade
 Power, sustained workload                   9.30 mW         220.7 mW        ``power``, grade record run
-Drop, VDD / VSS                             0.45 / 0.35%    1.65 / 1.71%    ``ir``, grade record run
+Drop, VDD / VSS                             0.45 / 0.35%    1.66 / 1.71%    ``ir``, grade record run
 ==========================================  ==============  ==============  ========================================
 
-The grade record run is ``make record`` on a clean clone of commit 8f53521, and flat timing at the grade the step
-``flat_timing_g1333`` of the release run.
+The grade record run is release 1.6's ``make record`` on a clone of commit 2b64a45 (the tile's figures are release
+1.5's, whose layout it keeps), and flat timing at the grade the step ``flat_timing_g1333`` of the release run.
 
 The grade's power runs the part's workloads with the bench's clock at 750 ps and each tile at its own grade
 figure. From release 1.5 the grade has locked limits of its own, the part's with the grade's periods and the SRAMs

@@ -193,6 +193,13 @@ so an output launched by a column register reads up to 13 ps less hold flat than
 therefore repairs the outputs' hold in shift against 10 ps more than sign-off's constraints ask, on top of its
 10 ps hold margin (``runs/array_margins.rst``).
 
+The constraints pick that register when they are read. The layout reads them again after the tree, on estimated
+wires, and from release 1.6 the array's ECO reads them once more on the extracted routed wires before it repairs,
+so that its budgets hang on a register picked as sign-off picks it; sign-off picks one at each corner and the ECO
+one for both, about 4 ps of arrival apart at SS. With the pick made after the tree, the flow had read the L1 ports'
+paths some 10 ps above sign-off, and the array's setup stood at +25.7 ps; with the routed pick it reads +36.4 ps
+(run record "The array's setup at its ports"). The ECO repairs setup to 45 ps of its own reading.
+
 Speed grades
 ------------
 

@@ -999,6 +999,38 @@ quote the reports behind the rows.
      - Release 1.5: the part SIGNOFF PASS at both levels (29 and 31 checks), the grade SIGNOFF OPEN at both; lock,
        rebuilt and record passed in all four; 26 steps passed with flat timing at the grade a listed miss, in 101
        minutes. CI on a fresh clone of the same commit: 20 passed in 27 minutes.
+   * - not recorded
+     - array
+     - ECO trial 1: the array's constraints read again on the routed wires, ECO setup margin 35 ps, sign-off
+       ``slack``
+     - +37.1
+     - 0
+     - +7.7 (+9.5)
+     - n/r
+     - n/r
+     - 136,757 die
+     - The L1 ports' paths went from +25.7 to +37.4 ps; flat hold in shift read +4.6 ps in the router's timer on
+       ``aresetn`` to ``axi_wready``, which OpenSTA and sign-off read at +45.7 ps (run record "The array's setup at its ports").
+   * - not recorded
+     - array
+     - ECO trial 2: the same with an ECO setup margin of 45 ps, sign-off ``slack``
+     - +36.4
+     - 0
+     - +9.9 (+9.6)
+     - n/r
+     - n/r
+     - 136,757 die
+     - Kept (commit bc1b51d); flat hold in shift +7.6 ps with the shift sessions in OpenSTA.
+   * - 2b64a45
+     - both
+     - ``make record`` on a clone whose layouts the flow built at bc1b51d, part and grade
+     - +19.2 tile, +36.4 array; grade -63.8 tile, -31.7 array
+     - 0; grade -27.42 tile, -0.50 array
+     - +6.4 tile, +9.9 (+9.6) array
+     - n/r
+     - deck passed
+     - 5,393 and 136,757 die
+     - The part passes at both levels, the grade ends OPEN at both. Figures in commit 6188513.
 
 Notes on the table:
 
