@@ -281,7 +281,7 @@ Figure at 1.333 GHz                         Tile            Array           Run
 Setup WNS at SS                             -63.8 ps        -31.7 ps        ``slack``, grade record run
 Tiles' clock pins, minimum period           0.814 ns        --              same, the tile's view
 Hold WNS at FF, function and shift          +6.4 ps         +9.6 ps         same
-Flat setup WNS at SS / hold at FF           --              -64.2 / +6.8    own check ``flat_timing`` at the grade
+Flat setup WNS at SS / hold at FF           --              -64.2 / +7.2    own check ``flat_timing`` at the grade
 Power, sustained workload                   9.30 mW         220.7 mW        ``power``, grade record run
 Drop, VDD / VSS                             0.45 / 0.35%    1.66 / 1.71%    ``ir``, grade record run
 ==========================================  ==============  ==============  ========================================

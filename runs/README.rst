@@ -1031,6 +1031,18 @@ quote the reports behind the rows.
      - deck passed
      - 5,393 and 136,757 die
      - The part passes at both levels, the grade ends OPEN at both. Figures in commit 6188513.
+   * - 6188513
+     - both
+     - ``make signoff`` on a clean clone, empty HOME, release bars for the part, grade after
+     - +19.2 tile, +36.4 array; grade -63.8 tile, -31.7 array
+     - 0; grade -27.42 tile, -0.50 array
+     - +6.4 tile, +9.9 (+9.6) array
+     - n/r
+     - deck passed
+     - 5,393 and 136,757 die
+     - Release 1.6: the part SIGNOFF PASS at both levels (29 and 31 checks), every part target of release 1.5 met,
+       the grade SIGNOFF OPEN at both; lock, rebuilt and record passed in all four; 26 steps passed with flat timing
+       at the grade a listed miss, in 111 minutes. CI on a fresh clone of the same commit: 20 passed in 27 minutes.
 
 Notes on the table:
 

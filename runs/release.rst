@@ -6,6 +6,42 @@ figures are recorded first, in whole runs of their own on a clean clone (``make 
 release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
 ``HOME``), with ``signoff run --release`` at both levels.
 
+Release 1.6
+-----------
+
+Release 1.6 keeps release 1.5's tile and renews the array's ECO, which reads the array's constraints again on the
+routed wires and repairs setup to 45 ps (run record "The array's setup at its ports"). The record ran ``make
+record`` on a clone of commit 2b64a45 beside the locked limits, whose layouts the flow had built in the same clone
+at commit bc1b51d at 8 threads (no commit between them changes an input of the layout), and its figures went into
+commit 6188513. The array's final DEF equals that of a separate build of the same settings byte for byte, and the
+tile's equals release 1.5's. The record took 86 minutes. The verdicts::
+
+    SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF OPEN isect_tile_g1333 (not signed off): 27 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF PASS isect_array: 30 passed; not applicable: frozen, antenna, faults, record
+    SIGNOFF OPEN isect_array_g1333 (not signed off): 28 passed; open: slack, levels; not applicable: frozen, antenna, faults, record
+
+The tile's figures are release 1.5's. The array's part read setup +36.4 ps at SS, hold +9.9 ps at FF in function
+and +9.6 ps in shift, 198.7 mW and 1.49% and 1.54%; its grade -31.7 ps of setup on 38 endpoints, the tiles'
+minimum period 0.814 ns, +9.6 ps of hold, 220.7 mW with the SRAMs at their grade power, and 1.66% and 1.71%.
+
+The release is one ``make signoff`` on a clean clone of commit 6188513 beside the locked limits, run as a new user
+with an empty ``HOME``, with ``--release`` for the part and a whole run of the grade at both levels. It passed every
+step but the listed miss, in 111 minutes on 15 cores (the first 27 beside a CI run on another clone, which passed
+20 steps)::
+
+    SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF OPEN isect_tile_g1333 (not signed off): 28 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults
+    SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF OPEN isect_array_g1333 (not signed off): 29 passed; open: slack, levels; not applicable: frozen, antenna, faults
+    listed miss: flat_timing_g1333 (flat setup at SS at the 1.333 GHz grade)
+    26 passed, 0 failed
+
+The lock, ``rebuilt`` and ``record`` checks passed in all four runs, and both final DEFs equal the record run's byte
+for byte. The own checks passed 7 of 7 in 811 s, with the shift sessions of flat timing in OpenSTA, and the grade's
+flat timing read -64.2 ps of setup at SS and +7.2 ps of hold at FF in function and +7.6 ps in shift, in 704 s. The
+array's part run took 2,189 s and its grade run 2,468 s after it, beside those two steps.
+
 Release 1.5
 -----------
 

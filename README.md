@@ -16,14 +16,16 @@ recorded sign-off runs.
 
 ## Targets and results
 
-The block is released at 1.2 GHz, the part. Release 1.5 also judges the same layouts and GDS at 1.333 GHz, the
-speed grade (plan, "Speed grades"), under the grade's own locked limits, and they miss it; the attempts at its
-causes and their figures stand in the run record "The 1.333 GHz grade at its causes", and the misses in
-`signoff/pending`. Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of each
-configuration of release 1.5, on a clean clone of commit 8f53521 (`make record`, figures in `runs/signoff.csv`);
-the release run (see "Release" below) passed sign-off's record check against them. The own checks ran with `make
-checks` on the working build of commit 8f53521, whose final DEFs equal the record run's byte for byte. Where
-release 1.4 gave another figure for the part, it stands in brackets. Cell counts and the percentages of hold
+The block is released at 1.2 GHz, the part. From release 1.5 the same layouts and GDS are also judged at
+1.333 GHz, the speed grade (plan, "Speed grades"), under the grade's own locked limits, and they miss it; the
+attempts at its causes and their figures stand in the run record "The 1.333 GHz grade at its causes", and the misses
+in `signoff/pending`. Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of
+each configuration of release 1.6, on a clone of commit 2b64a45 (`make record`, figures in `runs/signoff.csv`),
+whose layouts the flow built in the same clone at commit bc1b51d; no commit between them changes an input of the
+layout, and the final DEFs equal those of a separate build byte for byte. The release run (see "Release" below)
+passed sign-off's record check against them. The own checks ran with `make checks` on a working build of commit
+8bc671b whose final DEFs equal the record run's byte for byte. Where release 1.5 gave another figure for the part,
+it stands in brackets. Cell counts and the percentages of hold
 buffers and SLVT leave the spare cells out, which are counted apart. A figure that does not depend on the clock
 is given once, for both.
 
@@ -33,28 +35,28 @@ is given once, for both.
 | Request to hit, leaf resident, no contention | 120 cycles | 111 | 111 | array bench `+test=latency`, record run |
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | 1 | `runs/lanes_choice.rst` |
-| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 349,056 synthesized; the array level's own cells 43,789 placed and 50,920 routed, channels included (45,195 and 50,316) | same layout | synthesis and the flow's databases, commit 8f53521 |
-| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.99% of the column's placed cell area | same layout | floorplan check and own check `cells`, commit 8f53521 |
-| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.05 um tile, 20.60 um column, at placement (10.08, 18.18) | same layout | floorplan check, commit 8f53521 |
+| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 349,056 synthesized; the array level's own cells 43,789 placed and 50,567 routed, channels included (43,789 and 50,920) | same layout | synthesis and the flow's databases, commit bc1b51d |
+| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.99% of the column's placed cell area | same layout | floorplan check and own check `cells`, release 1.5 (placement unchanged) |
+| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.05 um tile, 20.60 um column, at placement | same layout | floorplan check, release 1.5 (placement unchanged) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels: setup at SS misses | record run |
-| Tile setup / hold (SS / FF) | 0 (part: at least +10 / +5 ps in this release) | +19.2 ps / +6.4 ps (+17.6 / +7.6) | -63.8 ps / +6.4 ps | record run |
-| Tile IR drop | 1% | 0.40% VDD, 0.32% VSS (0.36, 0.34) | 0.45% VDD, 0.35% VSS | record run |
+| Tile setup / hold (SS / FF) | 0 (part: at least +10 / +5 ps from release 1.5) | +19.2 ps / +6.4 ps, release 1.5's tile | -63.8 ps / +6.4 ps | record run |
+| Tile IR drop | 1% | 0.40% VDD, 0.32% VSS | 0.45% VDD, 0.35% VSS | record run |
 | Tile utilization, spares included | 70% +/- 2 | 71.7% placed, 75.6% routed by sign-off | same layout | floorplan check, record run |
 | Tile clock skew / insertion | 60 ps / 650 ps | 37.0 ps / 162.4 ps at SS, sign-off (34.0 / 171.3, flow) | same layout | sign-off `clocks`, record run |
-| Tile power, `spheres` run | part: at most 9.01 mW in this release | 8.37 mW (8.19) | 9.30 mW | record run |
-| Tile SLVT cap step | 28% of cells | did not act: 19.3% after the ECO | same layout | flow's ECO log, commit 8f53521 |
+| Tile power, `spheres` run | part: at most 9.01 mW from release 1.5 | 8.37 mW | 9.30 mW | record run |
+| Tile SLVT cap step | 28% of cells | did not act: 19.3% after the ECO | same layout | flow's ECO log, release 1.5 (tile unchanged) |
 | Array die area | at most 136,757.0 um² | 136,757 um², 407.16 x 335.88 um, as in release 1.1 | same layout | record run |
-| Array column utilization at placement, spares included | 62% +/- 2 | 62.2% (62.7%) | same layout | floorplan check, commit 8f53521 |
-| Array setup WNS at placement, SS | -42 ps part, -37 ps grade (plan's gates) | +20.2 ps, TNS 0 (+21.9) | +0.3 ps on a layout aimed at the grade, release 1.4's tile | flow, commit 8f53521; grade: run record |
-| Array setup / hold (SS / FF) | 0 (part: at least +30 / +5 ps in this release) | +25.7 ps / +9.9 ps in function and in shift (+22.0 / +10.1, +10.1); under this release's +30 ps | -50.6 ps, dispatcher into the first tile's stream / +9.9 ps | record run |
-| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 536.4 ps / 513.8 ps at SS (512.9 / 503.4) | same layout | own check `clock_tree`, commit 8f53521 |
-| Array skew over the block, tile trees flat | 120 ps | 70.7 ps at SS, 49.4 ps at FF (49.9, 42.3) | same layout | own check `clock_tree`, commit 8f53521 |
-| Array IR drop | 2% (part: at most 1.9% in this release) | 1.49% VDD, 1.54% VSS (1.47%, 1.67%) | 1.65% VDD, 1.71% VSS | record run |
-| Array power, `workload` run | part: at most 218.7 mW in this release | 198.7 mW (199.0) | 220.7 mW, the SRAMs at 4.45 and 5.56 mW | record run |
-| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps in this release) | setup +6.5 ps at SS, on `l1_req_ready` into the leaf directory; hold at FF +6.8 ps in function and +4.6 ps in shift, under this release's +5 ps (+18.4, +7.6, +7.6) | setup -64.2 ps at SS, in the tiles; hold +6.8 ps in function and +4.6 ps in shift | own check `flat_timing`, commit 8f53521 (grade: step `flat_timing_g1333` of the release run) |
-| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.95 um over 7.78) | same layout | own check `tile_wires`, commit 8f53521 |
-| Hold buffers | 7% of cell area (column: under 6% in this release) | 3.75% tile, 5.01% column, 3.92% whole (3.97, 3.18, 3.86) | same layout | own check `cells`, commit 8f53521 |
-| SLVT | 28% of cells | 19.3% tile, 13.8% column, 18.6% whole (20.3, 10.0, 19.1) | same layout | own check `cells`, commit 8f53521 |
+| Array column utilization at placement, spares included | 62% +/- 2 | 62.2% | same layout | floorplan check, release 1.5 (placement unchanged) |
+| Array setup WNS at placement, SS | -42 ps part, -37 ps grade (plan's gates) | +20.2 ps, TNS 0 | +0.3 ps on a layout aimed at the grade, release 1.4's tile | flow, release 1.5 (placement unchanged); grade: run record |
+| Array setup / hold (SS / FF) | 0 (part: at least +30 / +5 ps from release 1.5) | +36.4 ps, `aresetn` to `axi_arready` / +9.9 ps in function, +9.6 ps in shift (+25.7 / +9.9, +9.9) | -31.7 ps, the ray store into the ray setup's squarer (-50.6) / +9.6 ps | record run |
+| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 536.4 ps / 514.1 ps at SS (536.4 / 513.8) | same layout | own check `clock_tree`, commit 8bc671b |
+| Array skew over the block, tile trees flat | 120 ps | 70.5 ps at SS, 49.4 ps at FF (70.7, 49.4) | same layout | own check `clock_tree`, commit 8bc671b |
+| Array IR drop | 2% (part: at most 1.9% from release 1.5) | 1.49% VDD, 1.54% VSS | 1.66% VDD, 1.71% VSS | record run |
+| Array power, `workload` run | part: at most 218.7 mW from release 1.5 | 198.7 mW | 220.7 mW, the SRAMs at 4.45 and 5.56 mW | record run |
+| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps from release 1.5) | setup +18.8 ps at SS; hold at FF +7.2 ps in function and +7.6 ps in shift, the shift mode timed in OpenSTA since release 1.6 (+6.5, +6.8, +4.6) | setup -64.2 ps at SS, in the tiles; hold +7.2 ps in function and +7.6 ps in shift | own check `flat_timing`, commit 8bc671b (grade: step `flat_timing_g1333` of the release run) |
+| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.95 um over 7.78) | same layout | own check `tile_wires`, commit 8bc671b |
+| Hold buffers | 7% of cell area (column: under 6% since release 1.4) | 3.75% tile, 4.69% column, 3.87% whole (3.75, 5.01, 3.92) | same layout | own check `cells`, commit 8bc671b |
+| SLVT | 28% of cells | 19.3% tile, 13.9% column, 18.6% whole (19.3, 13.8, 18.6) | same layout | own check `cells`, commit 8bc671b |
 | Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted; column scan wiring 28.5 mm at the stitch on release 1.4's tile (50.7 mm) | same layout | floorplan check, own check `scan_shift`, run record |
 | Equivalence of the last netlists | proven | both levels equivalent to their RTL, spares in place | same netlists | sign-off `equiv`, record run |
 | Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 20 / 28 and 18 | same | sign-off `mutants`, record run |
@@ -104,6 +106,15 @@ traced (`runs/grade_1333.rst`).
 
 ## Closed and open
 
+- Closed in release 1.6 (record run of commit 2b64a45): the array's setup at SS over +30 ps on every path, at its
+  cause. The flow's ECO kept the port budgets' reference register that the constraints had picked after the tree
+  on estimated wires, and read the L1 ports' paths into the leaf directory some 10 ps above sign-off; it now reads
+  the array's constraints again on the extracted wires, and repairs setup to its own margin (run record "The
+  array's setup at its ports"). Flat hold in shift over +5 ps: the router's timer gave a path from an input to an
+  output, whose two port delays hang on one register, no reconvergence credit, and read `aresetn` to `axi_wready`
+  41 ps below sign-off, so the flat check's shift sessions run in OpenSTA, the timer that sign-off runs (Tools,
+  "Flat timing"). A fresh review of the change (design review, L1 to L7), whose one high finding, the cost of
+  function sessions in OpenSTA, sent function back to the router's timer.
 - Closed in release 1.5 (record run of commit 8f53521): the grade's own locked limits in both grade
   configurations, with the SRAMs at their grade power; a study of release 1.4's tile at the grade and an attempt at
   each cause it names, with expected and measured gains (run record "The 1.333 GHz grade at its causes"); the
@@ -146,16 +157,21 @@ traced (`runs/grade_1333.rst`).
 - Missed in release 1.3: the dispatchers' spare clusters keep release 1.2's placement rule, which again puts six
   among the ray setup's registers, so they do not stand beside its cone as release 1.3 asked; measurement showed
   that they did not cost the margin (plan, "Spare cells", `runs/array_margins.rst`).
-- Open: the grade's four rows in `signoff/pending`, above. Flat hold in shift (+4.6 ps) rests on the layout's own
-  shift constraints, which ask the outputs for 10 ps more hold than sign-off, while the own check `flat_timing`
-  fails only under 0 (design review, I3). The cause of the ECO session's silent end lies inside the router and was
-  not found (`tools/README.rst`). Why the flow reads the L1 ports' paths at least 9 ps better than sign-off, and how
-  a scan order steers the repair after the tree, were not found. The flow's own drop estimate reads high for
-  reasons now measured, and is not yet built from sign-off's inputs. The 3,606 logic cells east of the column have
-  no spare cluster within reach; a fix there is made in the column logic that drives them, or it is not
-  metal-only. The metal-only stage does not map new registers onto the spare flops. The divider's shorter rank,
-  proven equal to the released one, is kept out of the RTL, as it did not bring the tile's placement into its band
-  at the grade; the threshold-voltage-first pass and an ECO repair to 35 ps gave nothing and were dropped.
+- Open: the grade's four rows in `signoff/pending`, above. The ECO's reference register serves both corners,
+  where sign-off picks one at each, and stands about 4 ps of arrival off sign-off's at SS (design review L3); the
+  router's timer still reads the port-to-port paths without reconvergence credit, in the ECO, whose setup margin
+  therefore acts on the AXI4-Lite outputs from `aresetn`, and in the flat check's function sessions, whose figures
+  for those paths are thus the lower ones. The planted fault `heavy_clock` of `make check-faults` (one leaf net of
+  the tile's clock at 50 times its capacitance) no longer breaks the clock tree check's bound inside a tile on
+  release 1.5's tile (48.7 ps against 60 ps), so that fault test fails; the same SPEF fails flat timing, in
+  function and in shift. The ECO extracts the array twice before its first repair (design review L7). The cause
+  of the ECO session's silent end lies inside the router and was not found (`tools/README.rst`). How a scan order
+  steers the repair after the tree was not found. The flow's own drop estimate reads high for reasons now
+  measured, and is not yet built from sign-off's inputs. The 3,606 logic cells east of the column have no spare
+  cluster within reach; a fix there is made in the column logic that drives them, or it is not metal-only. The
+  metal-only stage does not map new registers onto the spare flops. The divider's shorter rank, proven equal to
+  the released one, is kept out of the RTL, as it did not bring the tile's placement into its band at the grade;
+  the threshold-voltage-first pass gave nothing and was dropped.
 - Not checked: the SRAMs have no GDS in the kit and are empty cells in the merged GDS; their timing is typical only
   (doubled derate), and their power is their views' plus 4 or 5 mW at the part and 4.45 or 5.56 mW at the grade,
   as the locked limits set them, so the array's timing and power figures are estimates. Details in
@@ -164,7 +180,8 @@ traced (`runs/grade_1333.rst`).
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is
-signed off), OpenROAD-flow-scripts with OpenROAD, KLayout, Verilator, Python 3 with pytest, and the synthesis,
+signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA (`sta`, for flat timing in shift), KLayout, Verilator,
+Python 3 with pytest, and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which gives their versions and the step
 that each runs.
 
@@ -180,7 +197,7 @@ and mutants checks at both levels, in the background from the start; and for eac
 `signoff run --early` on the placed layout for the part and for the 1.333 GHz grade, the floorplan check
 (`scripts/check_floorplan.py`), the same check on the placement with one spare cluster taken out, which must fail
 (`make spare-fault`), routing to GDS and the equivalence check of the last netlist. A step that fails counts unless
-`signoff/pending` lists it. `.ci/run` installs what it needs and calls it. A CI run on a fresh clone of commit d8c5a8d with an empty HOME took 27 minutes on 15
+`signoff/pending` lists it. `.ci/run` installs what it needs and calls it. A CI run on a fresh clone of commit 6188513 with an empty HOME took 27 minutes on 15
 cores, beside the release run, and 20 steps passed.
 
 ```
@@ -193,7 +210,7 @@ just before), and beside it a whole run of the level's 1.333 GHz grade (`signoff
 release bars while `signoff/pending` lists its misses), then the project's own checks (`make checks`: flat timing
 across the hierarchy, clock insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every
 chain, four-state reset outputs), flat timing at the grade (`make check-flat_timing CHECK_GRADE=_g1333`) and the
-hand-off views (`make handoff`). The release 1.5 run below took 101 minutes on 15 cores, 69 of them in the array's two sign-off runs, one after the other. After a change that moves the figures, `make record` writes them
+hand-off views (`make handoff`). The release 1.6 run below took 111 minutes on 15 cores, 77 of them in the array's two sign-off runs, one after the other. After a change that moves the figures, `make record` writes them
 first, for the part and the grade, in runs of their own, since sign-off records nothing in a release run.
 
 Other targets: `make synth|place|cts|grt|route|eco|final|picture|views LEVEL=...` (`LEVEL` is `isect_tile` or
@@ -207,6 +224,46 @@ has that level's synthesis aim at other constraints (run record "The 1.333 GHz g
 a link to a cache folder; every result is rebuilt from committed files.
 
 ## Release
+
+Release 1.6 is commit 6188513. It keeps release 1.5's RTL, benches, tile, outlines, pins, die area, spares and
+placements, and renews the array's ECO: the ECO reads the array's constraints again on the extracted routed wires,
+so that the port budgets hang on a reference register picked on those wires, and repairs setup to a margin of its
+own, 45 ps (run record "The array's setup at its ports"). The array's setup at SS goes from +25.7 to +36.4 ps, over
+the +30 ps that release 1.5 asked, and its worst path is now the AXI4-Lite one from `aresetn` to `axi_arready`. The
+own check `flat_timing` times the shift mode in OpenSTA, since the router's timer read a path from an input to an
+output 41 ps below sign-off; flat hold in shift reads +7.6 ps. The grade is still missed, by 31.7 ps at the array
+(50.6 ps in release 1.5) and 63.8 ps in the tile.
+Its figures were recorded by `make record` on a clone of commit 2b64a45 beside the locked limits, whose layouts the
+flow built in the same clone at commit bc1b51d (no commit between them changes an input of the layout), and it was
+signed off by one `make signoff` on a clean clone of 6188513 beside the locked limits, run as a new user with an
+empty HOME, with `signoff run --release` for the part and a whole run of the grade at both levels (run record
+"Records and releases", section "Release 1.6"):
+
+```
+SIGNOFF PASS isect_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF OPEN isect_tile_g1333 (not signed off): 28 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults
+SIGNOFF PASS isect_array: 31 passed; not applicable: frozen, antenna, faults
+SIGNOFF OPEN isect_array_g1333 (not signed off): 29 passed; open: slack, levels; not applicable: frozen, antenna, faults
+listed miss: flat_timing_g1333 (flat setup at SS at the 1.333 GHz grade)
+26 passed, 0 failed
+```
+
+The lock, `rebuilt` and `record` checks passed in all four runs (the record check found 14 figures as recorded at
+the tile and 21 at the array), and both final DEFs equal the record run's byte for byte. The part is signed off,
+with the tile at +19.2 ps of setup at SS and +6.4 ps of hold at FF, 8.37 mW, and the array at +36.4 ps of setup,
++9.9 ps of hold in function and +9.6 ps in shift, 198.7 mW and a drop of 1.49% VDD and 1.54% VSS: every part
+target of release 1.5 is met. The grade is not: its runs end OPEN on setup at SS (tile -63.8 ps, array -31.7 ps on
+38 endpoints in the ray setup's squarer) and on the tiles' minimum period (0.814 ns), and `levels` at the array is
+open because the tile's grade run is; every other check of the grade passed. The own checks passed 7 of 7 in the
+same run (flat setup +18.8 ps at SS, flat hold +7.2 ps at FF in function and +7.6 ps in shift), and flat timing at
+the grade read -64.2 ps of setup, the listed miss. The run took 111 minutes on 15 cores, the first 27 of them
+beside the CI run, 36 minutes in the array's part run and 41 in its grade run, which followed it beside the own
+checks (14 minutes) and flat timing at the grade (12).
+
+The checks that sign-off reports as not applicable are release 1.5's, for the reasons in the table below. The ECO
+trial on the new array (`make eco-trial ECO_TRIAL_CHECKS="frozen equiv"`, on a working build whose final DEFs equal
+the record run's) mapped the same change onto three spares of cluster c46 again, kept its nets on M2 to M5, and
+passed `frozen` and `equiv`; the stage stopped for want of a spare at a reach of 2 um, as it must.
 
 Release 1.5 is commit d8c5a8d. It locks the 1.333 GHz grade's limits (each grade configuration includes its own
 locked file, with the grade's periods and the SRAMs at 4.45 and 5.56 mW), gives the tile's hops budgets that add up
