@@ -20,3 +20,5 @@ export LAYOUT_OPTIONS_TCL = $(abspath tools/layout_options.tcl)
 # Netlist runs start every flop unknown and leave the cells' timing out. $(1) is a file list, $(2) the top module.
 SIM_EXE ?= poppy
 SIM_NETLIST = $(SIM_EXE) sim -nospecify --threads 4 -f $(1) --top $(2)
+# RTL runs keep the design's assertions and exit 1 on any that fails. $(3) holds the simulator's build cache.
+SIM_RTL = $(SIM_EXE) sim --threads 4 --cache $(3) -f $(1) --top $(2)
