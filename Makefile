@@ -282,6 +282,7 @@ ci:
 	@$(CI_STEP) power_breakdown_test $(CI_MAKE) power-breakdown-test
 	@$(CI_STEP) grade_paths_test $(CI_MAKE) grade-paths-test
 	@$(CI_STEP) fp_unit $(CI_MAKE) -f tests/unit/fp/fp.mk fp-unit
+	@$(CI_STEP) directory_cases $(CI_MAKE) -f tests/directory/directory.mk directory-cases
 	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) checks $(CI_MAKE) checks)
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) flat_timing_$(GRADE) $(CI_MAKE) check-flat_timing CHECK_GRADE=_$(GRADE))

@@ -542,7 +542,9 @@ module leaf_dir
   end
 
   no_count_below_zero: assert property (@(posedge clk) disable iff (reset !== 1'b0) (released & count_empty) == '0);
-  one_slot_chosen: assert property (@(posedge clk) disable iff (reset !== 1'b0) $onehot0(chosen));
+  // The choice is read only while a lookup is held. After a decision with no lookup behind it, the lookup stage's
+  // gate stays shut and its compare goes stale, so chosen may show several slots then.
+  one_slot_chosen: assert property (@(posedge clk) disable iff (reset !== 1'b0) link_valid |-> $onehot(chosen));
   send_slot_follows: assert property (@(posedge clk) disable iff (reset !== 1'b0)
                                      queued_load |-> send_slot == fetch_slot[fetch_send[SLOT_W-1:0]]
                                                      && send_copy == fetch_copy[fetch_send[SLOT_W-1:0]]);
