@@ -73,13 +73,14 @@ applied first, then the match, the allocation and the count increment, which all
   and down at the start.
 - A ray that matches goes to the holding row with the fewest rays waiting, the lowest row on a tie.
 - If every holding row has more than ``COPY_THRESHOLD`` rays waiting and another row has a slot to spare, the ray
-  allocates a copy in the non-holding row with a spare slot and the fewest rays waiting.
-- A ray that matches nowhere allocates in the row with a spare slot and the fewest rays waiting. A spare slot is a
-  free slot, or else a resident slot whose count is zero after this cycle's release, the lowest index of each kind.
-  With no spare slot anywhere the ray waits.
+  allocates a copy in the non-holding row with a spare slot and the fewest rays waiting, the lowest row on a tie.
+- A ray that matches nowhere allocates in the row with a spare slot and the fewest rays waiting, the lowest row on
+  a tie. A spare slot is a free slot, or else a resident slot whose count is zero after this cycle's release, the
+  lowest index of each kind. With no spare slot anywhere the ray waits.
 - An allocation writes the tag, sets the slot filling, clears its stale flag, sets its count to 1 and puts the slot
   into the fetch queue. ``leaf_invalidate`` sets every stale flag in its cycle, before the match.
-- A resident slot whose count reaches zero stays resident and matches, unless it is stale, when it becomes free.
+- A resident slot that is not stale stays resident and matches when its count reaches zero. A stale slot is free
+  once its count is zero, at once if it is zero already.
 
 The decision passes entry, tag and slot to the link stage in ``ray_lists``.
 

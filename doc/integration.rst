@@ -188,7 +188,8 @@ Test
 
 The mode pins are static. ``test_mode`` is 1 in scan shift and 0 in function, and ``scan_en`` is 1 in shift and 0
 in function. ``scan_en`` is also the test enable of the clock gates. In shift ``clk`` runs at 100 MHz
-(``clk_shift``, 10 ns), and the AXI4-Lite domain takes it through the test mux.
+(``clk_shift``, 10 ns), and the AXI4-Lite domain takes it through the test mux. Shift may be entered from any state.
+The state is lost, and function resumes after both resets, as at power-up.
 
 The array has 288 scan chains, each with its own ``scan_in`` and ``scan_out`` pin.
 

@@ -106,8 +106,9 @@ A miss returns t = +infinity, status 0, and the request's leaf pointer with inde
 with equal t the lower index wins. With ``hit_ready`` held high and the leaf resident, the time from the request's
 transfer to its hit's transfer is at most 120 cycles when no other ray competes for the row. A pair that started in
 the same row less than ``RESTART_GAP`` cycles earlier counts as competing, since the new pair must wait for the row's
-next grid point (up to ``INTERVAL`` - 1 cycles). Such a ray, with no other ray ahead of it, takes at most 135
-cycles at one lane: the 112-cycle budget of the plan and ``INTERVAL`` - 1.
+next grid point (up to ``INTERVAL`` - 1 cycles). Such a ray, with no other ray ahead of it, takes at most the
+latency budget of the plan's tile schedule plus ``INTERVAL`` - 1 cycles, which is 135, 122 and 112 cycles at one,
+two and three lanes.
 
 Leaf fetch
 ----------
@@ -132,7 +133,9 @@ The array sends a leaf pointer on ``l1_req_*``. The L1 answers each request with
 records 0 to 7 in order, and answers requests in the order it took them. Up to ``L1_OUTSTANDING`` (8) requests can be
 outstanding. ``l1_rsp_ready`` may stay low for up to eight cycles while the target row's leaf buffer serves a pair's eight
 dispatch reads.
-A beat that arrives with no request outstanding is taken, dropped, and sets ``STATUS.STRAY_BEAT``.
+A beat that arrives with no request outstanding is taken, dropped, and sets ``STATUS.STRAY_BEAT``. A request is
+outstanding from the edge after its transfer, so a beat at the edge of the transfer is a stray unless an earlier
+request is outstanding, and the first beat of a response can come one cycle after its request.
 
 Configuration registers
 -----------------------
@@ -146,22 +149,24 @@ Offset   Name            Access  Reset     Function
 =======  ==============  ======  ========  ==================================================================
 0x000    ID              RO      49534131  identification ("ISA1")
 0x004    LANES           RO      LANES     multiply lanes per tile
-0x008    CTRL            RW      00000001  bit 0 ENABLE: accept requests; bit 1 INVALIDATE: write 1 to
-                                           invalidate every leaf, reads 0
-0x00C    STATUS          RO/W1C  00000002  bit 0 STRAY_BEAT: sticky, write 1 to clear; bit 1 IDLE: no ray held
-                                           and no fetch outstanding
+0x008    CTRL            RW      00000001  bit 0 ENABLE: accept requests, none taken after the response to a
+                                           write that clears it; bit 1 INVALIDATE: write 1 to invalidate
+                                           every leaf, reads 0
+0x00C    STATUS          RO/W1C  00000002  bit 0 STRAY_BEAT: sticky, write 1 to clear; bit 1 IDLE: no ray
+                                           held, no fetch outstanding and no L1 beat being taken, as of three
+                                           core cycles before the read is accepted
 0x010    RAYS_IN         RO      0         requests accepted
 0x014    HITS_OUT        RO      0         hit words returned
 0x018    LEAF_FETCHES    RO      0         leaf fetches sent to the L1, copies included
-0x01C    COPY_FETCHES    RO      0         fetches of a leaf already resident in another row
+0x01C    COPY_FETCHES    RO      0         fetches that allocated a copy
 0x020    ROW0_PAIRS      RO      0         pairs issued to row 0 (0x024, 0x028, 0x02C for rows 1 to 3)
 =======  ==============  ======  ========  ==================================================================
 
-Only ``axi_wstrb[0]`` is used, for CTRL and STATUS. The slave takes a write when both its address and data are
-valid, and answers it before it takes the next; it takes one read at a time. It takes one access a cycle, and
-when a read and a write are offered together it takes the read first. The write response to a CTRL write
-with INVALIDATE set rises only after the core domain has marked every slot stale, so a request accepted after that
-response never uses a leaf fetched before it.
+Bits 31:2 of CTRL and STATUS read 0 and writes to them are ignored. Only ``axi_wstrb[0]`` is used, for CTRL and
+STATUS. The slave takes a write when both its address and data are valid, and answers it before it takes the next;
+it takes one read at a time. A read and a write can be taken at one edge, and the read then returns the value from
+before the write. The write response to a CTRL write with INVALIDATE set rises only after the core domain has marked
+every slot stale, so a request accepted after that response never uses a leaf fetched before it.
 
 Where requests meet
 -------------------
@@ -177,8 +182,8 @@ Ray on a leaf whose slot is stale                   A stale slot matches no new 
 Ray matches a slot in the cycle its last ray        The release is applied first, then the match: the slot stays
 releases it                                         resident and the ray is linked to it.
 Invalidate with rays waiting on a slot              Every slot is marked stale. Rays already linked are tested
-                                                    against the slot's contents as fetched; the slot is freed when
-                                                    its count reaches zero.
+                                                    against the slot's contents as fetched. A stale slot is free
+                                                    once its count is zero, at once if it is zero already.
 Invalidate with a fill in flight                    The fill completes into the stale slot and serves the rays
                                                     already linked; the slot then frees at count zero.
 No slot can be had for a missing leaf               The request waits in the intake register; ``req_ready`` stays
@@ -186,15 +191,17 @@ No slot can be had for a missing leaf               The request waits in the int
 A leaf resident in several rows                     The ray goes to the holding row with the fewest rays waiting
                                                     (lowest row on a tie).
 Stray L1 beat and a STATUS clear in one cycle       The bit stays set.
-AXI4-Lite write and read of one register offered    The read is taken first and returns the value from before
-in one cycle                                        the write.
+AXI4-Lite write and read of one register offered    Both can be taken at one edge, and the read then returns the
+in one cycle                                        value from before the write.
 Hits of several rows ready in one cycle             Round robin; the order between rows is free.
 ==================================================  ================================================================
 
-A resident slot whose count is zero stays resident and matches new rays until a miss reuses it. Rays waiting in a row are the rays linked to its slots whose pair has not started. A miss takes a
-free slot of the row with the fewest rays waiting, else that row's resident slot with count zero. When every
-holding row has more than ``COPY_THRESHOLD`` (4) rays waiting and another row has a slot to spare, that row fetches
-a copy, and the ray is linked to the copy.
+A resident slot whose count is zero stays resident and matches new rays until a miss reuses it or an invalidate
+frees it. Rays waiting in a row are the rays linked to its slots whose pair has not started. A miss takes a
+free slot of the row with the fewest rays waiting (lowest row on a tie), else that row's resident slot with count
+zero. When every holding row has more than ``COPY_THRESHOLD`` (4) rays waiting and another row has a slot to spare,
+a copy is fetched into the non-holding row with a spare slot and the fewest rays waiting (lowest row on a tie), and
+the ray is linked to the copy.
 
 Clocks
 ------
