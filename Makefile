@@ -180,6 +180,17 @@ $(BUILD)/$(LEVEL).final.def: $(RESULTS)/6_final.odb
 $(BUILD)/$(LEVEL).gds: $(RESULTS)/6_final.odb
 	cp $(RESULTS)/6_final.gds $@
 
+# ROUTE GATE
+# The markers of the level's last detailed route, the ECO's where it routed, and the final report's setup and hold
+# slack in each mode and corner. A marker or a negative slack passes only where signoff/pending lists it under the
+# name of CI's route step, as in route_tile:hold/shift/fast or route_array:drc/Short/M2. A missing or unread report
+# fails. The name is not given on make's command line, which would change every stage's stamp.
+ROUTE_STEP = route_$(patsubst isect_%,%,$(LEVEL))
+
+.PHONY: route-check
+route-check:
+	@python3 flow/common/check_route.py --step $(ROUTE_STEP) --reports $(REPORTS) --results $(RESULTS)
+
 # PICTURE
 # The placed layout by default; PICTURE_STAGE=final draws the routed one.
 PICTURE_STAGE ?= place
@@ -264,7 +275,7 @@ define ci_level
 		--out $(CI_DIR)/so_$(2)_$(GRADE)_early
 	@$(CI_STEP) floorplan_$(2) openroad -python scripts/check_floorplan.py build/$(1)/$(1).place.def $(CI_FLOORPLAN_ARGS_$(1))
 	@$(CI_STEP) spare_fault_$(2) $(CI_MAKE) spare-fault LEVEL=$(1)
-	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) LEVEL=$(1) NUM_CORES=$(CI_CORES)
+	@$(CI_STEP) route_$(2) $(CI_MAKE) final $(CI_VIEWS_$(1)) route-check LEVEL=$(1) NUM_CORES=$(CI_CORES)
 	@$(CI_STEP) equiv_$(2) $(CI_MAKE) equiv LEVEL=$(1)
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) views_$(2) $(CI_MAKE) handoff-views LEVEL=$(1))
 	$(if $(SIGNOFF_WHOLE),@($(call ci_grade_run,$(1),$(2))) &)

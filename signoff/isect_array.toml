@@ -28,7 +28,8 @@ model = ["sim/fakeram7_256x32.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
-# The tile is hardened once and placed sixteen times, with a timing view for each corner.
+# The tile is hardened once and placed sixteen times, with a timing view for each corner. With no macro_mw of its
+# own, each instance draws the power of the tile's run in report, which must have judged this GDS.
 [[macro]]
 name = "isect_tile"
 lef = "build/isect_tile/views/isect_tile_final.lef"

@@ -37,16 +37,13 @@ PICTURE_HIDE = Nets/Power Nets/Ground Blockages/*
 PICTURE_SHOW = {Heat Maps/Placement Density}
 
 # POWER SOURCES
-# The sign-off configuration takes the grid's feed points, which the grid hook writes, and the tile's power from
-# its own sign-off run at the same clock (the part's and the 1.333 GHz grade's), so that every tile instance loads
-# the top's grid. The target belongs to the project's Makefile, which defines STAMP, and not to the flow's.
-TILE_SIGNOFF_REPORT ?= $(ARRAY_PROJECT_DIR)/build/isect_tile/signoff/report.json
-TILE_GRADE_SIGNOFF_REPORT ?= $(ARRAY_PROJECT_DIR)/build/isect_tile/signoff_g1333/report.json
+# The sign-off configurations take the grid's feed points, which the grid hook writes. Each tile instance counts
+# with the power of the tile's own sign-off run, which sign-off reads from the macro's report, so no tile figure is
+# copied here. The target belongs to the project's Makefile, which defines STAMP, and not to the flow's.
 ifdef STAMP
 .PHONY: power_config
 power_config:
 	@test -f $(REPORTS)/2_feed_points.toml || { echo "No feed points: build the floorplan first"; exit 1; }
-	python3 $(ARRAY_DIR)/power_config.py $(REPORTS)/2_feed_points.toml $(TILE_SIGNOFF_REPORT) signoff/isect_array.power.toml
-	python3 $(ARRAY_DIR)/power_config.py $(REPORTS)/2_feed_points.toml $(TILE_GRADE_SIGNOFF_REPORT) \
-		signoff/isect_array_g1333.power.toml 0.750
+	python3 $(ARRAY_DIR)/power_config.py $(REPORTS)/2_feed_points.toml signoff/isect_array.power.toml
+	python3 $(ARRAY_DIR)/power_config.py $(REPORTS)/2_feed_points.toml signoff/isect_array_g1333.power.toml 0.750
 endif
