@@ -417,7 +417,7 @@ CHECK_MODELS = $(CHECK_DIR)/models/asap7_cells.v sim/asap7_cells.sv
 CHECK_SRAM_MODELS = sim/fakeram_256x128.sv sim/fakeram7_256x32.sv sim/fakeram7_64x256.sv
 CHECK_SECONDS = 1800
 CHECK_RUN = timeout $(CHECK_SECONDS) nice
-CHECK_NAMES = flat_timing clock_tree tile_wires cells scan_shift reset_outputs
+CHECK_NAMES = flat_timing port_paths clock_tree tile_wires cells scan_shift reset_outputs
 
 .PHONY: checks check-inputs $(foreach name,$(CHECK_NAMES),check-$(name)) check-faults
 
@@ -474,6 +474,24 @@ check-flat_timing:
 	  grep -E "^(PASS|FAIL) " $(CHECK_DIR)/flat_$(mode)$(CHECK_GRADE)_$(corner).log || \
 	  { echo "FAIL  flat timing $(mode)$(CHECK_GRADE) $(corner): no result in" \
 	    "$(CHECK_DIR)/flat_$(mode)$(CHECK_GRADE)_$(corner).log"; status=1; };)) \
+	exit $$status
+
+# PORT PATHS
+# aresetn gates the AXI4-Lite readies and valids, from port to port. Sign-off's timer takes the two port delays'
+# reference register at its late arrival at one end and its early one at the other on the generated clk_axi, with
+# no credit for the clock path that both share, and reads these paths some 35 to 55 ps low (signoff/pending). This
+# check times them in OpenSTA with one arrival at that register, the array's own netlist and routed parasitics.
+CHECK_TILE_LIB_slow = build/isect_tile/views/isect_tile_final_slow.lib
+CHECK_TILE_LIB_fast = build/isect_tile/views/isect_tile_final_fast.lib
+check-port_paths:
+	@status=0; \
+	$(foreach corner,slow fast,\
+	  ARRAY_NETLIST=$(CHECK_DIR)/isect_array.v ARRAY_SPEF=$(or $(CHECK_ARRAY_SPEF),$(call check_spef,isect_array)) \
+	  TILE_LIB=$(CHECK_TILE_LIB_$(corner)) SDC_FILE=constraints/isect_array.func.sdc LIB_FILES="$(CHECK_LIBS_$(corner))" \
+	  CORNER=$(corner) REPORT_FILE=$(CHECK_DIR)/port_paths_$(corner).rpt \
+	  $(CHECK_RUN) sta -no_splash -exit scripts/port_paths.tcl > $(CHECK_DIR)/port_paths_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " $(CHECK_DIR)/port_paths_$(corner).log || \
+	  { echo "FAIL  port paths $(corner): no result in $(CHECK_DIR)/port_paths_$(corner).log"; status=1; };) \
 	exit $$status
 
 check-clock_tree:
@@ -570,6 +588,8 @@ check-faults: check-inputs
 	@python3 scripts/corrupt.py move-tile $(call check_def,isect_array) u_tile_r1c2 $(FAULT_DIR)/moved_tile.def
 	@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) "stream_out_data*" \
 		$(FAULT_DIR)/heavy_outputs.spef
+	@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_array) "axi_[aw]ready" \
+		$(FAULT_DIR)/heavy_reset_outputs.spef
 	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) \
 		clknet_leaf_1_clk $(FAULT_DIR)/heavy_clock.spef)
 	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py drop-nets $(call check_spef,isect_tile) \
@@ -585,6 +605,8 @@ check-faults: check-inputs
 		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock,inside a tile)) \
 	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-flat_timing \
 		CHECK_TILE_SPEF=$(FAULT_DIR)/dropped_net.spef,dropped_net,shift fast)) \
+	$(call expect_fail,$(FAULT_MAKE) check-port_paths CHECK_ARRAY_SPEF=$(FAULT_DIR)/heavy_reset_outputs.spef,\
+		heavy_reset_outputs,port paths func slow) \
 	exit $$status
 
 # EQUIVALENCE

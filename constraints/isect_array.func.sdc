@@ -75,19 +75,15 @@ set inputs [get_ports {clk_div_phase rst_n}]
 set_input_delay {*}$core -max $budget $inputs
 set_input_delay {*}$core -min 0 $inputs
 
-# AXI4-Lite configuration
+# AXI4-Lite configuration and its reset
 set budget [expr {0.45 * $axi_period}]
-set inputs [get_ports {axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready}]
+set inputs [get_ports {aresetn axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr \
+  axi_rready}]
 set_input_delay {*}$axi -max $budget $inputs
 set_input_delay {*}$axi -min 0 $inputs
 set outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]
 set_output_delay {*}$axi -max $budget $outputs
 set_output_delay {*}$axi -min 0 $outputs
-
-# AXI4-Lite reset
-set budget [expr {0.40 * $axi_period}]
-set_input_delay {*}$axi -max $budget [get_ports aresetn]
-set_input_delay {*}$axi -min 0 [get_ports aresetn]
 
 # Scan chains
 set budget [expr {0.40 * $core_period}]

@@ -86,7 +86,8 @@ Hit return            97     west    M4, M6  277.068 to 330.540  ``hit_ready``, 
 Gated handshakes      4      west    M4, M6  331.308 to 334.288  ``req_ready``, ``hit_valid``,
                                                                  ``l1_req_valid``, ``l1_rsp_ready``
 Core reset, phase     2      north   M5      1.404 to 2.076      ``rst_n``, ``clk_div_phase``
-AXI4-Lite             107    north   M5      2.748 to 73.116     ``aresetn``, ``axi_*``
+AXI4-Lite             107    north   M5      2.748 to 73.116     ``aresetn``, ``axi_*``; ``aresetn`` mid-span
+                                                                 among the five outputs it gates
 Clock                 1      north   M5      402.204             ``clk``
 Column scan, modes    66     south   M5      1.644 to 72.876     ``scan_in`` and ``scan_out`` 256 to 287,
                                                                  ``scan_en``, ``test_mode``
@@ -174,14 +175,15 @@ Request, hit return   clk_core     40%    333.2 ps  ``req_valid``, ``req_data``,
 L1                    clk_core     50%    416.5 ps  ``l1_req_ready``, ``l1_rsp_valid``, ``l1_rsp_data`` in,
                                                     ``l1_req_valid``, ``l1_req_leaf``, ``l1_rsp_ready`` out
 Core reset, phase     clk_core     40%    333.2 ps  ``rst_n``, ``clk_div_phase``
-AXI4-Lite             clk_axi      45%    749.7 ps  ``axi_*`` in and out
-AXI4-Lite reset       clk_axi      40%    666.4 ps  ``aresetn``
+AXI4-Lite             clk_axi      45%    749.7 ps  ``aresetn`` and ``axi_*`` in, ``axi_*`` out
 Scan in function      clk_core     40%    333.2 ps  ``scan_in``, ``scan_out``, hold only
 Scan shift            clk_shift    40%    4,000 ps  every port
 ====================  ===========  =====  ========  ======================================================
 
 The constraints drive every input by a ``BUFx2_ASAP7_75t_L`` and load every output with 4 fF. Clock uncertainty
 is 25 ps for setup and 8 ps for hold, and derates are 0.95 early and 1.05 late, 0.90 and 1.10 on the SRAMs.
+``aresetn`` reaches ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` through one
+gate each, so those paths run from port to port in the 10% of the ``clk_axi`` period that the two budgets leave.
 
 Test
 ----

@@ -218,8 +218,7 @@ Figure                             Share       Part        Grade
 Request and hit return ports       40%         333 ps      300 ps
 L1 read ports                      50%         417 ps      375 ps
 Clock phase and core reset         40%         333 ps      300 ps
-AXI4-Lite ports                    45% of axi  750 ps      675 ps
-AXI4-Lite reset                    40% of axi  666 ps      600 ps
+AXI4-Lite ports, ``aresetn``       45% of axi  750 ps      675 ps
 Tile hit chain in, out             30%, 70%    250, 583    225, 525
 Tile stream in, out                35%, 65%    292, 542    262, 488
 Tile reset and scan ports          40%         333 ps      300 ps

@@ -4,12 +4,39 @@ set session "$::env(MODE) $::env(CORNER)"
 set report_file $::env(REPORT_FILE)
 
 # SLACK
+# In function the paths from aresetn to the five AXI4-Lite outputs that it gates hang both port delays on one
+# register of the generated clk_axi, which the timers here take at its late arrival at one end and its early one at
+# the other. They are left out of this verdict, counted, and judged by the check port_paths, which takes one arrival.
+set gated_ends {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid}
+proc reset_gated { path } {
+  expr { $::env(MODE) eq "func" && [get_full_name [get_property $path startpoint]] eq "aresetn" &&
+         [get_full_name [get_property $path endpoint]] in $::gated_ends }
+}
 set failed 0
 set figures {}
 foreach {side delay} {setup max hold min} {
-  set worst [worst_slack -$delay]
   set total [total_negative_slack -$delay]
+  set worst ""
+  set left_out 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100 -endpoint_path_count 4 -unique_paths_to_endpoint] {
+    if { [reset_gated $path] } {
+      incr left_out
+      continue
+    }
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+  }
+  if { $worst eq "" } {
+    lappend figures "no $side path outside aresetn's gated outputs"
+    set failed 1
+    continue
+  }
   lappend figures [format "%s WNS %.1f ps TNS %.1f ps" $side $worst $total]
+  if { $left_out > 0 } {
+    lappend figures "$left_out $side paths from aresetn to its gated outputs left to port_paths"
+  }
   if { $worst < 0 } {
     set failed 1
   }

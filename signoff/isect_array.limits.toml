@@ -56,7 +56,7 @@ driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["axi_*"]
+name = ["axi_*", "aresetn"]     # aresetn is the AXI4-Lite reset
 modes = ["func"]
 input_pct = [0, 45]            # of the 600 MHz period
 output_pct = [0, 45]
