@@ -188,7 +188,7 @@ $(BUILD)/$(LEVEL).gds: $(RESULTS)/6_final.odb
 ROUTE_STEP = route_$(patsubst isect_%,%,$(LEVEL))
 
 .PHONY: route-check
-route-check:
+route-check: final
 	@python3 flow/common/check_route.py --step $(ROUTE_STEP) --reports $(REPORTS) --results $(RESULTS)
 
 # PICTURE
@@ -297,6 +297,7 @@ ci:
 	$(foreach level,$(CI_LEVELS),$(call ci_level,$(level),$(patsubst isect_%,%,$(level))))
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) checks $(CI_MAKE) checks)
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) flat_timing_$(GRADE) $(CI_MAKE) check-flat_timing CHECK_GRADE=_$(GRADE))
+	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) port_paths_$(GRADE) $(CI_MAKE) check-port_paths CHECK_GRADE=_$(GRADE))
 	$(if $(SIGNOFF_WHOLE),@$(CI_STEP) handoff $(CI_MAKE) handoff)
 	$(if $(SIGNOFF_WHOLE),$(if $(filter isect_array,$(CI_LEVELS)),@flow/common/ci.sh await $(CI_DIR) so_array_$(GRADE)))
 	$(if $(SIGNOFF_WHOLE),,@flow/common/ci.sh await $(CI_DIR) bench_tile)
@@ -477,21 +478,25 @@ check-flat_timing:
 	exit $$status
 
 # PORT PATHS
-# aresetn gates the AXI4-Lite readies and valids, from port to port. Sign-off's timer takes the two port delays'
-# reference register at its late arrival at one end and its early one at the other on the generated clk_axi, with
-# no credit for the clock path that both share, and reads these paths some 35 to 55 ps low (signoff/pending). This
-# check times them in OpenSTA with one arrival at that register, the array's own netlist and routed parasitics.
+# aresetn gates five AXI4-Lite readies and valids, from port to port. Sign-off's timer takes the generated clk_axi's
+# source latency late at the launch and early at the capture of these paths, though both port delays hang on one
+# register, and reads them 34 to 54 ps low (signoff/pending). This check times them in OpenSTA with the whole clock
+# path taken once, on the array's own netlist and routed parasitics, and every other path into an output with the
+# constraints as sign-off reads them, so that the pending rows cover the five paths alone.
 CHECK_TILE_LIB_slow = build/isect_tile/views/isect_tile_final_slow.lib
 CHECK_TILE_LIB_fast = build/isect_tile/views/isect_tile_final_fast.lib
 check-port_paths:
 	@status=0; \
-	$(foreach corner,slow fast,\
+	$(foreach corner,slow fast,$(foreach phase,reset others,\
 	  ARRAY_NETLIST=$(CHECK_DIR)/isect_array.v ARRAY_SPEF=$(or $(CHECK_ARRAY_SPEF),$(call check_spef,isect_array)) \
-	  TILE_LIB=$(CHECK_TILE_LIB_$(corner)) SDC_FILE=constraints/isect_array.func.sdc LIB_FILES="$(CHECK_LIBS_$(corner))" \
-	  CORNER=$(corner) REPORT_FILE=$(CHECK_DIR)/port_paths_$(corner).rpt \
-	  $(CHECK_RUN) sta -no_splash -exit scripts/port_paths.tcl > $(CHECK_DIR)/port_paths_$(corner).log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL) " $(CHECK_DIR)/port_paths_$(corner).log || \
-	  { echo "FAIL  port paths $(corner): no result in $(CHECK_DIR)/port_paths_$(corner).log"; status=1; };) \
+	  TILE_LIB=$(CHECK_TILE_LIB_$(corner)) SDC_FILE=constraints/isect_array.func$(CHECK_GRADE).sdc \
+	  LIB_FILES="$(CHECK_LIBS_$(corner))" CORNER=$(corner) PHASE=$(phase) \
+	  REPORT_FILE=$(CHECK_DIR)/port_paths_$(phase)$(CHECK_GRADE)_$(corner).rpt \
+	  $(CHECK_RUN) sta -no_splash -exit scripts/port_paths.tcl \
+	  > $(CHECK_DIR)/port_paths_$(phase)$(CHECK_GRADE)_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " $(CHECK_DIR)/port_paths_$(phase)$(CHECK_GRADE)_$(corner).log || \
+	  { echo "FAIL  port paths $(phase)$(CHECK_GRADE) $(corner): no result in" \
+	    "$(CHECK_DIR)/port_paths_$(phase)$(CHECK_GRADE)_$(corner).log"; status=1; };)) \
 	exit $$status
 
 check-clock_tree:
@@ -588,8 +593,7 @@ check-faults: check-inputs
 	@python3 scripts/corrupt.py move-tile $(call check_def,isect_array) u_tile_r1c2 $(FAULT_DIR)/moved_tile.def
 	@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) "stream_out_data*" \
 		$(FAULT_DIR)/heavy_outputs.spef
-	@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_array) "axi_[aw]ready" \
-		$(FAULT_DIR)/heavy_reset_outputs.spef
+	@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_array) aresetn $(FAULT_DIR)/heavy_reset.spef
 	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py heavy-nets $(call check_spef,isect_tile) \
 		clknet_leaf_1_clk $(FAULT_DIR)/heavy_clock.spef)
 	$(if $(call check_placed,isect_tile),,@python3 scripts/corrupt.py drop-nets $(call check_spef,isect_tile) \
@@ -605,8 +609,8 @@ check-faults: check-inputs
 		CHECK_TILE_SPEF=$(FAULT_DIR)/heavy_clock.spef,heavy_clock,inside a tile)) \
 	$(if $(call check_placed,isect_tile),,$(call expect_fail,$(FAULT_MAKE) check-flat_timing \
 		CHECK_TILE_SPEF=$(FAULT_DIR)/dropped_net.spef,dropped_net,shift fast)) \
-	$(call expect_fail,$(FAULT_MAKE) check-port_paths CHECK_ARRAY_SPEF=$(FAULT_DIR)/heavy_reset_outputs.spef,\
-		heavy_reset_outputs,port paths func slow) \
+	$(call expect_fail,$(FAULT_MAKE) check-port_paths CHECK_ARRAY_SPEF=$(FAULT_DIR)/heavy_reset.spef,heavy_reset,\
+		port paths func slow) \
 	exit $$status
 
 # EQUIVALENCE

@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan, each working concrete
 cases through it. A second reading of the plan added cases C1 to C4, and the review of the later changes to the tile schedule and the LANES choice added D1 to D4. A review of release 1.1's outline and routed extraction, by a reader with the
-requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. A review of release 1.4's speed grade and the column's scan order (up to commit b59c848), by a reader with the requirements, the release's request and the change alone, added J1 to J11; it checked every port budget of the grade's constraints against its share, the grade's goal, power settings and records, the ECO rule on a stand-in session and the new chains' flops, and found them sound. A review of release 1.5's hop budgets, port-buffer mend, SLVT cap and grade configurations (up to commit 97ca86f), by a reader with the requirements and the change alone, added K1 to K7; it summed every hop's pair of budgets at both periods, timed the trial array flat across its hops (the column's stream into the first tiles at +13.6 ps at the grade, the thinnest), ran the cap step on a database over the cap, and found the budgets themselves sound. A review of release 1.6's ECO constraints read on routed wires and the flat check's timer (commits bc1b51d to 06eb250), by a reader with the change and the project's style and tool rules alone, added L1 to L7; it checked the order of modes, scenes and parasitics in the ECO's log, the variables that the ECO reads, the written constraints after the later rounds, the tile's unchanged path, the stamps, OpenSTA's exit status, and that the planted heavy outputs and a dropped net still fail the flat check, and found them sound. Every finding below changed the plan or the
+requirements and the change alone, added E1 to E7; E3 and E4 changed nothing, and their rows say why. A review of release 1.2's spare cells, by a reader with the requirements and the change alone, added F1 to F6, and one of the metal-only ECO stage and its trial added G1 to G7. A review of release 1.3's clock gating, placement repair, grid and tile extraction (up to commit f391c05), by a reader with the requirements and the change alone, added H1 to H3; it traced every new gate's enable against the old load condition and found no functional fault, and its doubts (the denser M7 straps' tracks and DRC, the SLVT share after the repair setting, one clock gate in front of the whole ray setup, no four-state run of the new RTL) are answered by the record run's ``drc``, ``clocks`` and ``gatesim`` checks and the own check ``cells``. A review of the layout's repair of the outputs' hold in shift (commit 48542a2), by a reader with the requirements and the change alone, added I1 to I7; it replayed the array's ECO with and without the delay cells in front of the port buffers, and found sign-off's own constraints unchanged, no timing exception added and no hole in the stage's rebuild. A review of release 1.4's speed grade and the column's scan order (up to commit b59c848), by a reader with the requirements, the release's request and the change alone, added J1 to J11; it checked every port budget of the grade's constraints against its share, the grade's goal, power settings and records, the ECO rule on a stand-in session and the new chains' flops, and found them sound. A review of release 1.5's hop budgets, port-buffer mend, SLVT cap and grade configurations (up to commit 97ca86f), by a reader with the requirements and the change alone, added K1 to K7; it summed every hop's pair of budgets at both periods, timed the trial array flat across its hops (the column's stream into the first tiles at +13.6 ps at the grade, the thinnest), ran the cap step on a database over the cap, and found the budgets themselves sound. A review of release 1.6's ECO constraints read on routed wires and the flat check's timer (commits bc1b51d to 06eb250), by a reader with the change and the project's style and tool rules alone, added L1 to L7; it checked the order of modes, scenes and parasitics in the ECO's log, the variables that the ECO reads, the written constraints after the later rounds, the tile's unchanged path, the stamps, OpenSTA's exit status, and that the planted heavy outputs and a dropped net still fail the flat check, and found them sound. A review of the AXI4-Lite reset's budget, its port paths' check, CI's route gate and the tiles' power at the array (commits f8298a7 to f4a1489), by a reader with the requirements and the change alone, added M1 to M8; it reproduced sign-off's figures on those paths with and without clk_axi generated, ran the route gate on made-up reports and checked the exclusions, the budgets, the pins and the power default, and found them sound. Every finding below changed the plan or the
 specification; none eases a requirement. The last column names the test or run that shows each one, and the status
 of that test stands in the README's table of results.
 
@@ -426,9 +426,10 @@ of that test stands in the README's table of results.
        script opened with a usage text; the tile stages' comment read as a run history; the grade's tile power in
        the array's configuration is a copy that goes stale unless ``make power_config`` runs again.
      - low
-     - The wait is skipped without the array, and the script's text is one line. The comment and the copied power
-       stay, as in the part's configuration.
-     - ``make -n ci SIGNOFF_WHOLE=1 CI_LEVELS=isect_tile``.
+     - The wait is skipped without the array, and the script's text is one line. The comment stays. The copied power
+       is gone: each array configuration counts every tile at the power of the tile run that its macro's report
+       names, for the part and for the grade.
+     - ``make -n ci SIGNOFF_WHOLE=1 CI_LEVELS=isect_tile``; sign-off ``power`` at the array.
    * - K1
      - The SLVT cap step named each cell's LVT twin by the library cell that it found, and with both corners loaded
        after the clock tree and in the ECO that name matched two cells, so the step stopped the flow on its first
@@ -522,3 +523,53 @@ of that test stands in the README's table of results.
      - low
      - Left, so that the released layout keeps the ECO's code path that built it.
      - None; listed here.
+   * - M1
+     - The tool row, the run record and the check's header said that sign-off takes the reference register late at
+       one end and early at the other, over the whole tree. It splits only clk_axi's source latency, from clk
+       through the trunk and the divider to the test mux (478.7 and 424.9 ps at SS), and takes the tree after the
+       mux once.
+     - medium
+     - Reworded in the rows, the record, the check's header and the comments, with 53.8 ps at SS and 33.5 ps at FF.
+     - The review's OpenSTA sessions on the sign-off run's layout and parasitics.
+   * - M2
+     - The record's claim that no layout meets setup at SS and hold at FF in sign-off's reading used thresholds of
+       104 and 46 ps; they are 87.8 and 41.5 ps, a ratio of 2.12, and wire delay scales by about 1.4 against the
+       cells' 2.2.
+     - medium
+     - Corrected: both layouts have 2.18 to 2.19, the best balance leaves about -0.7 ps, and a path with some 3 ps
+       more of pure wire delay at FF might reach zero; that was not tried, and the record says so.
+     - Run record "The AXI4-Lite reset at 45% of its period".
+   * - M3
+     - The tool row names a whole sign-off item that spans every output endpoint, so a later miss on another output
+       would pass as listed.
+     - medium
+     - ``port_paths`` times every other path into an output in a session of its own, with the constraints as
+       sign-off reads them, and fails on any negative slack.
+     - ``make check-port_paths``.
+   * - M4
+     - Nothing timed these paths at the 1.333 GHz grade, whose tool row cited the part's check.
+     - medium
+     - ``port_paths`` reads the grade's constraints with ``CHECK_GRADE=_g1333`` and runs as a step of ``make
+       signoff`` beside flat timing at the grade.
+     - ``make check-port_paths CHECK_GRADE=_g1333``.
+   * - M5
+     - The route gate passed any value on a listed item: a made-up -400 ps passed, and the rows gave no figure.
+     - medium
+     - Each row opens with its figure, and a miss worse than it by more than 0.5 ps (or by one marker) fails.
+     - The made-up report fails the gate; the array's build passes it with its rows.
+   * - M6
+     - The flat check's function result printed a TNS that still held the paths it leaves out.
+     - low
+     - The figure says that it holds them.
+     - The flat check's logs.
+   * - M7
+     - The README still said that the part is signed off, with the array's setup at +36.4 ps.
+     - low
+     - The README gives the array's sign-off as OPEN on the tool row, with the figures of the record run.
+     - README.
+   * - M8
+     - ``route-check`` did not depend on ``final``, so a parallel make could judge the previous build's reports;
+       no planted fault tests the check's hold side.
+     - low
+     - ``route-check`` depends on ``final``. The hold side has no planted fault; it is listed here.
+     - None for the hold side; listed here.

@@ -5,8 +5,9 @@ set report_file $::env(REPORT_FILE)
 
 # SLACK
 # In function the paths from aresetn to the five AXI4-Lite outputs that it gates hang both port delays on one
-# register of the generated clk_axi, which the timers here take at its late arrival at one end and its early one at
-# the other. They are left out of this verdict, counted, and judged by the check port_paths, which takes one arrival.
+# register of the generated clk_axi, which the router's timer takes at its late arrival at one end and its early one
+# at the other. They are left out of this verdict, counted, and judged by the check port_paths, which takes the
+# clock path once.
 set gated_ends {axi_awready axi_wready axi_arready axi_bvalid axi_rvalid}
 proc reset_gated { path } {
   expr { $::env(MODE) eq "func" && [get_full_name [get_property $path startpoint]] eq "aresetn" &&
@@ -33,9 +34,11 @@ foreach {side delay} {setup max hold min} {
     set failed 1
     continue
   }
-  lappend figures [format "%s WNS %.1f ps TNS %.1f ps" $side $worst $total]
   if { $left_out > 0 } {
-    lappend figures "$left_out $side paths from aresetn to its gated outputs left to port_paths"
+    lappend figures [format "%s WNS %.1f ps, TNS %.1f ps with the %d paths from aresetn to its gated outputs, which are left to port_paths" \
+      $side $worst $total $left_out]
+  } else {
+    lappend figures [format "%s WNS %.1f ps TNS %.1f ps" $side $worst $total]
   }
   if { $worst < 0 } {
     set failed 1

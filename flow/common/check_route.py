@@ -88,7 +88,12 @@ def negative(text):
 
 # PENDING
 # The gate's rows in signoff/pending are keyed STEP:ITEM, the CI step's name and one of the items below, and ITEM
-# may hold *. Sign-off reads keys of its own configurations' names only, so it leaves these to the project.
+# may hold *. Sign-off reads keys of its own configurations' names only, so it leaves these to the project. A row's
+# reason opens with the figure that it lists, a slack as '-19.4 ps:' or a count as '3 markers:', and a miss worse
+# than that figure fails: by more than SLACK_SLOP on a slack, or by any marker on a count.
+SLACK_SLOP = 0.5
+LISTED_SLACK = re.compile(rf"({NUMBER}) ps:")
+LISTED_COUNT = re.compile(r"(\d+) markers?:")
 def read_pending(path, step):
     rows = {}
     with open(path) as pending:
@@ -124,23 +129,37 @@ def main():
 
     for kind, boxes in sorted(markers.items()):
         count = f"{len(boxes)} marker" + ("s" if len(boxes) > 1 else "")
-        items.append((f"drc/{kind}", False, f"{count} in {path}, the first at {boxes[0]} um"))
+        items.append((f"drc/{kind}", False, f"{count} in {path}, the first at {boxes[0]} um", len(boxes)))
     for name, setup, hold in scenes:
-        items.append((f"setup/{name}", not negative(setup), f"{float(setup):+.1f} ps"))
-        items.append((f"hold/{name}", not negative(hold), f"{float(hold):+.1f} ps"))
+        items.append((f"setup/{name}", not negative(setup), f"{float(setup):+.1f} ps", float(setup)))
+        items.append((f"hold/{name}", not negative(hold), f"{float(hold):+.1f} ps", float(hold)))
 
     failed = listed = 0
     if not markers:
         print(f"PASS  {step} drc: no marker in {path} ({source})")
     used = set()
-    for item, passed, text in items:
+    for item, passed, text, value in items:
         patterns = [pattern for pattern in rows if fnmatch.fnmatchcase(item, pattern)]
         if passed:
             print(f"PASS  {step} {item}: {text}")
         elif patterns:
             used.update(patterns)
-            listed += 1
-            print(f"listed miss: {step} {item}: {text}; listed as {step}:{patterns[0]}, {rows[patterns[0]]}")
+            reason = rows[patterns[0]]
+            if item.startswith("drc/"):
+                figure = LISTED_COUNT.match(reason)
+                worse = figure is not None and value > int(figure.group(1))
+            else:
+                figure = LISTED_SLACK.match(reason)
+                worse = figure is not None and value < float(figure.group(1)) - SLACK_SLOP
+            if figure is None:
+                failed += 1
+                print(f"FAIL  {step} {item}: {text}; the row {step}:{patterns[0]} opens with no figure")
+            elif worse:
+                failed += 1
+                print(f"FAIL  {step} {item}: {text}, worse than the {figure.group(0)[:-1]} that {step}:{patterns[0]} lists")
+            else:
+                listed += 1
+                print(f"listed miss: {step} {item}: {text}; listed as {step}:{patterns[0]}, {reason}")
         else:
             failed += 1
             print(f"FAIL  {step} {item}: {text}")
