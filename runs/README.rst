@@ -1043,6 +1043,28 @@ quote the reports behind the rows.
      - Release 1.6: the part SIGNOFF PASS at both levels (29 and 31 checks), every part target of release 1.5 met,
        the grade SIGNOFF OPEN at both; lock, rebuilt and record passed in all four; 26 steps passed with flat timing
        at the grade a listed miss, in 111 minutes. CI on a fresh clone of the same commit: 20 passed in 27 minutes.
+   * - not recorded
+     - array
+     - sign-off slack, aresetn at 45%, its pin mid-span among the five outputs it gates
+     - -9.7 (aresetn to axi_wready); +44.0 with one arrival
+     - -0.04
+     - +2.9 (+9.3)
+     - n/r
+     - router 0
+     - 136,757 die
+     - Dropped: its placement left a column cell 24.24 um from the nearest spare cluster, over the plan's 22 um, which
+       CI's floorplan check failed; run record "The AXI4-Lite reset at 45% of its period".
+   * - not recorded
+     - array
+     - sign-off slack, the same six pins at the span's east end by cfg_regs
+     - +18.3; +71.0 with one arrival
+     - 0
+     - -9.6 (+9.9); +23.5 with one arrival
+     - n/r
+     - router 0
+     - 136,757 die
+     - Kept: sign-off's hold miss on the five paths is its timer's split of clk_axi's source latency, listed as
+       tool rows, with +23.5 ps when the clock path is taken once; the floorplan check passes (21.74 um).
 
 Notes on the table:
 

@@ -89,10 +89,9 @@ spread_pins $die $band west $core_y0 $store_y1
 # NORTH EDGE
 # The core reset stands at the west end, beside the handshakes it gates. The AXI4-Lite slave and cfg_regs stand
 # at the column's north end with the clock phase for clk_div beside them. aresetn gates the slave's readies and
-# valids on their way out, from port to port within a tenth of the clk_axi period, so it stands among those five,
-# in the middle of the span: the gates place by cfg_regs at its east end, and the wires between balance the path's
-# setup at SS against its hold at FF (run record "The AXI4-Lite reset at 45% of its period"). The clock enters at
-# the northeast corner, where the cluster's spine lands.
+# valids on their way out, from port to port within a tenth of the clk_axi period, so it stands among those five at
+# the east end of the span, where cfg_regs places (run record "The AXI4-Lite reset at 45% of its period"). The clock
+# enters at the northeast corner, where the cluster's spine lands.
 set gated_axi {axi_awready axi_wready aresetn axi_arready axi_bvalid axi_rvalid}
 set north {}
 foreach name [ports_of $block {rst_n clk_div_phase axi_*}] {
@@ -100,9 +99,7 @@ foreach name [ports_of $block {rst_n clk_div_phase axi_*}] {
     lappend north $name
   }
 }
-set middle [expr { [llength $north] / 2 }]
-set north [concat [lrange $north 0 [expr { $middle - 1 }]] $gated_axi [lrange $north $middle end]]
-spread_pins $die $north north $core_x0 $column_x1
+spread_pins $die [concat $north $gated_axi] north $core_x0 $column_x1
 place_pin -pin_name clk -layer M5 -location [list [expr { ($array_x1 + $core_x1) / 2 }] $die_y1] -force_to_die_boundary
 
 # SOUTH EDGE

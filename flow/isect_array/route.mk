@@ -56,9 +56,9 @@ export ECO_HOLD_FLOOR = 8
 # where sign-off picks one at each, and stands about 4 ps of arrival off sign-off's at SS. The ECO repairs setup to
 # 45 ps; against 35 ps the array's sign-off setup read +37.1 ps and not +36.4, its function hold at FF +7.7 ps and
 # not +9.9 (run record "The array's setup at its ports"). The paths from aresetn to the AXI4-Lite outputs that it
-# gates stay under the margin: the router's timer, like sign-off's, gives them no credit for the clock path that
-# their two port delays share, and no repair of the cells between the ports makes up for that (run record "The
-# AXI4-Lite reset at 45% of its period").
+# gates stay under the margin: the router's timer gives them no credit for the clock path that their two port
+# delays share, sign-off's timer only part of it, and no repair of the cells between the ports makes up for that
+# (run record "The AXI4-Lite reset at 45% of its period").
 export ECO_ROUTED_CONSTRAINTS = 1
 export ECO_SETUP_SLACK_MARGIN = 45
 # The router's own extraction reads some 13% more wire capacitance than the open extractor that sign-off runs, on
