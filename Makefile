@@ -332,26 +332,34 @@ grade-paths-test:
 	python3 -m pytest -q -p no:cacheprovider tests/grade
 
 # SPARE FAULT
-# The floorplan check must fail on the placed layout with one spare cluster taken out, on its distance bound as
-# well as its count: the cluster taken out is the one nearest the logic cell that stands farthest from any cluster,
-# which the check names on the intact layout.
+# The floorplan check must fail on the placed layout with spare clusters taken out, on its distance bound as well
+# as its count. The cluster taken out is the one nearest the logic cell that stands farthest from any cluster, which
+# the check names; where another cluster still reaches that cell within the bound, that one goes too, up to three.
 SPARE_FAULT_DIR = $(BUILD)/spare_fault
 SPARE_FAULT_CHECK = openroad -python scripts/check_floorplan.py $(1) $(CI_FLOORPLAN_ARGS_$(LEVEL))
+spare_fault_nearest = sed -n 's/^\(PASS\|FAIL\)  spare clusters .* from the centre of c\([0-9]*\) .*/\2/p' $(1)
 
 .PHONY: spare-fault
 spare-fault:
 	@mkdir -p $(SPARE_FAULT_DIR)
 	@$(call SPARE_FAULT_CHECK,$(BUILD)/$(LEVEL).place.def) > $(SPARE_FAULT_DIR)/intact.log 2>&1; \
-	cluster=$$(sed -n 's/^PASS  spare clusters .* from the centre of c\([0-9]*\) .*/\1/p' $(SPARE_FAULT_DIR)/intact.log); \
-	test -n "$$cluster" || { echo "FAIL  spare fault $(LEVEL): the spare item did not pass on the intact placement"; \
-		exit 1; }; \
-	python3 scripts/corrupt.py drop-cluster $(BUILD)/$(LEVEL).place.def $(SPARE_FAULT_DIR)/dropped.def --cluster $$cluster \
-		|| exit 1; \
-	if $(call SPARE_FAULT_CHECK,$(SPARE_FAULT_DIR)/dropped.def) > $(SPARE_FAULT_DIR)/dropped.log 2>&1; then \
-		echo "FAIL  spare fault $(LEVEL): the check passed without cluster c$$cluster"; exit 1; fi; \
-	line=$$(grep -m 1 "^FAIL  spare clusters.* from the nearest cluster, over " $(SPARE_FAULT_DIR)/dropped.log) || \
-		{ echo "FAIL  spare fault $(LEVEL): the check failed, but not on the distance bound"; exit 1; }; \
-	echo "PASS  spare fault $(LEVEL): without c$$cluster the check fails: $$(echo "$$line" | cut -c 36-160)"
+	grep -q "^PASS  spare clusters" $(SPARE_FAULT_DIR)/intact.log || \
+		{ echo "FAIL  spare fault $(LEVEL): the spare item did not pass on the intact placement"; exit 1; }; \
+	placement=$(BUILD)/$(LEVEL).place.def; log=$(SPARE_FAULT_DIR)/intact.log; dropped=""; \
+	for round in 1 2 3; do \
+		cluster=$$($(call spare_fault_nearest,$$log)); \
+		test -n "$$cluster" || { echo "FAIL  spare fault $(LEVEL): no nearest cluster named in $$log"; exit 1; }; \
+		python3 scripts/corrupt.py drop-cluster $$placement $(SPARE_FAULT_DIR)/dropped_$$round.def --cluster $$cluster \
+			|| exit 1; \
+		dropped="$$dropped c$$cluster"; placement=$(SPARE_FAULT_DIR)/dropped_$$round.def; \
+		log=$(SPARE_FAULT_DIR)/dropped_$$round.log; \
+		if $(call SPARE_FAULT_CHECK,$$placement) > $$log 2>&1; then \
+			echo "FAIL  spare fault $(LEVEL): the check passed without$$dropped"; exit 1; fi; \
+		if line=$$(grep -m 1 "^FAIL  spare clusters.* from the nearest cluster, over " $$log); then \
+			echo "PASS  spare fault $(LEVEL): without$$dropped the check fails: $$(echo "$$line" | cut -c 36-160)"; \
+			exit 0; fi; \
+	done; \
+	echo "FAIL  spare fault $(LEVEL): without$$dropped the check failed, but not on the distance bound"; exit 1
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, a whole sign-off run of each under the release bars, which takes in its
