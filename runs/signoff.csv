@@ -5,38 +5,38 @@ isect_array,bench_hit_latency_cycles,111
 isect_array,bench_lanes,1
 isect_array,bench_row_pair_interval,24
 isect_array,bench_single_leaf_pairs_per_cycle,0.166
-isect_array,cell_area_um2,9164.86
+isect_array,cell_area_um2,9325.59
 isect_array,core_area_um2,135157
 isect_array,die_area_um2,136757
 isect_array,excepted_endpoints,576
 isect_array,exceptions,6
-isect_array,hold_slack_ns,0.009556
+isect_array,hold_slack_ns,-0.009617
 isect_array,period_ns,0.833
-isect_array,power_mw,198.687
+isect_array,power_mw,201.394
 isect_array,row_pair_interval_over_schedule,0
-isect_array,setup_slack_ns,0.036446
-isect_array,synth_cells,37209
+isect_array,setup_slack_ns,0.018315
+isect_array,synth_cells,37246
 isect_array,timed_endpoints,69710
-isect_array,wire_length_um,823930
+isect_array,wire_length_um,837090
 isect_array_g1333,bench_contended_hit_latency_cycles,134
 isect_array_g1333,bench_cycles,5242
 isect_array_g1333,bench_hit_latency_cycles,111
 isect_array_g1333,bench_lanes,1
 isect_array_g1333,bench_row_pair_interval,24
 isect_array_g1333,bench_single_leaf_pairs_per_cycle,0.166
-isect_array_g1333,cell_area_um2,9164.86
+isect_array_g1333,cell_area_um2,9325.59
 isect_array_g1333,core_area_um2,135157
 isect_array_g1333,die_area_um2,136757
 isect_array_g1333,excepted_endpoints,576
 isect_array_g1333,exceptions,6
-isect_array_g1333,hold_slack_ns,0.009556
+isect_array_g1333,hold_slack_ns,-0.009617
 isect_array_g1333,period_ns,0.75
-isect_array_g1333,power_mw,220.649
+isect_array_g1333,power_mw,223.666
 isect_array_g1333,row_pair_interval_over_schedule,0
-isect_array_g1333,setup_slack_ns,-0.031669
-isect_array_g1333,synth_cells,37209
+isect_array_g1333,setup_slack_ns,-0.031682
+isect_array_g1333,synth_cells,37246
 isect_array_g1333,timed_endpoints,69710
-isect_array_g1333,wire_length_um,823930
+isect_array_g1333,wire_length_um,837090
 isect_tile,cell_area_um2,3815.83
 isect_tile,core_area_um2,5080.84
 isect_tile,die_area_um2,5393.43
