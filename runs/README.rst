@@ -1065,6 +1065,18 @@ quote the reports behind the rows.
      - 136,757 die
      - Kept: sign-off's hold miss on the five paths is its timer's split of clk_axi's source latency, listed as
        tool rows, with +23.5 ps when the clock path is taken once; the floorplan check passes (21.74 um).
+   * - 5740f74
+     - both
+     - ``make record`` on a clean clone, empty HOME, layouts built there at 8 threads, part and grade
+     - +19.2 tile, +18.3 array; grade -63.8 tile, -31.7 array
+     - 0; grade n/r
+     - +6.4 tile; array -9.6 on aresetn's five port paths (tool rows), +9.9 elsewhere (+9.9)
+     - n/r
+     - deck passed
+     - 5,393 and 136,757 die
+     - Release 1.7: the tile SIGNOFF PASS (28 checks), the array SIGNOFF OPEN on the tool rows (29 passed), the grade
+       OPEN at both; 201.4 mW, 1.49% and 1.70%. Figures in commit 17024a4. No release run. CI on a fresh clone of
+       6a29c2c: 21 passed in 34 minutes.
 
 Notes on the table:
 

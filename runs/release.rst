@@ -6,6 +6,31 @@ figures are recorded first, in whole runs of their own on a clean clone (``make 
 release is then one ``make signoff`` on a clean clone of the commit that holds them, run as a new user (empty
 ``HOME``), with ``signoff run --release`` at both levels.
 
+Release 1.7
+-----------
+
+Release 1.7 times ``aresetn`` at the AXI4-Lite budget of 45% and places it, with the five outputs that it gates, at
+the east end of the north span (run record "The AXI4-Lite reset at 45% of its period"); the tile is release 1.5's.
+Two records were started and stopped before the one below. The first, on a clean clone of commit 6cea721 with the
+six pins mid-span, had passed the tile's part and grade (28 and 27 checks, as below) and was in the array's part run
+when CI's floorplan check failed that placement, and it was stopped. The second, on a clone of ca2bdc3, was stopped
+in the array's flow, as the committed views of the array had not been renewed from the new layout and ``rebuilt``
+would have failed; commit 5740f74 renews them.
+
+The record ran ``make record`` on a clean clone of commit 5740f74 beside the locked limits, with an empty ``HOME``,
+after the flow built both layouts there at 8 threads (tile 3 minutes, array 7). The array's final DEF (839602ca)
+equals the working build's and the first east-end trial's, and the tile's (543cbfcd) release 1.5's. The verdicts::
+
+    SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF OPEN isect_tile_g1333 (not signed off): 27 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults, record
+    SIGNOFF OPEN isect_array (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, faults, record
+    SIGNOFF OPEN isect_array_g1333 (not signed off): 28 passed; open: slack, levels; not applicable: frozen, antenna, faults, record
+
+The array's part: ``slack`` is open on ``output_hold/func`` at SS, TT and FF (-7.8, -9.2 and -9.6 ps, ``aresetn``
+to ``axi_arready``), the ``tool:`` rows; setup +18.3 ps at SS, hold +9.9 ps at FF on every other path in function
+and in shift; 201.4 mW, each tile at the 8.368 mW of the tile's own run; drop 1.49% VDD and 1.70% VSS; ``rebuilt``
+7 of 7, ``levels`` on the tile's PASS. The grade: the tile at -63.8 ps of setup at SS; the array at -31.7 ps on 91 endpoints in the ray setup's ``u_sum_xyz``, the tiles' minimum period 0.814 ns, the same tool rows on hold, ``levels`` open on the tile's grade run, 223.7 mW, 1.66% and 1.89%. No ``make signoff`` release run was made.
+
 Release 1.6
 -----------
 

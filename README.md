@@ -20,14 +20,13 @@ The block is released at 1.2 GHz, the part. From release 1.5 the same layouts an
 1.333 GHz, the speed grade (plan, "Speed grades"), under the grade's own locked limits, and they miss it; the
 attempts at its causes and their figures stand in the run record "The 1.333 GHz grade at its causes", and the misses
 in `signoff/pending`. Each figure names the run that gave it. "Record run" is the recorded whole sign-off run of
-each configuration of release 1.6, on a clone of commit 2b64a45 (`make record`, figures in `runs/signoff.csv`),
-whose layouts the flow built in the same clone at commit bc1b51d; no commit between them changes an input of the
-layout, and the final DEFs equal those of a separate build byte for byte. The release run (see "Release" below)
-passed sign-off's record check against them. The own checks ran with `make checks` on a working build of commit
-8bc671b whose final DEFs equal the record run's byte for byte. Where release 1.5 gave another figure for the part,
-it stands in brackets. Cell counts and the percentages of hold
-buffers and SLVT leave the spare cells out, which are counted apart. A figure that does not depend on the clock
-is given once, for both.
+each configuration of release 1.7, on a clean clone of commit 5740f74 with an empty HOME (`make record`, figures in
+`runs/signoff.csv`), whose layouts the flow built in the same clone at 8 threads; the array's final DEF equals the
+working build's and the tile's equals release 1.5's, byte for byte. No release run (`make signoff`) was made for
+release 1.7. The own checks ran with `make checks` on a working build of commit 6a29c2c whose final DEFs equal the
+record run's byte for byte. Where release 1.6 gave another figure for the part, it stands in brackets. Cell counts
+and the percentages of hold buffers and SLVT leave the spare cells out, which are counted apart. A figure that does
+not depend on the clock is given once, for both.
 
 | Target (specification) | Limit | 1.2 GHz part | 1.333 GHz grade | Run |
 |---|---|---|---|---|
@@ -35,10 +34,10 @@ is given once, for both.
 | Request to hit, leaf resident, no contention | 120 cycles | 111 | 111 | array bench `+test=latency`, record run |
 | Request to hit, row started less than RESTART_GAP before | 135 cycles | 134 | 134 | same run (review row D2) |
 | LANES | 1 to 3 | 1 | 1 | `runs/lanes_choice.rst` |
-| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 349,056 synthesized; the array level's own cells 43,789 placed and 50,567 routed, channels included (43,789 and 50,920) | same layout | synthesis and the flow's databases, commit bc1b51d |
-| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.99% of the column's placed cell area | same layout | floorplan check and own check `cells`, release 1.5 (placement unchanged) |
-| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.05 um tile, 20.60 um column, at placement | same layout | floorplan check, release 1.5 (placement unchanged) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF OPEN at both levels: setup at SS misses | record run |
+| Standard cells, whole block (16 tiles and the column), no fill, tap, tie or spare cells | about 330,000 | 349,056 synthesized; the array level's own cells 43,789 placed and 50,567 routed, channels included, on release 1.6's array (not counted again on release 1.7's) | same layout | synthesis and the flow's databases, commit bc1b51d |
+| Spare cells, whole block | about 1% of cell area | 6,328 cells of 711.7 um² in 452 clusters (25 a tile, 52 in the column); 1.08% of the tile's and 0.98% of the column's placed cell area | same layout | floorplan check and own check `cells`, release 1.7 |
+| Farthest logic cell from a spare cluster | tile 12 um, column 22 um (plan) | 10.05 um tile, 21.74 um column, at placement | same layout | floorplan check, release 1.7 (tile: release 1.5) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at the tile; **SIGNOFF OPEN at the array, not signed off**: hold of `aresetn`'s five port paths, a `tool:` row | SIGNOFF OPEN at both levels: setup at SS misses | record run |
 | Tile setup / hold (SS / FF) | 0 (part: at least +10 / +5 ps from release 1.5) | +19.2 ps / +6.4 ps, release 1.5's tile | -63.8 ps / +6.4 ps | record run |
 | Tile IR drop | 1% | 0.40% VDD, 0.32% VSS | 0.45% VDD, 0.35% VSS | record run |
 | Tile utilization, spares included | 70% +/- 2 | 71.7% placed, 75.6% routed by sign-off | same layout | floorplan check, record run |
@@ -46,17 +45,17 @@ is given once, for both.
 | Tile power, `spheres` run | part: at most 9.01 mW from release 1.5 | 8.37 mW | 9.30 mW | record run |
 | Tile SLVT cap step | 28% of cells | did not act: 19.3% after the ECO | same layout | flow's ECO log, release 1.5 (tile unchanged) |
 | Array die area | at most 136,757.0 um² | 136,757 um², 407.16 x 335.88 um, as in release 1.1 | same layout | record run |
-| Array column utilization at placement, spares included | 62% +/- 2 | 62.2% | same layout | floorplan check, release 1.5 (placement unchanged) |
-| Array setup WNS at placement, SS | -42 ps part, -37 ps grade (plan's gates) | +20.2 ps, TNS 0 | +0.3 ps on a layout aimed at the grade, release 1.4's tile | flow, release 1.5 (placement unchanged); grade: run record |
-| Array setup / hold (SS / FF) | 0 (part: at least +30 / +5 ps from release 1.5) | +36.4 ps, `aresetn` to `axi_arready` / +9.9 ps in function, +9.6 ps in shift (+25.7 / +9.9, +9.9) | -31.7 ps, the ray store into the ray setup's squarer (-50.6) / +9.6 ps | record run |
-| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 536.4 ps / 514.1 ps at SS (536.4 / 513.8) | same layout | own check `clock_tree`, commit 8bc671b |
-| Array skew over the block, tile trees flat | 120 ps | 70.5 ps at SS, 49.4 ps at FF (70.7, 49.4) | same layout | own check `clock_tree`, commit 8bc671b |
-| Array IR drop | 2% (part: at most 1.9% from release 1.5) | 1.49% VDD, 1.54% VSS | 1.66% VDD, 1.71% VSS | record run |
-| Array power, `workload` run | part: at most 218.7 mW from release 1.5 | 198.7 mW | 220.7 mW, the SRAMs at 4.45 and 5.56 mW | record run |
-| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps from release 1.5) | setup +18.8 ps at SS; hold at FF +7.2 ps in function and +7.6 ps in shift, the shift mode timed in OpenSTA since release 1.6 (+6.5, +6.8, +4.6) | setup -64.2 ps at SS, in the tiles; hold +7.2 ps in function and +7.6 ps in shift | own check `flat_timing`, commit 8bc671b (grade: step `flat_timing_g1333` of the release run) |
-| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.95 um over 7.78) | same layout | own check `tile_wires`, commit 8bc671b |
-| Hold buffers | 7% of cell area (column: under 6% since release 1.4) | 3.75% tile, 4.69% column, 3.87% whole (3.75, 5.01, 3.92) | same layout | own check `cells`, commit 8bc671b |
-| SLVT | 28% of cells | 19.3% tile, 13.9% column, 18.6% whole (19.3, 13.8, 18.6) | same layout | own check `cells`, commit 8bc671b |
+| Array column utilization at placement, spares included | 62% +/- 2 | 62.2% | same layout | flow's placement report, release 1.7 |
+| Array setup WNS at placement, SS | -42 ps part, -37 ps grade (plan's gates) | +22.8 ps, TNS 0 | +0.3 ps on a layout aimed at the grade, release 1.4's tile | flow, release 1.7; grade: run record |
+| Array setup / hold (SS / FF) | 0 (part: at least +30 / +5 ps from release 1.5) | sign-off: +18.3 ps, `aresetn` to `axi_bvalid` (registers +48.3 ps) / -9.6 ps on `aresetn`'s five port paths, the `tool:` rows, +9.9 ps on every other path in function and in shift; with the clock path taken once (own check `port_paths`): +71.0 / +23.5 ps (release 1.6: +36.4 / +9.9, +9.6, `aresetn` at 40%) | -31.7 ps, 91 endpoints in the ray setup's `u_sum_xyz` (-31.7 on 38) / -9.6 ps, the same `tool:` row | record run; `port_paths`, commit 6a29c2c |
+| Array insertion, core and SRAM pins / clk_axi | 650 ps / 765 ps | 534.9 ps / 510.5 ps at SS (536.4 / 514.1) | same layout | own check `clock_tree`, commit 6a29c2c |
+| Array skew over the block, tile trees flat | 120 ps | 65.5 ps at SS, 53.5 ps at FF (70.5, 49.4) | same layout | own check `clock_tree`, commit 6a29c2c |
+| Array IR drop | 2% (part: at most 1.9% from release 1.5) | 1.49% VDD, 1.70% VSS (1.49, 1.54, each tile at release 1.3's power) | 1.66% VDD, 1.89% VSS | record run |
+| Array power, `workload` run | part: at most 218.7 mW from release 1.5 | 201.4 mW, each tile at its own run's 8.368 mW (198.7 at release 1.3's 8.188 mW) | 223.7 mW, the SRAMs at 4.45 and 5.56 mW | record run |
+| Flat timing across the hierarchy, both modes | 0 (part: at least +5 ps from release 1.5) | setup +18.8 ps at SS; hold at FF +6.4 ps in function and +7.6 ps in shift, `aresetn`'s five port paths left to `port_paths` in function (+18.8, +7.2, +7.6) | setup -64.2 ps at SS, in the tiles; hold +6.4 ps in function and +7.6 ps in shift | own check `flat_timing`, commit 6a29c2c, part and grade |
+| Tile-to-tile nets | channel + 2 um | 3,948 nets, none over (longest 7.91 um over 7.78) | same layout | own check `tile_wires`, commit 6a29c2c |
+| Hold buffers | 7% of cell area (column: under 6% since release 1.4) | 3.75% tile, 4.74% column, 3.88% whole (3.75, 4.69, 3.87) | same layout | own check `cells`, commit 6a29c2c |
+| SLVT | 28% of cells | 19.3% tile, 12.2% column, 18.4% whole (19.3, 13.9, 18.6) | same layout | own check `cells`, commit 6a29c2c |
 | Scan chains | 500 flops | 16 of 336 to 337 in a tile, 32 of 430 to 431 in the column, all shifted; column scan wiring 28.5 mm at the stitch on release 1.4's tile (50.7 mm) | same layout | floorplan check, own check `scan_shift`, run record |
 | Equivalence of the last netlists | proven | both levels equivalent to their RTL, spares in place | same netlists | sign-off `equiv`, record run |
 | Mutants, tile / array | 26 of 30, 14 of 20 | 28 and 20 / 28 and 18 | same | sign-off `mutants`, record run |
@@ -106,6 +105,25 @@ traced (`runs/grade_1333.rst`).
 
 ## Closed and open
 
+- Closed in release 1.7 (record run of commit 5740f74): `aresetn` timed at the AXI4-Lite budget of 45% of the
+  `clk_axi` period, in every constraint file that times it in function, with its pin and the five outputs it
+  gates moved by `cfg_regs` (run record "The AXI4-Lite reset at 45% of its period"); the leaf directory's assertion
+  `one_slot_chosen`, which fired in legal traffic after an idle invalidate or a core reset, now holds in the cycles
+  in which its value is read, and the directed bench `tests/directory` fails 8 of 8 runs before the mend and passes
+  them after (the locked array bench cannot take new tests); CI's route step fails on any router DRC marker and on
+  any negative setup or hold WNS of the final report that `signoff/pending` does not list, each listed miss held
+  to its figure; the array counts each tile at the power of the tile's own sign-off run of the same GDS, where its
+  configuration held release 1.3's figure; ten sentences of the interface, control and integration documents; the
+  spare-cluster fault step, which now takes out clusters until the check fails on its bound; a fresh review of the
+  change (design review, M1 to M8).
+- Missed in release 1.7: **the array is not signed off.** Sign-off's timer splits `clk_axi`'s source latency
+  between launch and capture of the five paths from `aresetn` to the outputs it gates, though both port delays
+  hang on one register, and reads their hold at -9.6 ps at FF, -9.2 ps at TT and -7.8 ps at SS; with the clock path
+  taken once, as on a created clock or in shift, the own check `port_paths` reads +71.0 ps of setup at SS and
+  +23.5 ps of hold at FF. `signoff/pending` lists the part's and the grade's misses as `tool:` rows, so the array's
+  runs end OPEN. The part's +30 ps of setup and +5 ps of hold on these paths cannot both be met in sign-off's
+  reading by any path of cells; a layout with a few picoseconds more of wire delay might bring both to zero within
+  a picosecond, and was not tried.
 - Closed in release 1.6 (record run of commit 2b64a45): the array's setup at SS over +30 ps on every path, at its
   cause. The flow's ECO kept the port budgets' reference register that the constraints had picked after the tree
   on estimated wires, and read the L1 ports' paths into the leaf directory some 10 ps above sign-off; it now reads
@@ -157,11 +175,12 @@ traced (`runs/grade_1333.rst`).
 - Missed in release 1.3: the dispatchers' spare clusters keep release 1.2's placement rule, which again puts six
   among the ray setup's registers, so they do not stand beside its cone as release 1.3 asked; measurement showed
   that they did not cost the margin (plan, "Spare cells", `runs/array_margins.rst`).
-- Open: the grade's four rows in `signoff/pending`, above. The ECO's reference register serves both corners,
-  where sign-off picks one at each, and stands about 4 ps of arrival off sign-off's at SS (design review L3); the
-  router's timer still reads the port-to-port paths without reconvergence credit, in the ECO, whose setup margin
-  therefore acts on the AXI4-Lite outputs from `aresetn`, and in the flat check's function sessions, whose figures
-  for those paths are thus the lower ones. The planted fault `heavy_clock` of `make check-faults` (one leaf net of
+- Open: the tool rows above, and the grade's rows in `signoff/pending`. The ECO's reference register serves both
+  corners, where sign-off picks one at each, and stands about 4 ps of arrival off sign-off's at SS (design review
+  L3). The router's timer reads `aresetn`'s five port paths without reconvergence credit: its final report puts their
+  hold at -16.7 and -15.0 ps in function and -35.7 and -31.6 ps in shift, which the route gate's four rows list,
+  its ECO cannot repair them, and the flat check's function sessions leave them to `port_paths`. `port_paths` has
+  no planted fault on its hold side (design review M8). The planted fault `heavy_clock` of `make check-faults` (one leaf net of
   the tile's clock at 50 times its capacitance) no longer breaks the clock tree check's bound inside a tile on
   release 1.5's tile (48.7 ps against 60 ps), so that fault test fails; the same SPEF fails flat timing, in
   function and in shift. The ECO extracts the array twice before its first repair (design review L7). The cause
@@ -180,7 +199,8 @@ traced (`runs/grade_1333.rst`).
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` is
-signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA (`sta`, for flat timing in shift), KLayout, Verilator,
+signed off), OpenROAD-flow-scripts with OpenROAD, OpenSTA (`sta`, for flat timing in shift and the check
+`port_paths`), KLayout, Verilator,
 Python 3 with pytest, and the synthesis,
 layout, simulation and equivalence tools named in `tools/README.rst`, which gives their versions and the step
 that each runs.
@@ -191,14 +211,17 @@ that each runs.
 make ci
 ```
 
-runs the model's tests, the binary32 unit tests and the tests of the power breakdown and of the grade's path
+runs the model's tests, the binary32 unit tests, the leaf directory's directed cases (`tests/directory`, at one and
+three lanes, with the design's assertions on) and the tests of the power breakdown and of the grade's path
 grouping (`scripts/grade_paths.py`, each with bad inputs that must fail); sign-off's lock, design, bench, coverage
 and mutants checks at both levels, in the background from the start; and for each level synthesis, placement,
 `signoff run --early` on the placed layout for the part and for the 1.333 GHz grade, the floorplan check
 (`scripts/check_floorplan.py`), the same check on the placement with one spare cluster taken out, which must fail
-(`make spare-fault`), routing to GDS and the equivalence check of the last netlist. A step that fails counts unless
-`signoff/pending` lists it. `.ci/run` installs what it needs and calls it. A CI run on a fresh clone of commit 6188513 with an empty HOME took 27 minutes on 15
-cores, beside the release run, and 20 steps passed.
+(`make spare-fault`), routing to GDS with the route gate (`make route-check`: every marker of the last detailed
+route and every negative setup or hold WNS of the final report, in each mode and corner, fails unless
+`signoff/pending` lists it under the route step's name) and the equivalence check of the last netlist. A step that
+fails counts unless `signoff/pending` lists it. `.ci/run` installs what it needs and calls it. A CI run on a fresh clone of commit 6a29c2c with an empty HOME took 34 minutes on 15
+cores, beside the record run, and 21 steps passed.
 
 ```
 make signoff
@@ -208,9 +231,10 @@ runs the same flow with a whole sign-off run of each level under the release bar
 figures with `runs/signoff.csv`, and the committed views in `views/` with those that `make handoff-views` builds
 just before), and beside it a whole run of the level's 1.333 GHz grade (`signoff/LEVEL_g1333.toml`, not under the
 release bars while `signoff/pending` lists its misses), then the project's own checks (`make checks`: flat timing
-across the hierarchy, clock insertion and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every
-chain, four-state reset outputs), flat timing at the grade (`make check-flat_timing CHECK_GRADE=_g1333`) and the
-hand-off views (`make handoff`). The release 1.6 run below took 111 minutes on 15 cores, 77 of them in the array's two sign-off runs, one after the other. After a change that moves the figures, `make record` writes them
+across the hierarchy, `aresetn`'s port paths with one clock arrival at their reference register, clock insertion
+and skew, tile-to-tile wires, hold buffers and SLVT, scan shift through every chain, four-state reset outputs), flat
+timing and `port_paths` at the grade (`make check-flat_timing check-port_paths CHECK_GRADE=_g1333`) and the hand-off
+views (`make handoff`). The release 1.6 run below took 111 minutes on 15 cores, 77 of them in the array's two sign-off runs, one after the other. After a change that moves the figures, `make record` writes them
 first, for the part and the grade, in runs of their own, since sign-off records nothing in a release run.
 
 Other targets: `make synth|place|cts|grt|route|eco|final|picture|views LEVEL=...` (`LEVEL` is `isect_tile` or
@@ -224,6 +248,42 @@ has that level's synthesis aim at other constraints (run record "The 1.333 GHz g
 a link to a cache folder; every result is rebuilt from committed files.
 
 ## Release
+
+Release 1.7 is commit 17024a4. It times `aresetn` at the AXI4-Lite budget of 45% of the `clk_axi` period, as the
+targets and the locked limits of the array and its grade ask (the constraints gave it 40% up to release 1.6), and
+places `aresetn` and the five readies and valids that it gates at the east end of the north pin span, by `cfg_regs`
+(run record "The AXI4-Lite reset at 45% of its period"). Those five paths run from port to port in 10% of the
+period. Sign-off's timer takes `clk_axi`'s source latency late at one end of them and early at the other, though
+both port delays hang on one register, and reads their hold at -9.6 ps at FF, where the clock path taken once gives
++23.5 ps. `signoff/pending` lists that as `tool:` rows of the part and the grade, and the own check `port_paths`
+stands in; **the array is therefore not signed off: its sign-off ends OPEN, not PASS.** The release also mends the
+leaf directory's assertion `one_slot_chosen`, which fired in legal traffic (the directed bench `tests/directory`
+shows it), gates CI's route step on the router's DRC markers and the final report's slack in every mode and corner,
+counts each tile in the array's power at the tile's own sign-off run, and makes ten sentences of the specification
+true. The RTL that synthesis reads, the benches, the tile, the outlines, die area and spares' rule are release
+1.6's. Its figures were recorded by `make record` on a clean clone of commit 5740f74 beside the locked limits, with
+an empty HOME, after the flow built both layouts there at 8 threads (commits after 5740f74 change the checks, CI and
+documents, and no input of the layout). No `make signoff` release run was made for release 1.7; the record run is
+its sign-off of both levels:
+
+```
+SIGNOFF PASS isect_tile: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+SIGNOFF OPEN isect_tile_g1333 (not signed off): 27 passed; open: slack; not applicable: frozen, macros, antenna, levels, faults, record
+SIGNOFF OPEN isect_array (not signed off): 29 passed; open: slack; not applicable: frozen, antenna, faults, record
+SIGNOFF OPEN isect_array_g1333 (not signed off): 28 passed; open: slack, levels; not applicable: frozen, antenna, faults, record
+```
+
+The array's part run passed every check but `slack`, whose only failing items are the tool rows' three
+`output_hold/func` corners: setup +18.3 ps at SS (`aresetn` to `axi_bvalid`; +48.3 ps on paths into registers),
+hold +9.9 ps at FF on every other path in function and in shift, 201.4 mW with each tile at its own run's 8.368 mW,
+a drop of 1.49% VDD and 1.70% VSS, mutants 28 of 30 and 18 of 20, coverage 100%, and the committed views equal the
+rebuilt ones (7 of 7). The tile's figures are release 1.5's: +19.2 ps of setup at SS, +6.4 ps of hold at FF,
+8.37 mW. The grade ends OPEN at both levels: the tile at -63.8 ps of setup at SS, and the array at -31.7 ps on 91 endpoints in the ray setup's `u_sum_xyz` (38 in its squarer in release 1.6), the tiles' minimum period (0.814 ns), the same `tool:` rows on hold, and `levels`, which is open because the tile's grade run is; 223.7 mW and a drop of 1.66% VDD and 1.89% VSS. The own checks passed 8 of 8 on a working build whose final DEFs equal the record's (commit
+6a29c2c): `port_paths` +71.0 ps of setup at SS and +23.5 ps of hold at FF on `aresetn`'s paths, +158.1 and +56.7 ps
+on every other output path; flat setup +18.8 ps at SS and flat hold +6.4 ps at FF in function and +7.6 ps in shift;
+insertion 534.9 ps and skew 65.5 ps at SS. At the grade, `port_paths` read +54.4 and +23.5 ps, and flat timing -64.2
+ps of setup in the tiles, the listed miss. `make check-faults` was not run as a whole; its new fault, the `aresetn`
+net at fifty times its capacitance, fails `port_paths` (setup -41.4 ps at SS) when run on its own.
 
 Release 1.6 is commit 6188513. It keeps release 1.5's RTL, benches, tile, outlines, pins, die area, spares and
 placements, and renews the array's ECO: the ECO reads the array's constraints again on the extracted routed wires,
